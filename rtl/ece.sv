@@ -71,14 +71,20 @@ module ece #(
   localparam int TX_CREDITS = 5;
 
   // RESETS
+  // The core reset has three copies: one for the units, one beside the west-edge port registers
+  // and one beside the east-edge port registers, which hold the ready and valid pins low in reset.
   logic core_reset_n;
+  logic host_pins_reset_n;
+  logic net_pins_reset_n;
   logic ring_reset_n;
 
-  reset_sync u_core_reset_sync (
+  reset_sync #(
+    .COPIES (3)
+  ) u_core_reset_sync (
     .clk         (core_clk),
     .raw_reset_n (core_rst_n),
     .test_mode   (test_mode),
-    .reset_n     (core_reset_n)
+    .reset_n     ({net_pins_reset_n, host_pins_reset_n, core_reset_n})
   );
 
   reset_sync u_ring_reset_sync (
@@ -301,6 +307,7 @@ module ece #(
     .core_clk      (core_clk),
     .scan_en       (scan_en),
     .core_reset_n  (core_reset_n),
+    .pins_reset_n  (host_pins_reset_n),
     .host_ev_valid (host_ev_valid),
     .host_ev_ready (host_ev_ready),
     .host_ev_data  (host_ev_data),
@@ -360,6 +367,7 @@ module ece #(
     .core_clk        (core_clk),
     .scan_en         (scan_en),
     .core_reset_n    (core_reset_n),
+    .pins_reset_n    (net_pins_reset_n),
     .net_tx_valid    (net_tx_valid),
     .net_tx_ready    (net_tx_ready),
     .net_tx_data     (net_tx_data),

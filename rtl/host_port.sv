@@ -3,6 +3,7 @@ module host_port (
   input  logic         core_clk,
   input  logic         scan_en,
   input  logic         core_reset_n,
+  input  logic         pins_reset_n,  // copy of core_reset_n placed beside the port registers
 
   // HOST PINS
   input  logic         host_ev_valid,
@@ -127,8 +128,8 @@ module host_port (
   // PIN OUTPUTS
   // Every ready and valid pin is held low while the domain is in reset, also between the raw reset
   // and the next clock edge.
-  assign host_ev_ready = ev_ready_q & core_reset_n;
-  assign host_cp_valid = cp_valid_q & core_reset_n;
+  assign host_ev_ready = ev_ready_q & pins_reset_n;
+  assign host_cp_valid = cp_valid_q & pins_reset_n;
 
   // EVICTION INPUT
   assign ev_pins = {host_ev_last, host_ev_key, host_ev_place, host_ev_tag, host_ev_data};
@@ -179,7 +180,7 @@ module host_port (
   // A request is taken at the pins only when the slot tracker has a slot left for it, counting the
   // requests already held here. As for eviction, the late pin valid selects last.
   assign rq_pins = {host_rq_addr, host_rq_key, host_rq_place, host_rq_tag};
-  assign host_rq_ready = rq_ready_q & core_reset_n;
+  assign host_rq_ready = rq_ready_q & pins_reset_n;
   assign rq_fire = host_rq_valid & host_rq_ready;
   assign rq_main_load = !rq_valid | rq_ready;
   assign rq_held = 2'(rq_valid) + 2'(rq_spare_valid);
@@ -225,7 +226,7 @@ module host_port (
     .out_data  ({host_rd_data, host_rd_addr, host_rd_tag})
   );
 
-  assign host_rd_valid = rd_out_valid & core_reset_n;
+  assign host_rd_valid = rd_out_valid & pins_reset_n;
   assign rd_fire = host_rd_valid & host_rd_ready;
   assign rd_held = 2'(rd_out_valid) + 2'(!rd_ready);
 

@@ -5,6 +5,7 @@ module net_port #(
   input  logic         core_clk,
   input  logic         scan_en,
   input  logic         core_reset_n,
+  input  logic         pins_reset_n,  // copy of core_reset_n placed beside the port registers
 
   // NETWORK PINS
   output logic         net_tx_valid,
@@ -173,7 +174,7 @@ module net_port #(
     end
   end
 
-  assign net_tx_valid = tx_out_valid & core_reset_n;
+  assign net_tx_valid = tx_out_valid & pins_reset_n;
 
   // RESPONSE INPUT
   skid_buffer #(
@@ -189,7 +190,7 @@ module net_port #(
     .out_data  ({rx_data, rx_slot, rx_split, rx_status, rx_last})
   );
 
-  assign net_rx_ready = rx_in_ready & core_reset_n;
+  assign net_rx_ready = rx_in_ready & pins_reset_n;
 
   // COMMAND OUTPUT
   skid_buffer #(
@@ -206,6 +207,6 @@ module net_port #(
     .out_data  ({net_cmd_cancel, net_cmd_node, net_cmd_key, net_cmd_split, net_cmd_slot})
   );
 
-  assign net_cmd_valid = cmd_out_valid & core_reset_n;
+  assign net_cmd_valid = cmd_out_valid & pins_reset_n;
 
 endmodule
