@@ -29,14 +29,15 @@ scan_shift = \
 	$(call passed,$(1)/scan_shift.log,scan_shift)
 
 # RESET TO KNOWN OUTPUTS
-# The RTL takes the kit's clock gate model, a netlist every cell model.
+# The RTL takes the models of the kit cells that it instantiates (clock gate, reset bypass), a
+# netlist every cell model.
 # $(1): folder, $(2): sources
 reset_x = \
 	mkdir -p $(1) && \
 	$(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top reset_x_tb scripts/reset_x_tb.sv \
 		$(2) 2>&1 | tee $(1)/reset_x.log && \
 	$(call passed,$(1)/reset_x.log,reset_x)
-reset_x_rtl = $(call reset_x,$(1),$(2) -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS))
+reset_x_rtl = $(call reset_x,$(1),$(2) $(CELL_MODELS) $(MACRO_MODELS))
 reset_x_netlist = \
 	$(call rvt_netlist,$(2),$(1)/netlist.v) && \
 	$(call reset_x,$(1),$(1)/netlist.v $(CELL_MODELS) $(MACRO_MODELS))
