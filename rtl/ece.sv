@@ -71,20 +71,34 @@ module ece #(
   localparam int TX_CREDITS = 5;
 
   // RESETS
-  // The core reset has three copies: one for the units, one beside the west-edge port registers
-  // and one beside the east-edge port registers, which hold the ready and valid pins low in reset.
+  // The ready and valid pins of each port group are held low by a copy of the core reset of their
+  // own, one edge behind it, placed beside the port registers.
   logic core_reset_n;
   logic host_pins_reset_n;
   logic net_pins_reset_n;
   logic ring_reset_n;
 
-  reset_sync #(
-    .COPIES (3)
-  ) u_core_reset_sync (
+  reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .raw_reset_n (core_rst_n),
     .test_mode   (test_mode),
-    .reset_n     ({net_pins_reset_n, host_pins_reset_n, core_reset_n})
+    .reset_n     (core_reset_n)
+  );
+
+  reset_stage u_host_pins_reset (
+    .clk            (core_clk),
+    .raw_reset_n    (core_rst_n),
+    .test_mode      (test_mode),
+    .synced_reset_n (core_reset_n),
+    .reset_n        (host_pins_reset_n)
+  );
+
+  reset_stage u_net_pins_reset (
+    .clk            (core_clk),
+    .raw_reset_n    (core_rst_n),
+    .test_mode      (test_mode),
+    .synced_reset_n (core_reset_n),
+    .reset_n        (net_pins_reset_n)
   );
 
   reset_sync u_ring_reset_sync (
