@@ -84,10 +84,13 @@ proc clock_of_register {name} {
     get_full_name $clocks
 }
 
+# Clocks, raw resets and test pins
+set non_functional_pins {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en|scan_in)}
+
 # Registers that a functional port reaches, as the port budgets see them
 proc port_registers {} {
     set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
-        {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en|scan_in)}]
+        $::non_functional_pins]
     set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] { get_full_name $port }] {^scan_out}]
     set registers {}
     foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
@@ -191,6 +194,35 @@ proc write_port_spread {file offsets owner pads} {
     return $worst
 }
 
+# A gate's clock pin arrives a whole subtree ahead of its registers, while the port budgets count
+# from the registers' mean arrival. An enable that an input pin drives therefore has only what is
+# left of the pin's budget less that subtree. Such a gate gets one buffer ahead of its clock pin,
+# which delays the gate and its registers alike and gives the enable the buffer's delay.
+proc delay_gates_enabled_from_pins {} {
+    set delayed 0
+    foreach gate [clock_gates] {
+        set enable [get_pins "[$gate getName]/ENA"]
+        set from_pins 0
+        foreach start [get_fanin -to $enable -startpoints_only] {
+            set name [get_full_name $start]
+            if {[llength [get_ports -quiet $name]] && ![regexp $::non_functional_pins $name]} {
+                set from_pins 1
+            }
+        }
+        if {!$from_pins} {
+            continue
+        }
+        lassign [inst_centre $gate] x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::gate_pad_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_gate_delay -net_name clock_gate_delay
+        puts "cts: [$gate getName] delayed, its enable comes from an input pin"
+        incr delayed
+    }
+    return $delayed
+}
+
 proc balance_port_registers {file {parasitics placement}} {
     set scenes {func_ss func_ff}
     set registers [port_registers]
@@ -261,8 +293,10 @@ proc report_port_spread {file} {
 }
 
 # MACRO CLOCK PINS
-# A macro's clock pin gets a buffer of its own beside the pin, fed from the net of its old subtree
-# whose arrival puts the pin the lead ahead of the registers that drive the macro. The tap is
+# A macro's clock pin gets two buffers of its own: a strong one beside the driver of a net of its
+# old subtree (the tap), and one beside the pin. The tap net so gains only a short stub and keeps
+# the slew that the tree builder gave it, and the strong buffer drives the long wire. The tap is
+# the net whose arrival puts the pin the lead ahead of the registers that drive the macro, and is
 # chosen again from the measured arrival until the pin is within a few picoseconds of that.
 proc macro_register_arrival {inst} {
     set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
@@ -301,10 +335,18 @@ proc closest_tap {candidates wanted x y} {
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         set score [expr {abs($arrival - $wanted) + 0.1 * $distance}]
         if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $net $arrival]
+            set best [list $score $net $arrival $location]
         }
     }
-    lrange $best 1 2
+    lrange $best 1 3
+}
+
+# Puts an instance's centre at a location in database units
+proc centre_at {inst location} {
+    lassign $location x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
 }
 
 proc hang_macro_clock {iterm net lead} {
@@ -320,16 +362,6 @@ proc hang_macro_clock {iterm net lead} {
         if {[string match macro_clock* [$candidate getName]]} {
             continue
         }
-        # A gate drives its subtree's first buffers only, so the macro buffers stay off its net.
-        set driven_by_gate 0
-        foreach driver [$candidate getITerms] {
-            if {[$driver isOutputSignal] && ![is_buffer [$driver getInst]]} {
-                set driven_by_gate 1
-            }
-        }
-        if {$driven_by_gate} {
-            continue
-        }
         lassign [driver_arrival $candidate] arrival location
         lappend candidates $candidate $arrival $location
     }
@@ -338,20 +370,19 @@ proc hang_macro_clock {iterm net lead} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-    # First guess: the buffer and its wire take about 25 ps. The buffer stands halfway between the
-    # tap and the pin, so that neither of its wires is long.
-    lassign [closest_tap $candidates [expr {$target - 25}] $x $y] tap tap_arrival
+    # First guess: the two buffers and the wire between them take about 45 ps.
+    lassign [closest_tap $candidates [expr {$target - 45}] $x $y] tap tap_arrival tap_location
     $iterm connect $tap
-    foreach driver [$tap getITerms] {
-        if {[$driver isOutputSignal]} {
-            lassign [inst_centre [$driver getInst]] tap_x tap_y
-        }
-    }
-    set buffer [insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins $pin_name] \
-        -location [list [expr {($x + $tap_x) / 2.0 / $dbu}] [expr {($y + $tap_y) / 2.0 / $dbu}]] \
+    set pin_buffer [insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
-    set input [[ord::get_db_block] findInst [get_full_name $buffer]]
-    set input [$input findITerm A]
+    set pin_input "[get_full_name $pin_buffer]/A"
+    lassign $tap_location tap_x tap_y
+    set driver [insert_buffer -buffer_cell $::macro_clock_driver -load_pins [get_pins $pin_input] \
+        -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+        -buffer_name macro_clock_tap -net_name macro_clock_tap]
+    set driver [[ord::get_db_block] findInst [get_full_name $driver]]
+    set input [$driver findITerm A]
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $pin_name] arrival_max_rise]
@@ -359,12 +390,13 @@ proc hang_macro_clock {iterm net lead} {
         if {abs($error) < 8} {
             break
         }
-        lassign [closest_tap $candidates [expr {$tap_arrival - $error}] $x $y] next next_arrival
+        lassign [closest_tap $candidates [expr {$tap_arrival - $error}] $x $y] next next_arrival next_location
         if {$next eq $tap} {
             break
         }
         $input disconnect
         $input connect $next
+        centre_at $driver $next_location
         set tap $next
         set tap_arrival $next_arrival
     }
