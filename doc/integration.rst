@@ -131,7 +131,7 @@ Shift runs at 100 MHz on both clocks. Core chains are balanced to within one flo
 non-inverting from scan_in to scan_out, although the stored polarity alternates from flop to flop, since
 the kit's scan flop has only an inverted output. The flow writes the placed order of every chain with
 the layout. The macros' chip enables are held off while scan_en is high, so a shift does not disturb
-memory contents. The four flops of the reset synchronizers are not on any chain. In functional use
+memory contents. The flops of the reset synchronizers and of the pin reset stages are not on any chain. In functional use
 both test_mode and scan_en must be 0.
 
 

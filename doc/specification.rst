@@ -406,7 +406,14 @@ core_rst_n and ring_rst_n are asynchronous, active-low inputs. Each passes throu
 synchronizer in its own domain, which asserts at once and releases on the second rising clock edge
 after the pin rises. Every other flop takes the synchronized reset (``core_reset_n`` or
 ``ring_reset_n``) synchronously, because the kit's scan flops have no asynchronous reset. The
-synchronizer output is bypassed to the pin when test_mode is 1.
+synchronizer output is bypassed to the pin when test_mode is 1. The bypass is built from instantiated
+kit cells (an AO22 and an inverter), because synthesis merged a written AND-OR into one gate whose
+consensus term let the raw pin through while test_mode was 0.
+
+The ready and valid pins of each core port group (west and east) are held low by a reset stage of
+their own, a flop that is placed beside the port registers. It asserts at once with core_rst_n and loads
+the synchronized core reset, so the pins are released exactly one cycle after the units. The pins
+therefore rise no earlier than the logic behind them can accept or offer a transfer.
 
 While a domain is in reset, that is while its pin is low or its synchronized reset is still asserted,
 every ready and valid output of that domain is low, so no port accepts or offers a transfer. After a
@@ -471,7 +478,7 @@ The block has full scan in 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``:
 - no chain ends on a synchronizer's first stage,
 - each clock gate's test enable (SE) is scan_en, so gated clocks run in shift,
 - the macro chip enables are held off while scan_en is high,
-- the reset synchronizers are bypassed by test_mode, and their four flops stay off the chains,
+- the reset synchronizers are bypassed by test_mode, and their flops and the pin reset stages stay off the chains,
   because the kit has no scan flop with an asynchronous reset.
 
 Flops are swapped for the kit's SDFH scan flops after the floorplan and stitched by location after the
