@@ -205,6 +205,7 @@ module ece_tb;
   int cp_ready_percent;
   int net_delay_min;
   int net_delay_max;
+  int late_cycles;                   // shortest delay of a late response
   int cancel_effect_percent;
   bit scramble_ev_header;
   bit trace;
@@ -381,7 +382,7 @@ module ece_tb;
     if (request.plan == PLAN_HOLD || request.plan == PLAN_HOLD_PACKET)
       request.ready_at = 64'h7fff_ffff_ffff_ffff;
     else if (request.plan == PLAN_LATE || request.plan == PLAN_LATE_FAIL)
-      request.ready_at = cycle + 300 + longint'($urandom_range(100, 0));
+      request.ready_at = cycle + longint'(late_cycles) + longint'($urandom_range(100, 0));
     else
       request.ready_at = net_delay();
     net_pending.push_back(request);
@@ -1141,6 +1142,35 @@ module ece_tb;
       fail("net_cmd_cancel unknown while valid");
   endfunction
 
+  // core outputs other than the readies, by stream
+  function automatic logic [1023:0] idle_outputs(int stream);
+    case (stream)
+      0: return 1024'({host_cp_valid, host_cp_tag, host_cp_read, host_cp_error});
+      1: return 1024'({host_rd_valid, host_rd_data, host_rd_addr, host_rd_tag});
+      2: return 1024'({net_tx_valid, net_tx_data, net_tx_node, net_tx_key, net_tx_split, net_tx_last});
+      default: return 1024'({net_cmd_valid, net_cmd_cancel, net_cmd_node, net_cmd_key, net_cmd_split, net_cmd_slot});
+    endcase
+  endfunction
+
+  task automatic check_idle_outputs(int count);
+    logic [1023:0] held [4];
+    string names [4];
+    bit moved [4];
+    names = '{"host_cp", "host_rd", "net_tx", "net_cmd"};
+    for (int k = 0; k < 4; k++) begin
+      held[k] = idle_outputs(k);
+      moved[k] = 0;
+    end
+    repeat (count) begin
+      @(negedge core_clk);
+      for (int k = 0; k < 4; k++)
+        if (!moved[k] && idle_outputs(k) !== held[k]) begin
+          fail($sformatf("%s outputs moved while the block was idle after a core reset", names[k]));
+          moved[k] = 1;
+        end
+    end
+  endtask
+
   // CORE CLOCK EDGE
 
   always @(posedge core_clk) begin
@@ -1503,6 +1533,7 @@ module ece_tb;
     set_streams(100);
     net_delay_min = 0;
     net_delay_max = 8;
+    late_cycles = 300;
     cancel_effect_percent = 50;
     scramble_ev_header = 0;
     scramble_rx_header = 0;

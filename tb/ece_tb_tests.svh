@@ -48,6 +48,43 @@
     endcase
   endfunction
 
+  task automatic wait_commands(read_page page, int limit, string what);
+    int waited;
+    waited = 0;
+    while (page.commands < SPLITS && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (page.commands < SPLITS)
+      fail($sformatf("%s: tag %h has %0d of ten read commands after %0d cycles", what, page.tag, page.commands,
+                     limit));
+  endtask
+
+  // Three random splits of the page, then two more and the other five, each group in its own plan.
+  function automatic void plan_three_lost(page_data page, int lost_plan, int owed_plan, int other_plan);
+    int order [SPLITS];
+    for (int s = 0; s < SPLITS; s++)
+      order[s] = s;
+    for (int s = SPLITS - 1; s > 0; s--) begin
+      int other;
+      int kept;
+      other = $urandom_range(s, 0);
+      kept = order[s];
+      order[s] = order[other];
+      order[other] = kept;
+    end
+    for (int k = 0; k < SPLITS; k++)
+      plan(page, order[k], (k < 3) ? lost_plan : (k < 5) ? owed_plan : other_plan);
+  endfunction
+
+  // host_cp_ready high for exactly one cycle
+  task automatic pulse_cp_ready();
+    @(negedge core_clk);
+    cp_ready_percent = 100;
+    @(negedge core_clk);
+    cp_ready_percent = 0;
+  endtask
+
   task automatic load_entries(int first, int count);
     for (int e = first; e < first + count; e++)
       load_entry(e);
@@ -260,6 +297,26 @@
         void'(queue_evict(new_page(), i));
       wait_quiet(4000, "a burst of four pages");
     end
+
+    // An unloaded page behind six that hold parity, with net_tx stopped while it is consumed so that they
+    // keep it. The next page still finds the unloaded page's context taken and gets the last one. That
+    // context then neither receives nor holds parity, so the pages after it must still send data first.
+    begin
+      evict_page unloaded;
+      for (int i = 0; i < CONTEXTS - 2; i++)
+        void'(queue_evict(new_page(), i % 4));
+      unloaded = queue_evict(new_page(), 12);
+      for (int i = 0; i < 3; i++)
+        void'(queue_evict(new_page(), i % 4));
+      while (ev_current != unloaded)
+        @(posedge core_clk);
+      cycles(6);
+      tx_ready_percent = 0;
+      while (ev_current == unloaded && ev_index < PAGE_BEATS - 8)
+        @(posedge core_clk);
+      tx_ready_percent = 100;
+      wait_quiet(8000, "an unloaded page among pages that hold parity");
+    end
     priority_margin = 0;
 
     // pages read back from the nodes that got them
@@ -306,6 +363,62 @@
     end
     wait_quiet(8000, "two reads of one key");
     wrap_addresses = 0;
+
+    // A read on an unloaded entry names the lowest free slot without taking it, and the next read takes
+    // that slot. host_cp is held so that the first read's completion waits inside the block behind two
+    // others and leaves only after the second read has its slot. That slot must then stay held until the
+    // second read's own completion has left, even once all ten splits have answered. Cancels take no
+    // effect here, so that the last answer is a whole packet and the tracker stays clocked after it.
+    set_streams(100);
+    cp_ready_percent = 0;
+    cancel_effect_percent = 0;
+    begin
+      evict_page blocking;
+      read_page ahead;
+      read_page unloaded;
+      read_page held;
+      read_page later;
+      int waited;
+      blocking = queue_evict(new_page(), 12);
+      while (!blocking.record_offered)
+        @(posedge core_clk);
+      ahead = queue_read(preloaded_page(0), 4 + $urandom_range(11, 0));
+      cycles(20);
+      unloaded = queue_read(preloaded_page(1), 4 + $urandom_range(11, 0));
+      held = queue_read(preloaded_page(2), 2);
+      cycles(20);
+      waited = 0;
+      while (!ahead.record_seen && waited < 8) begin
+        pulse_cp_ready();
+        cycles(6);
+        waited++;
+      end
+      wait_commands(held, 400, "read after an unloaded entry");
+      cp_ready_percent = 100;
+      waited = 0;
+      while (!unloaded.record_seen && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cp_ready_percent = 0;
+      waited = 0;
+      while (held.answered_count < SPLITS && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!ahead.record_seen || !unloaded.record_seen || held.answered_count < SPLITS || held.record_seen)
+        fail($sformatf("read after an unloaded entry: completions seen %b %b %b, %0d splits answered",
+                       ahead.record_seen, unloaded.record_seen, held.record_seen, held.answered_count));
+      cycles(10);
+      later = queue_read(preloaded_page(3), 3);
+      wait_commands(later, 400, "read behind a held completion");
+      if (later.slot == held.slot)
+        fail($sformatf("read behind a held completion got slot %0d of tag %h", later.slot, held.tag));
+      cycles(20);
+      cp_ready_percent = 100;
+      wait_quiet(4000, "read after an unloaded entry");
+    end
+    cancel_effect_percent = 50;
 
     // pages evicted through the block
     set_streams(100);
@@ -365,6 +478,44 @@
     end
     wait_quiet(20000, "random failures");
     set_streams(100);
+    check_registers();
+
+    // Three losses on a page in each of 31 slots, with two held splits owing cancels. The last slot's
+    // read is left stuck on net_cmd, so every page fails while the engine is busy and its cancels wait
+    // for the jobs of lower slots.
+    begin
+      read_page wave [$];
+      read_page stuck;
+      int waited;
+      bit pending;
+      late_cycles = 600;
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        page = preloaded_page(i % 4);
+        plan_three_lost(page, PLAN_LATE_FAIL, PLAN_HOLD, PLAN_LATE);
+        wave.push_back(queue_read(page, i % 4));
+      end
+      foreach (wave[i])
+        wait_commands(wave[i], 2000, "three losses in every slot");
+      cmd_ready_percent = 0;
+      stuck = queue_read(preloaded_page(0), 0);
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        pending = 0;
+        foreach (wave[i])
+          if (!wave[i].failed || wave[i].answered_count < SPLITS - 2)
+            pending = 1;
+      end while (pending && waited < 8000);
+      if (pending)
+        fail("three losses in every slot: not every page failed while net_cmd was held");
+      cycles(20);
+      cmd_ready_percent = 100;
+      wait_quiet(10000, "three losses in every slot");
+      if (stuck.slot != SLOTS - 1)
+        fail($sformatf("three losses in every slot: the read held on net_cmd had slot %0d", stuck.slot));
+      late_cycles = 300;
+    end
     check_registers();
   endtask
 
@@ -479,6 +630,11 @@
     set_streams(100);
     evict_and_read(6, 0, 4);
     check_registers();
+
+    // A reset with the block idle. Every unit's clock gate closes once the reset is released, so only the
+    // ready outputs may move while no traffic comes.
+    core_reset(CORE_RESET_MIN_NS);
+    check_idle_outputs(64);
   endtask
 
   // RING RESET ALONE
