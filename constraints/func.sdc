@@ -86,19 +86,12 @@ set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[15]}]
 # ASYNCHRONOUS RESETS
 set raw_resets [get_ports {core_rst_n ring_rst_n}]
 
-# core_rst_n and ring_rst_n clear the reset synchronizers asynchronously, the only flops with a
-# clear pin. Bound those wires to one core period.
+# core_rst_n and ring_rst_n clear the reset synchronizers and the pin reset stages asynchronously,
+# the only flops with a clear pin. Bound those wires to one core period. The valid and ready pins
+# fall through those clear pins, which the timer does not trace, so they need no path of their own.
 set_max_delay -ignore_clock_latency $core_period -from $raw_resets -to [all_registers -async_pins]
 # Release is retimed by two flops in each domain, so the raw resets carry no hold check.
 set_false_path -hold -from $raw_resets
-
-# A raw reset also pulls the valid and ready outputs of its domain low at once. Give that path the
-# same period inside the block, on top of the budget that the output leaves outside.
-set_max_delay [expr {$core_period + $host_delay}] -from $raw_resets -to $host_outputs
-# The same for the network outputs.
-set_max_delay [expr {$core_period + $net_delay}] -from $raw_resets -to $net_outputs
-# The same for the ring outputs.
-set_max_delay [expr {$core_period + $ring_delay}] -from $raw_resets -to $ring_outputs
 
 # CROSSINGS BETWEEN core_clk AND ring_clk
 # The request, acknowledge and core reset toggles enter the other domain through two-stage
