@@ -58,6 +58,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file [file join $report_dir cts.rpt]
 
+# The root wire from the clock pin's buffer at the north edge to the centre is cut in the middle.
+set port_net [$block findNet [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set pin_driver [$iterm getInst]
+    }
+}
+lassign [inst_centre $pin_driver] driver_x driver_y
+lassign [inst_centre [$block findInst [get_full_name $root]]] root_x root_y
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins "[get_full_name $root]/A"] \
+    -location [list [expr {($driver_x + $root_x) / 2.0 / $dbu}] [expr {($driver_y + $root_y) / 2.0 / $dbu}]] \
+    -buffer_name clock_root_repeater -net_name clock_root_repeater
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -370,14 +370,31 @@ proc hang_macro_clock {iterm net lead} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-    # First guess: the two buffers and the wire between them take about 45 ps.
+    # First guess: the two buffers and the wire between them take about 45 ps, and each repeater
+    # 15 ps more.
     lassign [closest_tap $candidates [expr {$target - 45}] $x $y] tap tap_arrival tap_location
+    lassign $tap_location tap_x tap_y
+    set repeaters [expr {int((abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) / $::clock_wire_span)}]
+    if {$repeaters > 0} {
+        lassign [closest_tap $candidates [expr {$target - 45 - 15 * $repeaters}] $x $y] tap tap_arrival tap_location
+        lassign $tap_location tap_x tap_y
+    }
     $iterm connect $tap
     set pin_buffer [insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
     set pin_input "[get_full_name $pin_buffer]/A"
-    lassign $tap_location tap_x tap_y
+
+    # A long wire is cut by repeaters spaced evenly between the tap and the pin.
+    set chain {}
+    for {set index $repeaters} {$index > 0} {incr index -1} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set repeater [insert_buffer -buffer_cell $::macro_clock_driver -load_pins [get_pins $pin_input] \
+            -location [list [expr {($x + ($tap_x - $x) * $share) / $dbu}] [expr {($y + ($tap_y - $y) * $share) / $dbu}]] \
+            -buffer_name macro_clock_repeater -net_name macro_clock_repeater]
+        set pin_input "[get_full_name $repeater]/A"
+        lappend chain [list [[ord::get_db_block] findInst [get_full_name $repeater]] $share]
+    }
     set driver [insert_buffer -buffer_cell $::macro_clock_driver -load_pins [get_pins $pin_input] \
         -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
         -buffer_name macro_clock_tap -net_name macro_clock_tap]
@@ -397,6 +414,11 @@ proc hang_macro_clock {iterm net lead} {
         $input disconnect
         $input connect $next
         centre_at $driver $next_location
+        lassign $next_location tap_x tap_y
+        foreach link $chain {
+            lassign $link repeater share
+            centre_at $repeater [list [expr {round($x + ($tap_x - $x) * $share)}] [expr {round($y + ($tap_y - $y) * $share)}]]
+        }
         set tap $next
         set tap_arrival $next_arrival
     }

@@ -100,11 +100,12 @@ set port_buffer BUFx4_ASAP7_75t_R
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_slew 60                   ;# at SS, so the typical corner stays under 60 ps
+set clock_max_slew 40                   ;# estimated at SS; routed slews came out up to 50% higher
 set clock_max_skew 25
 set macro_clock_lead 50                 ;# macro clock pins ahead of the registers that drive them
 set macro_clock_buffer BUFx6f_ASAP7_75t_L     ;# beside the macro's clock pin
 set macro_clock_driver BUFx12f_ASAP7_75t_L    ;# beside the tap's driver, drives the long wire
+set clock_wire_span 60                  ;# um of clock wire between repeaters
 set port_window 30                      ;# port registers about the mean clock arrival
 set gate_pad_buffer BUFx4f_ASAP7_75t_L
 set gate_pad_limit 6                    ;# buffers behind one clock gate
