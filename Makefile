@@ -185,8 +185,11 @@ function:
 include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
-SCAN_NETLIST ?= $(BUILD)/place/ece.v
+# Scan shift and the SLVT share are judged on the final netlist, utilisation on the placement that
+# the plan's figure describes. The chains keep the order that stitching wrote.
+SCAN_NETLIST ?= $(BUILD)/final/ece.v
 SCAN_LISTING ?= $(BUILD)/place/scan_chains.txt
+SLVT_LAYOUT ?= $(BUILD)/final/ece.def
 CHECK_LAYOUT ?= $(BUILD)/place/ece.def
 TIMING_LAYOUT ?= $(BUILD)/final/ece.def
 # The timing checks read the routed parasitics; the final DEF adds only fillers to the same nets.
@@ -224,8 +227,8 @@ check-reset-fails: scripts/reset_x_tb.sv tests/cases/reset_x_unreset_valid.sv
 	grep -q "^FAIL reset_x: 1 of 14 control outputs unknown .*host_cp_valid" $(CHECKS)/reset_case/reset_x.log
 
 # SLVT SHARE
-check-slvt: $(CHECK_LAYOUT) scripts/slvt_share.tcl
-	$(call slvt_share,$(CHECKS)/slvt_share.log,$(CHECK_LAYOUT))
+check-slvt: $(SLVT_LAYOUT) scripts/slvt_share.tcl
+	$(call slvt_share,$(CHECKS)/slvt_share.log,$(SLVT_LAYOUT))
 
 check-slvt-fails: scripts/slvt_share.tcl tests/cases/slvt_heavy.v
 	if $(call slvt_share,$(CHECKS)/slvt_share_case.log,tests/cases/slvt_heavy.v); then \
