@@ -100,7 +100,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_slew 40                   ;# estimated at SS; routed slews came out up to 50% higher
+set clock_max_slew 35                   ;# estimated at SS; routed slews came out up to 50% higher
 set clock_max_skew 25
 set macro_clock_lead 50                 ;# macro clock pins ahead of the registers that drive them
 set macro_clock_buffer BUFx6f_ASAP7_75t_L     ;# beside the macro's clock pin
