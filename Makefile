@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build/ece
+# The platform of OpenROAD-flow-scripts, as installed on the build machines
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 RTL_FILES := $(shell jq -r '.files[]' design.json)
 
 include tools/tools.mk
