@@ -14,8 +14,9 @@ CELL_MODELS := $(addprefix -v $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_64x64.v
 
+# Filler and tap cells of a final netlist have no model and no pins, so they are left out.
 # $(1): netlist, $(2): copy
-rvt_netlist = mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(1) > $(2)
+rvt_netlist = mkdir -p $(dir $(2)) && sed -E -e '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$/d' 	-e 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(1) > $(2)
 
 # $(1): log, $(2): check name
 passed = grep -q '^PASS $(2):' $(1)
