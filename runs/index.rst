@@ -22,6 +22,10 @@ L5    759511c .. 16e8670        global route    -37.4      n/m        +14.2     
 L6    759511c .. 16e8670        route, GDS      +7.1       n/m        +11.4     0            0          35,977      n/m
 C2    d9fb455                   placement       -219.9     -2,240     -6.8      n/m          n/m        n/m         86,839
 C3    fd2f283                   global route    -48.8      n/m        n/m       0            n/m        36,349      86,839
+L8    b064495 + new flow        route, GDS      -13.5      n/m        +12.3     0            0          36,290      86,981
+L9    443b156                   route, GDS      +17.7      n/m        +6.0      0            0          36,282      87,301
+L14   02c3e57                   route, GDS      +1.7       n/m        +8.3      0            0          36,386      86,945
+L15   9674c95                   route, GDS      +13.2      n/m        +11.8     0            0          36,546      86,945
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -31,7 +35,8 @@ are the layout program's, on extracted parasitics after detailed routing and on 
 global route, and the DRC column gives the router's violations. C2 is CI on a clean clone of its
 commit; its placement runs no timing repair, and its worst path (net_cmd_valid, gated by the core
 reset synchronizer) is repaired in the clock-tree stage. C3 took C2's placement through the clock
-tree and global route with the scripts of fd2f283. The
+tree and global route with the scripts of fd2f283. L8 to L15 are described in the record of the
+closing pass; their area is the routed design area, and L14 is the layout of 02c3e57. The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -51,7 +56,19 @@ F3    a3b90c4                   design, bench, coverage (100% lines and branches
 C2    d9fb455                   CI on a clean clone passes (exit 0): function part as F3, then
                                 synthesis, placement, equivalence, early sign-off, floorplan check
 W1    759511c .. 16e8670        whole sign-off on the GDS of L4: see the record of the layout pass
+F4    b064495                   bench, coverage and mutants (26 of 30, 19 of 20) pass; goals open
+F5    8419830                   as F4, the same five survivors
+W2    443b156                   whole sign-off on L9: FAIL on exceptions (3 unmatched raw-reset
+                                bounds), goals open, every other check passes
+F6    5033dc8                   bench, coverage (100%) and mutants (30 of 30, 20 of 20) pass; goals
+                                open: cancel 1.053, two down 1.069
+C4    f179437                   CI on a clean clone with a bare environment passes (exit 0, 12 min)
+W3    1ba8d11                   whole sign-off on L14: SIGNOFF OPEN, only the two read-return
+                                goals fail (pending); setup +11.4 ps, hold +4.6 ps
 ====  ========================  =======================================================================
+
+The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
+now holds the main figures of W3, and later whole runs are held within 2% of them.
 
 Records
 -------
@@ -63,3 +80,4 @@ Records
    function_first_pass
    layout_first_pass
    rtl_freeze
+   closing_pass

@@ -9,50 +9,56 @@ arrival and rebuilds up to two missing data splits. The block is one flat level,
 
 ![Routed layout](doc/layout.png)
 
-The picture (made by `flow/picture.tcl`) shows the routed layout of run L6: the four decode slices
-along the south edge, the two encode slices along the north edge, the metadata macro in the west
-strip, and the port registers held in bands along the west and east edges.
+The picture (made by `flow/picture.tcl`) shows the routed layout of run L14, the layout of commit
+02c3e57: the four decode slices along the south edge, the two encode slices along the north edge,
+the metadata macro in the west strip, and the port registers held in bands along the west and east
+edges.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 0580769. The flow reaches a routed
-layout and GDS, and one whole sign-off run (W1) was made on an earlier routed layout. Every known
-miss stands in `signoff/pending` with its figure; the largest open items are the read-return rate
-with rebuilds, the raw-reset crossing that synthesis builds into the reset synchronizer's test
-bypass, and the clock-pin slew of the macro clock buffers. The B0 ECO, the hand-off views other
-than GDS and LANES = 16 are not built.
+The design is **not signed off**. The last whole sign-off run, W3 on the layout of commit 02c3e57,
+ends SIGNOFF OPEN. Every check passes except the two read-return goals that the project adds beyond
+the locked limits (1.053 and 1.069 cycles a beat against 1.0), which stand in `signoff/pending`.
+
+The RTL was frozen at commit 0580769. Three changes followed, each with its report line (see
+`runs/closing_pass.rst`): the reset synchronizer's test bypass is built from kit cells, each port
+group has a reset stage of its own, and the bench has tests for the last mutant survivors. The B0
+ECO, the hand-off views other than GDS, and LANES = 16 are not built.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Eviction throughput | at most 160 cycles a page | 160 | F3, a3b90c4 |
-| Read return, all ten splits back | at most 1.0 cycle a beat | 1.000 | F3, a3b90c4 |
-| Read return, cancels take effect | at most 1.0 cycle a beat | 1.053 (pending) | F3, a3b90c4 |
-| Read return, two data nodes down | at most 1.0 cycle a beat | 1.069 (pending) | F3, a3b90c4 |
-| Line and branch coverage | at least 90% | 100% and 100% | F3, a3b90c4 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | F3, a3b90c4 |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +16.4 ps (sign-off, func); +7.1 ps routed (layout timer) | W1; L6 |
-| Hold at FF, 5 ps uncertainty | at least 0 | +3.6 ps (sign-off); +11.4 ps routed (layout timer) | W1; L6 |
-| Max transition on signal nets | 150 ps | slew items passed | W1 |
-| SLVT share | at most 25% of cells | 5.9% | L6 |
-| Static IR drop | at most 3% per rail | 1.78% VDD, 1.93% VSS (estimate) | W1 |
-| Predicted B0 ECO | at most 1,500 cells | 13 | L6 |
-| Port registers about the mean clock arrival | within 47 ps | 43.4 ps at SS | L6 |
-| Clock-pin slew at TT | 60 ps | 121.4 ps (pending) | L6 |
-| Overflow, router violations, DRC | none | 0, 0, DRC and routing checks passed | L6; W1 |
+| Eviction throughput | at most 160 cycles a page | 160 | F6, 5033dc8 |
+| Read return, all ten splits back | at most 1.0 cycle a beat | 1.000 | F6, 5033dc8 |
+| Read return, cancels take effect | at most 1.0 cycle a beat | 1.053 (pending) | F6, 5033dc8 |
+| Read return, two data nodes down | at most 1.0 cycle a beat | 1.069 (pending) | F6, 5033dc8 |
+| Line and branch coverage | at least 90% | 100% and 100% | F6, 5033dc8 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | F6, 5033dc8 |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +11.4 ps (func), +492 ps (shift) | W3, 1ba8d11 |
+| Hold WNS, 5 ps uncertainty | at least 0 | +4.6 ps at FF | W3, 1ba8d11 |
+| Max transition on signal nets | 150 ps | electrical passed | W3, 1ba8d11 |
+| Clock-pin slew at TT | 60 ps | 26.9 ps | W3, 1ba8d11 |
+| Static IR drop | at most 3% per rail | 1.79% VDD, 1.88% VSS | W3, 1ba8d11 |
+| DRC beyond a stock block, LVS | none, clean | 0, passed | W3, 1ba8d11 |
+| SLVT share | at most 25% of cells | 4.1% | L14, 02c3e57 |
+| Utilisation, densest 20 um bin | at most 65%, 80% | 58.6%, 69.2% | L14, 02c3e57 |
+| Predicted B0 ECO | at most 1,500 cells | 5 | L14, 02c3e57 |
+| Port registers about the mean clock arrival (project check) | within 47 ps | 35.9 ps at SS | L14, 02c3e57 |
+| Clock slew on every tree pin at TT (project check) | 60 ps | 56.5 ps | L14, 02c3e57 |
+| Overflow, router violations | none | 0, 0 | L14, 02c3e57 |
 | Hold buffers, B0 | under 10% of cell area | B0 not built | |
-| Cells | planned 50,000, ceiling 100,000 | 86,839 synthesized | C2, d9fb455 |
+| Cells | planned 50,000, ceiling 100,000 | 86,945 synthesized | L14, 02c3e57 |
 
-F3 and C2 ran on their commits; C2 is the CI command on a clean clone. L1 to L6 and the whole
-sign-off run W1 ran on copies of the working tree between commits 759511c and 16e8670 (RTL of the
-same afternoon, before the freeze), so their figures are not yet reproduced from a commit. The
-run table and the records are in `runs/`.
+F runs ran the sign-off command's function checks on their commit, and C4 is the CI command on a
+clean clone of f179437 with a bare environment (exit 0, 12 minutes). L14 is the layout of 02c3e57,
+W3 the whole sign-off run on it. The run table and the records are in `runs/`; `runs/signoff.csv`
+holds the main figures of the last whole run, which the sign-off command compares against.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `ece` |
-| `models/` | simulation models of the three SRAM macros and of the clock-gate cell for our own runs |
+| `models/` | simulation models of the three SRAM macros and of the kit cells that the RTL instantiates, for our own runs |
 | `tb/` | self-checking testbench and reference model |
 | `protocol/` | Murphi models of the read protocol and the decode pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) |
