@@ -8,8 +8,9 @@ split packets to ten nodes named by a placement table. On a read it collects the
 passes the data splits to the host as they arrive, closes the page at the eighth arrival and rebuilds
 up to two missing data splits. The NIC carries two instances, one per 200 Gb/s port.
 
-The block is one flat level, ``ece``, in ASAP7. The core clock runs at 1.06 GHz (0.943 ns) at SS
-(0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000 cells predates the rebuild
+The block is one flat level, ``ece``, in ASAP7, with no hardened partition inside it, so flat timing
+across a hierarchy does not apply: sign-off times the whole netlist at once. The core clock runs at
+1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000 cells predates the rebuild
 buffer, which adds about 8,200 flops and their multiplexers. Ports, the register map and the
 protocol rules that a testbench checks are given in *Wiarton-ECE interfaces*.
 
