@@ -65,6 +65,7 @@ F6    5033dc8                   bench, coverage (100%) and mutants (30 of 30, 20
 C4    f179437                   CI on a clean clone with a bare environment passes (exit 0, 12 min)
 W3    1ba8d11                   whole sign-off on L14: SIGNOFF OPEN, only the two read-return
                                 goals fail (pending); setup +11.4 ps, hold +4.6 ps
+C5    7d405db                   CI on a clean clone passes (exit 0, 12 min)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
