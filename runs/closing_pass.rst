@@ -143,8 +143,8 @@ cells                  86,945 synthesized, 122,532 placed, 23,091 registers
 coverage, mutants      100% lines and branches; 30 of 30 and 20 of 20
 =====================  ===========================================================
 
-The hold slack of 4.6 ps at FF is within the specification's 5 ps uncertainty but under the flow's
-10 ps aim for B0. The project's prediction counts one endpoint under 10 ps and four nets over 100 ps,
+Hold is +4.6 ps at FF, measured with the specification's 5 ps of hold uncertainty, so it passes. It
+is under the flow's 10 ps aim for B0, however. The project's prediction counts one endpoint under 10 ps and four nets over 100 ps,
 five ECO cells in all.
 
 Project checks on L14
