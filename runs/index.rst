@@ -22,6 +22,8 @@ L5    759511c .. 16e8670        global route    -37.4      n/m        +14.2     
 L6    759511c .. 16e8670        route, GDS      +7.1       n/m        +11.4     0            0          35,977      n/m
 C2    d9fb455                   placement       -219.9     -2,240     -6.8      n/m          n/m        n/m         86,839
 C3    fd2f283                   global route    -48.8      n/m        n/m       0            n/m        36,349      86,839
+P4    b064495                   placement       -114.2     -2,081     -7.8      n/m          n/m        n/m         86,981
+P5    8419830                   placement       -7.7       -17.2      n/m       n/m          n/m        n/m         87,301
 L8    b064495 + new flow        route, GDS      -13.5      n/m        +12.3     0            0          36,290      86,981
 L9    443b156                   route, GDS      +17.7      n/m        +6.0      0            0          36,282      87,301
 L14   02c3e57                   route, GDS      +1.7       n/m        +8.3      0            0          36,386      86,945
@@ -36,7 +38,8 @@ global route, and the DRC column gives the router's violations. C2 is CI on a cl
 commit; its placement runs no timing repair, and its worst path (net_cmd_valid, gated by the core
 reset synchronizer) is repaired in the clock-tree stage. C3 took C2's placement through the clock
 tree and global route with the scripts of fd2f283. L8 to L15 are described in the record of the
-closing pass; their area is the routed design area, and L14 is the layout of 02c3e57. The
+closing pass; their area is the routed design area, and L14 is the layout of 02c3e57. P4 and P5
+are the placements under L8 and L9, with no timing repair. The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -58,6 +61,7 @@ C2    d9fb455                   CI on a clean clone passes (exit 0): function pa
 W1    759511c .. 16e8670        whole sign-off on the GDS of L4: see the record of the layout pass
 F4    b064495                   bench, coverage and mutants (26 of 30, 19 of 20) pass; goals open
 F5    8419830                   as F4, the same five survivors
+P5x   8419830                   crossings alone on the placed netlist of P5: 7 of 7 pass
 W2    443b156                   whole sign-off on L9: FAIL on exceptions (3 unmatched raw-reset
                                 bounds), goals open, every other check passes
 F6    5033dc8                   bench, coverage (100%) and mutants (30 of 30, 20 of 20) pass; goals
