@@ -10,8 +10,10 @@ up to two missing data splits. The NIC carries two instances, one per 200 Gb/s p
 
 The block is one flat level, ``ece``, in ASAP7, with no hardened partition inside it, so flat timing
 across a hierarchy does not apply: sign-off times the whole netlist at once. The core clock runs at
-1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000 cells predates the rebuild
-buffer, which adds about 8,200 flops and their multiplexers. Ports, the register map and the
+1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000
+cells predates the rebuild buffer, which adds about 8,200 flops and their multiplexers. The planned
+size is about 87,000 cells, as the first synthesis counted (86,745, run P1), under the 100,000 of the
+sign-off limits. Ports, the register map and the
 protocol rules that a testbench checks are given in *Wiarton-ECE interfaces*.
 
 
@@ -123,8 +125,10 @@ the reset synchronizers resets synchronously and needs clock edges to do so. SRA
 ``sram_dec``, ``sram_enc`` and ``sram_meta``, and synchronizers behind ``sync_2ff`` and ``reset_sync``.
 
 The parameter LANES sets the number of GF byte lanes, and a 256-bit beat takes 32/LANES cycles in every
-datapath. Only LANES = 32 is built. LANES = 16, which the requirements accept at 256 cycles a page on
-eviction and one beat every two cycles on read return, is not built and has not been simulated.
+datapath. Only LANES = 32 is built, because the throughput targets (160 cycles a page on eviction, one
+beat a cycle on read return) need it. LANES = 16 is an accepted option of the requirements at 256
+cycles a page and one beat every two cycles. It would save lanes but not the rebuild buffer, so it
+would not bring the block near the first estimate. It is not built and has not been simulated.
 
 Port formatters
 ---------------
@@ -388,8 +392,10 @@ the synchronized core reset cross between them.
 The core clock enters at the centre of the north edge and is driven to a root buffer at the core
 centre, then balanced to four quadrants. Each unit's clock gate sits near its registers, and the
 accumulators' gates sit at the head of their slice channels in the centre band. Clock nets are routed
-on M4 to M7, mostly on M5 and M6, and clock-pin slew stays under 60 ps at the typical corner. The ring
-clock has its own small tree in the north-west corner.
+on M4 to M7, mostly on M5 and M6. The tree is built to 35 ps of estimated slew at SS, and the sign-off
+command holds the slew at every clock pin of a register or macro under 60 ps. The constraints set no
+max transition on clock paths, so no check of our own reads the slew at the other pins of the tree.
+The ring clock has its own small tree in the north-west corner.
 
 The tree builder balances gated branches only coarsely. After the tree is built the flow measures each
 gate's subtree latency and pads the faster gate outputs until the port registers sit within 30 ps of
@@ -513,9 +519,22 @@ total                                       25,900
 25,900 um2 at 52% gives a core of about 49,800 um2, or 274 x 182 um at 1.5 to 1. In ASAP7 rows of
 0.270 um and sites of 0.054 um, that is 674 rows of about 5,070 sites. The rebuild buffer adds about
 8,200 flops (about 3,000 um2), which the estimate above predates. With it the core grows to about
-55,500 um2, or 289 x 192 um. The flow replaces both estimates by the synthesized area. It divides
-cells plus macros by 0.52, rounds the height to a whole number of 8-row steps (2.16 um) and sets the
-width to 1.5 times the height, rounded to two sites.
+55,500 um2, or 289 x 192 um.
+
+At RTL freeze the synthesized netlist held 13,731 um2 of cells and 17,694 um2 of macros. Divided by
+0.52 that is 60,433 um2. The height is rounded to a whole number of 8-row steps (2.16 um, also a
+multiple of the M4 pitch) and the width to 1.5 times the height in steps of two sites:
+
+=================  =====================  ============
+item               size (um)              area (um2)
+=================  =====================  ============
+core               301.32 x 200.88        60,529
+die                305.64 x 205.20        62,717
+=================  =====================  ============
+
+The core margin is 2.16 um on every side. These figures are fixed in the floorplan settings, so a later
+netlist keeps the outline, and the floorplan stage prints the utilisation that it reaches in it. The
+die area is also a goal of the sign-off limits (at most 62,718 um2).
 
 Rows and slices
 ---------------
@@ -612,8 +631,8 @@ ring\_          north    40%, 4.0 ns     5.97 ns                       about 5.7
 ==============  =======  ==============  ============================  ====================
 
 Because the host side leaves about 300 ps inside, every host port bit has its own register at the
-west edge. Port registers must sit within 47 ps (5% of the period) of the mean clock arrival at every
-corner, and we aim at 30 ps.
+west edge. Port registers must sit within 47 ps (5% of the period) or 30 ps of the mean clock arrival
+at every corner, which the sign-off command's clocks check measures, and we aim at 30 ps.
 
 Read-modify-write loop
 ----------------------

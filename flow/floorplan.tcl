@@ -2,8 +2,7 @@ set start_netlist [file join [file dirname [info script]] .. build ece synth ece
 source [file join [file dirname [info script]] open.tcl]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilisation, 1.5 times as wide
-# as it is tall. Its height is a whole number of rows that is also a multiple of the M4 pitch.
+# The core is the one fixed at RTL freeze. Its utilisation by this netlist is printed for the record.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -17,11 +16,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set width_step [expr {2 * $site_width}]
-set core_width [expr {round($aspect_ratio * $core_height / $width_step) * $width_step}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilisation %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -42,7 +42,10 @@ set dont_use_cells {
 set slvt_share_limit 0.25               ;# of all cells
 
 # FLOORPLAN
-set utilisation 0.52                    ;# cells and macros over the core
+# The outline was fixed at RTL freeze from the frozen netlist, so that a later netlist keeps it.
+set core_width 301.32
+set core_height 200.88
+set utilisation 0.52                    ;# cells and macros over the core, at the freeze
 set utilisation_ceiling 0.65            ;# of the closed block, so that ECO cells still legalise
 set aspect_ratio 1.5                    ;# width over height
 set core_margin 2.16                    ;# a multiple of the row height and the M4 pitch

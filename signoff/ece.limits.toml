@@ -78,3 +78,8 @@ max = 160
 [[goal]]
 figure = "bench_read_cycles_per_beat"    # FIGURE read_cycles_per_beat, sustained read return
 max = 1.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                  # die 305.64 x 205.20 um: 52% starting utilisation, 1.5:1
+max = 62718
