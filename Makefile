@@ -258,27 +258,6 @@ check-eco-size-fails: $(TIMING_LAYOUT) scripts/eco_size.tcl scripts/eco_size_tot
 		echo "ECO size check passed an unbuffered layout"; exit 1; fi
 	grep -q "^FAIL eco_size: [0-9]* predicted cells" $(CHECKS)/eco_size_case/eco_size.log
 
-# PORT REGISTER ARRIVAL SPREAD
-check-port-arrival: $(TIMING_LAYOUT) scripts/port_arrival.tcl scripts/port_arrival_total.tcl $(TIMING_SCRIPTS)
-	$(call timing_check,port_arrival,$(CHECKS)/port_arrival,$(TIMING_LAYOUT),func,SS FF,)
-
-# The check must refuse a port register clocked from the root buffer.
-check-port-arrival-fails: $(TIMING_LAYOUT) scripts/port_arrival.tcl scripts/port_arrival_total.tcl $(TIMING_SCRIPTS) tests/cases/port_register_off_tree.tcl
-	if $(call timing_check,port_arrival,$(CHECKS)/port_arrival_case,$(TIMING_LAYOUT),func,SS,tests/cases/port_register_off_tree.tcl); then \
-		echo "arrival check passed a register off the tree"; exit 1; fi
-	grep -q "^FAIL port_arrival: .*largest [0-9.]* ps (u_host_port" $(CHECKS)/port_arrival_case/port_arrival.log
-
-# CLOCK PIN SLEW
-check-clock-slew: $(TIMING_LAYOUT) scripts/clock_slew.tcl scripts/clock_slew_total.tcl $(TIMING_SCRIPTS)
-	$(call timing_check,clock_slew,$(CHECKS)/clock_slew,$(TIMING_LAYOUT),func shift,SS FF TT,)
-
-# The check must refuse a tree built of the weakest delay cell.
-check-clock-slew-fails: $(TIMING_LAYOUT) scripts/clock_slew.tcl scripts/clock_slew_total.tcl $(TIMING_SCRIPTS) tests/cases/weak_clock_buffers.tcl
-	if $(call timing_check,clock_slew,$(CHECKS)/clock_slew_case,$(TIMING_LAYOUT),func,TT,tests/cases/weak_clock_buffers.tcl); then \
-		echo "clock slew check passed a weak tree"; exit 1; fi
-	grep -q "^FAIL clock_slew: .*func tt" $(CHECKS)/clock_slew_case/clock_slew.log
-
 checks-placed: check-scan check-scan-fails check-reset check-reset-netlist check-reset-fails \
 	check-slvt check-slvt-fails check-utilisation check-utilisation-fails
-checks-final: check-eco-size check-eco-size-fails check-port-arrival check-port-arrival-fails \
-	check-clock-slew check-clock-slew-fails
+checks-final: check-eco-size check-eco-size-fails

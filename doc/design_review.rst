@@ -96,8 +96,8 @@ marked planned does not exist yet.
      - medium
      - After the tree is built, each gate's subtree latency is measured and the faster gate outputs
        are padded until the port registers sit within about 30 ps at SS and FF.
-     - Port-register arrival check after the tree (``make check-port-arrival``): 43.4 ps at SS in run
-       L6, against 47 ps. Sign-off's clocks check passed in run W1.
+     - The sign-off command's clocks check, which holds the port registers within 5% of the period or
+       30 ps of their mean arrival at every corner. It passed in runs W1 to W3.
    * - R2-1
      - A page fails after some of its data beats are admitted. If the error record went out at once,
        it could overtake those beats on the way to host_rd, and the host would see data of a page it
