@@ -115,11 +115,19 @@ $(BUILD)/final/ece.gds: $(BUILD)/final/ece.def flow/gds.py
 	$(call stream_gds,$(@D)/stream.txt,$<,$@,$(@D)/gds.log)
 	test -s $@
 
-# PICTURE OF THE LATEST STAGE
-picture: $(BUILD)/final/ece.png
+# PICTURES OF THE FINAL LAYOUT
+# The placement by unit and the routed layout. doc/layout.png and doc/layout_routed.png are copies
+# of these two, taken by hand after make picture on a new final layout.
+picture: $(BUILD)/final/ece.png $(BUILD)/final/ece_routed.png
 
-$(BUILD)/final/ece.png: $(BUILD)/final/ece.def flow/picture.tcl
-	PICTURE_STAGE=final $(call open_layout,flow/picture.tcl,$(@D)/picture.log)
+$(BUILD)/final/ece.png: $(BUILD)/final/ece.def flow/picture.py
+	rm -f $@
+	$(PYTHON_KLAYOUT) flow/picture.py $(@D)/stream.txt $< $@ 2>&1 | tee $(@D)/picture.log
+	test -s $@
+
+$(BUILD)/final/ece_routed.png: $(BUILD)/final/ece.def flow/picture.tcl flow/settings.tcl
+	rm -f $@
+	$(call open_layout,flow/picture.tcl,$(@D)/picture_routed.log)
 	test -s $@
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
