@@ -130,6 +130,86 @@ $(BUILD)/final/ece_routed.png: $(BUILD)/final/ece.def flow/picture.tcl flow/sett
 	$(call open_layout,flow/picture.tcl,$(@D)/picture_routed.log)
 	test -s $@
 
+# HAND-OFF VIEWS
+# Each level is written from its own final layout, A0 (ece) from this flow and B0 (ece_b0) from its
+# ECO. A timing session loads one corner and one mode, and its log stays in build/LEVEL/handoff.
+VIEW_LEVELS := ece ece_b0
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
+ece_func_sdc := constraints/func.sdc
+ece_shift_sdc := constraints/shift.sdc
+ece_b0_func_sdc := constraints/func_b0.sdc
+ece_b0_shift_sdc := constraints/shift_b0.sdc
+
+.PHONY: views $(addprefix views-,$(VIEW_LEVELS))
+views: $(addprefix views-,$(VIEW_LEVELS))
+
+# The sessions are small, so four threads serve, and the flow's stages that a view waits for keep
+# their own count.
+$(foreach level,$(VIEW_LEVELS),build/$(level)/views/%): private THREADS := 4
+
+# $(1): level
+define view_level
+views-$(1): build/$(1)/views/ece.gds build/$(1)/views/ece.v build/$(1)/views/ece.lef \
+	$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/ece_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),build/$(1)/views/ece_$(mode).sdc \
+		$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/ece_$(mode)_$(corner).lib))
+
+build/$(1)/views/ece.gds: build/$(1)/final/ece.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# The final stage writes its netlist and database beside the DEF.
+build/$(1)/views/ece.v: build/$(1)/final/ece.def
+	mkdir -p $$(@D)
+	test -s $$(<D)/ece.v
+	cp $$(<D)/ece.v $$@
+
+build/$(1)/views/ece.lef: build/$(1)/final/ece.def $(VIEW_SCRIPTS)
+	rm -f $$@
+	test -s $$(<D)/ece.odb
+	mkdir -p build/$(1)/handoff
+	VIEW_LEVEL=$(1) VIEW_STEP=lef $$(call layout,flow/views.tcl,build/$(1)/handoff/lef.log)
+	test -s $$@
+
+build/$(1)/views/ece_%.spef: build/$(1)/final/ece.def $(VIEW_SCRIPTS)
+	rm -f $$@
+	test -s $$(<D)/ece.odb
+	mkdir -p build/$(1)/handoff
+	VIEW_LEVEL=$(1) VIEW_STEP=spef VIEW_CORNER=$$* $$(call layout,flow/views.tcl,build/$(1)/handoff/spef_$$*.log)
+	test -s $$@
+endef
+
+# $(1): level, $(2): mode
+define view_mode
+# The model writer can count the clock port's driving cell into every arc, so the model is written
+# from a copy of the constraints without set_driving_cell. B0's constraints source A0's, which the
+# copy takes in place of the source line.
+build/$(1)/handoff/$(2)_model.sdc: $($(1)_$(2)_sdc) constraints/$(2).sdc
+	mkdir -p $$(@D)
+	sed -e '/^source .*info script.* $(2)\.sdc\]$$$$/{r constraints/$(2).sdc' -e 'd}' $$< | \
+		grep -v '^[[:space:]]*set_driving_cell' > $$@
+	! grep -q '^[^#]*set_driving_cell' $$@
+
+build/$(1)/views/ece_$(2)_%.lib: build/$(1)/views/ece_%.spef build/$(1)/handoff/$(2)_model.sdc $(VIEW_SCRIPTS)
+	rm -f $$@
+	VIEW_LEVEL=$(1) VIEW_STEP=model VIEW_CORNER=$$* VIEW_MODE=$(2) VIEW_CONSTRAINTS=build/$(1)/handoff/$(2)_model.sdc \
+		$$(call layout,flow/views.tcl,build/$(1)/handoff/model_$(2)_$$*.log)
+	test -s $$@
+
+# The constraints are written back at SS, with the reference pins of the routed tree.
+build/$(1)/views/ece_$(2).sdc: build/$(1)/views/ece_ss.spef $($(1)_$(2)_sdc) $(VIEW_SCRIPTS)
+	rm -f $$@
+	mkdir -p build/$(1)/handoff
+	VIEW_LEVEL=$(1) VIEW_STEP=sdc VIEW_CORNER=ss VIEW_MODE=$(2) VIEW_CONSTRAINTS=$($(1)_$(2)_sdc) \
+		$$(call layout,flow/views.tcl,build/$(1)/handoff/sdc_$(2).log)
+	test -s $$@
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(level),$(mode)))))
+
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 equivalence: $(BUILD)/equivalence/passed
 

@@ -26,7 +26,9 @@ north    core_clk, ring_clk, core_rst_n, ring_rst_n, test_mode, scan_en,        
 =======  ====================================================================  =====
 
 The host DMA engine sits across the die from the block, and the network side next to its east edge.
-Supply pins are the block's M7 straps. Signals use M2 to M7 inside the block.
+Supply pins are the block's M7 straps. Signals use M2 to M7 inside the block. The south edge has no
+pins. West and east pins are on M4, north pins on M5, all at the die edge and at least two tracks
+apart. The densest field is the south half of the west edge, 464 pins in about 86 um.
 
 
 Clocks
@@ -36,9 +38,22 @@ Clocks
 - ring_clk: 10 ns (100 MHz), asynchronous to core_clk.
 - In scan shift the tester drives both clocks at 10 ns.
 
-Port budgets count from the mean arrival of core_clk at the block's port registers, which the timing
-view gives as the clock pin's latency. The chip's clock tree must balance the registers that talk to
-the block against that latency.
+Port budgets count from the mean arrival of each clock at the block's port registers. In W3, the
+whole sign-off on layout L14 (of commit 02c3e57), the core_clk latency of the block's registers
+was 352 ps at SS, and the project's port arrival check on L14 found every port register within
+35.9 ps of it at SS. The chip's clock tree must balance the registers that talk to the block against
+that latency, at every corner. The Liberty views give the earliest and latest arrival at the block's
+sinks, with the block's derates:
+
+=========  ==================  ==================  ==================
+clock      SS (ps)             TT (ps)             FF (ps)
+=========  ==================  ==================  ==================
+core_clk   272 to 360          207 to 277          170 to 230
+ring_clk   55 to 62            43 to 48            35 to 39
+=========  ==================  ==================  ==================
+
+These are read at a 20 ps transition on the clock pin, from the views that ``make views-ece`` wrote
+on layout L14.
 
 
 Port budgets
@@ -48,6 +63,8 @@ The block takes the remainder of the period inside. The chip may use the outside
 logic and wire, from its launching register to the block's pin for inputs, and from the block's pin to
 its capturing register for outputs.
 
+In functional use each interface has its own share of its clock's period:
+
 =============================  ===============  ==============  ===========================
 interface                      clock            outside share   outside time
 =============================  ===============  ==============  ===========================
@@ -55,14 +72,28 @@ host_ev, host_cp, host_rq,     core_clk         65%             613 ps
 host_rd (west)
 net_tx, net_cmd, net_rx        core_clk         45%             424 ps
 (east)
-ring_in, ring_out (north)      ring_clk         40%             4.0 ns
+ring_in, ring_out, ring_id     ring_clk         40%             4.0 ns
+(north)
+test_mode, scan_en, scan_in    core_clk         40%             377 ps
+and scan_out of chains 0 to
+14
+scan_in[15], scan_out[15]      ring_clk         40%             4.0 ns
 =============================  ===============  ==============  ===========================
+
+In scan shift every port has 40% of the 10 ns shift period outside (4.0 ns), against core_clk for
+the host and network ports, core_rst_n, test_mode, scan_en and chains 0 to 14, and against ring_clk
+for the ring ports, ring_id, ring_rst_n and chain 15.
 
 Hold is checked with minimum input and output delays of 0 from the mean clock arrival. An input must
 therefore not change before the clock edge has reached the block's port registers, and an output may
 change right after that edge. The host side has no room for repeater flops in its
 channel, so the block registers every host bit at its west edge and leaves the whole 65% to the chip.
 ring_id, test_mode and scan_en are static in functional use.
+
+A0 was signed off with a BUFx4f_ASAP7_75t_R driving every input, 4 fF on every output and a 150 ps
+transition limit, which B0's constraints lower to 100 ps. The Liberty views hold the real pin capacitances
+and tables over a wider range of transition and load, so the chip's timing run checks its own drivers
+and loads with them.
 
 
 Resets
@@ -81,6 +112,11 @@ Each reset must be held low for at least 50 ns, which is 5 ring_clk periods and 
 periods, with both clocks running. The ring side needs that long to see a core reset through its
 synchronizer and abort a pending ring request, and the ring handshake needs it to return to idle after a
 ring reset. Both resets may be asserted together.
+
+The block bounds each raw reset from its pin to the clear pins of the synchronizers and pin reset
+stages to one core period (943 ps) and gives it no hold check, because release is retimed by two
+flops in each domain. The functional Liberty views nevertheless show setup checks from both reset
+pins to the clocks. The chip can time both pins as asynchronous inputs, for the same reason.
 
 The network side must take the same core reset, so that it drops every read outstanding to the block.
 After a core reset, software reads STATUS, which shows that the core domain was reset, and loads the
@@ -138,27 +174,128 @@ both test_mode and scan_en must be 0.
 Power
 =====
 
-The macros are estimated at 66 mW of active power (6 mW for each of eight 256x128 macros, 4 mW for each
-of four 64x256 macros and 2 mW for the register file). The block holds its own static drop under 3% per
-rail and aims at 2%. The chip's own drop adds to the block's, so the chip must share out its limit
-between the two levels.
+The block has one supply. VDD and VSS are each 14 M7 straps, 0.544 um wide at a 21.6 um pitch, that
+run the full height of the block. The drop below was computed with ideal supplies at the 42 M7 pin
+shapes of each rail, so the chip's grid must connect to every strap from M8.
+
+=====================================  =============================  ======
+figure                                 value                          run
+=====================================  =============================  ======
+power on the testbench's workload      136.3 mW (estimate)            W3
+of which the macros                    91.5 mW (estimate)             W3
+of which the clock network             9.9 mW                         W3
+of which leakage                       1.8 mW                         W3
+static IR drop, VDD                    1.79%, 12.5 mV (estimate)      W3
+static IR drop, VSS                    1.88%, 13.2 mV (estimate)      W3
+=====================================  =============================  ======
+
+The macros' share comes from their typical-only models and from the specification's estimate of
+66 mW of active power (6 mW for each of eight 256x128 macros, 4 mW for each of four 64x256 macros and
+2 mW for the register file), so the total and the drop are estimates. The block holds its own static
+drop under 3% per rail and aims at 2%. The chip's own drop adds to the block's, so the chip
+must share out its limit between the two levels.
+
+
+Keep-outs
+=========
+
+The block is 305.64 um wide and 205.2 um high (62,717 um2), with its origin at the south-west
+corner. Its abstract blocks every layer that it uses, M1 to M7 and the threshold-voltage layers, over
+the whole outline. The chip places no cell inside the outline and routes over the block on M8 and M9
+only, which it shares between its own grid and its signals. Wires reach the signal pins from outside
+the edge on the pin's own layer, so the chip must leave room along the west and east edges for the
+M4 pin fields and along the north edge for the M5 pins. The abstract sets no halo of its own.
+
+The SRAM macros lie inside the block, under its own grid, and need nothing from the chip.
+
+
+What the chip must provide
+==========================
+
+- core_clk and ring_clk at the north edge, at the periods under Clocks, with a tree that balances the
+  chip's registers on the block's ports against the block's insertion delay at every corner.
+- The outside shares of the port budgets, with inputs held until the clock edge has reached the
+  block's port registers.
+- Inputs driven and outputs loaded within the Liberty views' tables and the transition limit.
+- core_rst_n and ring_rst_n as under Resets, and the same core reset to the network side.
+- ring_id tied to a constant of its own, and test_mode and scan_en at 0 in functional use.
+- VDD and VSS on every M7 strap, with the chip's own drop inside its share of the 3% per rail.
+- The ordering rules above, which the block does not check.
+- The keep-outs above, and room at the west, east and north edges for the pin fields.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of both revisions, and ``make views-ece`` or ``make views-ece_b0``
+writes one. None of them is kept in the repository. A0 is level ``ece``, built by the flow into
+``build/ece``. B0 is level ``ece_b0``, whose final layout comes from the ECO into
+``build/ece_b0/final`` and whose constraints are ``constraints/func_b0.sdc`` and
+``constraints/shift_b0.sdc``. Each level's views go into ``build/LEVEL/views``, and the logs of the
+sessions that wrote them into ``build/LEVEL/handoff``.
+
+=====================  ===================================  ================================================
+view                   file in build/LEVEL/views            made from
+=====================  ===================================  ================================================
+layout                 ``ece.gds``                          a copy of the final GDS
+abstract               ``ece.lef``                          the final layout, every used layer blocked
+timing, functional     ``ece_func_ss.lib``,                 the final layout and its SPEF, one corner and
+                       ``ece_func_tt.lib``,                 one mode in each session
+                       ``ece_func_ff.lib``
+timing, scan shift     ``ece_shift_ss.lib``,                as above
+                       ``ece_shift_tt.lib``,
+                       ``ece_shift_ff.lib``
+netlist                ``ece.v``                            a copy of the final netlist
+parasitics             ``ece_ss.spef``, ``ece_tt.spef``,    extraction of the final layout, one session a
+                       ``ece_ff.spef``                      corner
+constraints            ``ece_func.sdc``, ``ece_shift.sdc``  the mode's constraints as read at SS on the
+                                                            final layout, written back
+=====================  ===================================  ================================================
+
+Each Liberty view is written in a session that holds one corner alone. With several corners loaded,
+the fast view takes the slow corner's clock-to-output and hides hold misses at the next level. The
+views are written from a copy of the mode's constraints without set_driving_cell, because the model
+writer can count the clock port's driving cell into every arc. On layout L14 a functional FF view
+written from the full constraints came out the same, so the copy is only a guard there. The views hold the ports' setup and hold checks against
+the clock pins, the clock-to-output of each output, the insertion delay of each clock and the pin
+capacitances. The model writer leaves out exceptions given with -through or -to, such as the bounds
+into the synchronizers' first stages and the resets' bound to the clear pins, and warns that the
+views may be tighter than the block's constraints there. Hold at the ports is large and positive,
+because the block's tree is long. At SS on layout L14, for example, host_ev_data[0] must arrive no
+later than 122 ps after the capturing edge reaches the block's clock pin, and stay until 225 ps after
+it. Paths into and out of the macros are timed with the macros' typical views and 10% derates, so
+the views are estimates there.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same values. The netlist
+holds the 698,919 filler cells of the final layout, which have no function and no model, and leaves
+out the tap cells. The constraints as written need no helper script, since each port budget names
+the register clock pin that was nearest the mean arrival at SS. The sign-off chooses that pin at each
+corner.
+
+A step fails and leaves no file when its layout or constraints are missing, or when the layout
+program stops on an error. A0's views follow the final stage, so on a clean checkout
+``make views-ece`` first builds the level from the RTL. B0's steps fail until its layout and
+constraints exist, and ``make views`` with them. On layout L14, ``make -j2 views-ece`` wrote about
+810 MB in 73 s with two sessions at once: the GDS 201 MB, each SPEF 179 MB, the netlist 43 MB, each
+Liberty view 4.5 MB, each SDC 0.8 MB and the abstract 0.3 MB.
 
 
 What is delivered
 =================
 
 The repository holds the RTL, its testbench, the protocol models, the constraints by mode, the
-sign-off configuration, the project's own checks, these documents and the A0 flow from synthesis
-through scan insertion, placement, clock tree and routing to GDS. The SRAM macros are empty cells in
-the GDS, because the kit has no layout for them.
+sign-off configuration, the project's own checks, these documents, the A0 flow from synthesis
+through scan insertion, placement, clock tree and routing to GDS, and the rules that write the
+hand-off views. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
 
 Not delivered, or not yet built:
 
-- the B0 ECO,
-- the hand-off views other than GDS (LEF, Liberty, netlist, SPEF and SDC), which the Makefile is to
-  build for A0 and B0 from a clean checkout,
+- the B0 ECO, its constraints and so its views,
 - LANES = 16, since the block is built for 32 lanes only,
 - the fallback that moves the accumulator write-back two cycles later, with its reservation table.
+
+The hand-off views of A0 were written on layout L14 only. No chip-level run has read them, and
+whether the chip's timing with the views matches flat timing of the block has not been checked.
 
 The README lists the targets against the measured results and the runs that made them, and says
 whether the block is signed off.
