@@ -227,7 +227,7 @@ early: build/signoff/early/passed
 
 EARLY_RUN = $(call early_signoff,$(BUILD)/place/ece.def,build/signoff/early/run)
 
-build/signoff/early/inputs.sha256: $(BUILD)/place/ece.def constraints/shift.sdc signoff/ece.toml signoff/ece.limits.toml design.json $(RTL_FILES) $(FLOW_COMMON) FORCE
+build/signoff/early/inputs.sha256: $(BUILD)/place/ece.def constraints/shift.sdc signoff/ece.toml signoff/design.toml signoff/ece.limits.toml design.json $(RTL_FILES) $(FLOW_COMMON) FORCE
 	$(call update_stamp,$(EARLY_RUN))
 
 build/signoff/early/passed: build/signoff/early/inputs.sha256
@@ -251,14 +251,111 @@ check-floorplan-fails: $(BUILD)/place/ece.def scripts/check_floorplan.tcl tests/
 # Run after the testbench.
 ci: function synth place equivalence early check-floorplan check-floorplan-fails
 
+# B0 ECO
+# B0 is an ECO on the routed A0 database. Its script reads A0's final stage and writes only into
+# its own folder, which the checksums of A0's final files, taken before and compared after, confirm.
+B0_BUILD := build/ece_b0
+A0_FINAL := $(BUILD)/final/ece.odb $(BUILD)/final/ece.def $(BUILD)/final/ece.v $(BUILD)/final/ece.gds
+ECO_SCRIPTS := eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/final.tcl $(STAGE_SCRIPTS)
+
+b0: $(B0_BUILD)/final/ece.gds
+
+$(B0_BUILD)/eco/inputs.sha256: $(BUILD)/final/ece.def $(ECO_SCRIPTS) FORCE
+	$(call update_stamp,$(call layout,eco/b0.tcl,))
+
+$(B0_BUILD)/final/ece.def: $(B0_BUILD)/eco/inputs.sha256 $(BUILD)/final/ece.gds
+	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds
+	sha256sum $(A0_FINAL) > $(B0_BUILD)/eco/a0_final.sha256
+	$(call layout,eco/b0.tcl,$(B0_BUILD)/eco/eco.log)
+	test -s $@
+	sha256sum -c $(B0_BUILD)/eco/a0_final.sha256
+
+$(B0_BUILD)/final/ece.gds: $(B0_BUILD)/final/ece.def flow/gds.py
+	$(call stream_gds,$(BUILD)/final/stream.txt,$<,$@,$(@D)/gds.log)
+	test -s $@
+	sha256sum -c $(B0_BUILD)/eco/a0_final.sha256
+
+# Timing of A0 and B0 under both revisions' constraints, for the ECO record. Each line is one
+# session of one mode at one corner, as sign-off times them; run with -j for several at once.
+ECO_TIMING_LINES := $(foreach layout,a0 b0,$(foreach sdc,func shift func_b0 shift_b0,$(foreach corner,SS TT FF, \
+	$(B0_BUILD)/eco/timing/$(layout)_$(sdc)_$(corner).txt)))
+eco-timing: $(B0_BUILD)/eco/timing.txt
+
+$(B0_BUILD)/eco/timing.txt: $(ECO_TIMING_LINES)
+	printf '%-22s %-6s %9s %9s %9s %9s  %s\n' layout_constraints corner setup_ps hold_ps slew_ps limit_ps slew_pin > $@
+	cat $^ >> $@
+
+$(B0_BUILD)/eco/timing/%.txt: private THREADS := 2
+$(B0_BUILD)/eco/timing/%.txt: $(B0_BUILD)/final/ece.def eco/timing.tcl constraints/func.sdc constraints/shift.sdc \
+	constraints/func_b0.sdc constraints/shift_b0.sdc
+	mkdir -p $(@D)
+	rm -f $@
+	layout=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); sdc=$(patsubst a0_%,%,$(patsubst b0_%,%,$(basename $*))); \
+	sdc=$${sdc%_$$corner}; \
+	LAYOUT=$$([ $$layout = a0 ] && echo $(BUILD)/final/ece.odb || echo $(B0_BUILD)/final/ece.odb) \
+	SPEF=$(B0_BUILD)/eco/$$layout.spef SDC=constraints/$$sdc.sdc CORNER=$$corner TABLE=$@ LABEL=$${layout}_$$sdc \
+		$(call layout,eco/timing.tcl,$(@D)/$*.log)
+	test -s $@
+
+# EQUIVALENCE OF B0 WITH THE UNCHANGED RTL
+equivalence-b0: $(B0_BUILD)/equivalence/passed
+
+EQUIVALENCE_B0_RUN = $(call equivalence,$(realpath build)/ece_b0/equivalence/run,$(abspath $(RTL_FILES)),$(abspath $(B0_BUILD)/final/ece_noscan.v),$(abspath $(BUILD)/synth/stages))
+
+$(B0_BUILD)/equivalence/inputs.sha256: $(B0_BUILD)/final/ece.def $(RTL_FILES) $(EQUIVALENCE_SCRIPTS) FORCE
+	$(call update_stamp,$(EQUIVALENCE_B0_RUN))
+
+$(B0_BUILD)/equivalence/passed: $(B0_BUILD)/equivalence/inputs.sha256
+	$(EQUIVALENCE_B0_RUN)
+	cp $< $@
+
+# B0 TARGETS
+# The ECO's size, moves and frozen grid against A0, the hold buffers' share of the cell area and
+# the SLVT share. Each is seen to fail on a bad input.
+B0_CHECKS := $(B0_BUILD)/checks
+
+check-eco-change: $(BUILD)/final/ece.def $(B0_BUILD)/final/ece.def scripts/eco_change.tcl
+	mkdir -p $(B0_CHECKS)
+	tclsh scripts/eco_change.tcl $(BUILD)/final/ece.def $(B0_BUILD)/final/ece.def 2>&1 | tee $(B0_CHECKS)/eco_change.log
+	grep -q '^PASS eco_change:' $(B0_CHECKS)/eco_change.log
+
+# The check must refuse a B0 in which one cell of A0 moved 3 um.
+check-eco-change-fails: $(BUILD)/final/ece.def $(B0_BUILD)/final/ece.def scripts/eco_change.tcl tests/cases/eco_moved_cell.tcl
+	mkdir -p $(B0_CHECKS)/eco_change_case
+	tclsh tests/cases/eco_moved_cell.tcl $(B0_BUILD)/final/ece.def $(B0_CHECKS)/eco_change_case/moved.def
+	if tclsh scripts/eco_change.tcl $(BUILD)/final/ece.def $(B0_CHECKS)/eco_change_case/moved.def > $(B0_CHECKS)/eco_change_case/eco_change.log 2>&1; then \
+		echo "ECO change check passed a 3 um move"; exit 1; fi
+	grep -q "^FAIL eco_change: a cell moved more than 2.0 um: .*largest move 3.000 um" $(B0_CHECKS)/eco_change_case/eco_change.log
+	rm $(B0_CHECKS)/eco_change_case/moved.def
+
+check-hold-area: $(B0_BUILD)/final/ece.def scripts/hold_area.tcl
+	mkdir -p $(B0_CHECKS)
+	tclsh scripts/hold_area.tcl $(B0_BUILD)/final/ece.def 2>&1 | tee $(B0_CHECKS)/hold_area.log
+	grep -q '^PASS hold_area:' $(B0_CHECKS)/hold_area.log
+
+# The check must refuse a layout whose hold buffer takes 18% of the cell area.
+check-hold-area-fails: scripts/hold_area.tcl tests/cases/hold_heavy.def
+	mkdir -p $(B0_CHECKS)
+	if tclsh scripts/hold_area.tcl tests/cases/hold_heavy.def > $(B0_CHECKS)/hold_area_case.log 2>&1; then \
+		echo "hold area check passed 18%"; exit 1; fi
+	grep -q "^FAIL hold_area: 1 hold buffers, .* (17.86%)" $(B0_CHECKS)/hold_area_case.log
+
+check-slvt-b0: $(B0_BUILD)/final/ece.def scripts/slvt_share.tcl
+	$(call slvt_share,$(B0_CHECKS)/slvt_share.log,$(B0_BUILD)/final/ece.def)
+
+checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
+	check-slvt-fails equivalence-b0
+
 # SIGN-OFF
-# The whole level from the RTL to the GDS, then the sign-off command and the project's own checks
-# on it. Both run even when the other fails. Only one whole sign-off runs at a time, since it takes
-# most of the machine's memory.
-signoff: gds
+# Both revisions from the RTL to the GDS, then the sign-off command and the project's own checks
+# on each. Every part runs even when another fails. Only one whole sign-off runs at a time, since it
+# takes most of the machine's memory.
+signoff: gds b0
 	status=0; \
-	$(call full_signoff,build/signoff/full) || status=1; \
+	$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
 	$(MAKE) checks-placed checks-final || status=1; \
+	$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) || status=1; \
+	$(MAKE) checks-b0 || status=1; \
 	exit $$status
 
 FORCE:
@@ -289,7 +386,8 @@ TIMING_SCRIPTS := scripts/timing_session.tcl flow/settings.tcl constraints/func.
 
 .PHONY: checks-placed checks-final check-scan check-scan-fails check-reset check-reset-netlist check-reset-fails \
 	check-slvt check-slvt-fails check-utilisation check-utilisation-fails check-eco-size check-eco-size-fails \
-	check-port-arrival check-port-arrival-fails check-clock-slew check-clock-slew-fails
+	b0 eco-timing check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
+	checks-b0 equivalence-b0
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: $(SCAN_NETLIST) $(SCAN_LISTING) scripts/scan_shift_tb.sv

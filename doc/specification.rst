@@ -684,6 +684,32 @@ margins, while A0's constraints keep the specification's 150 ps and 5 ps:
 The ECO freezes clock tree, macros, pins, power grid and outline. It may move no existing cell more than
 2 um, and its netlist is proved equivalent to the unchanged RTL.
 
+B0 ECO
+------
+
+B0 is built by ``eco/b0.tcl`` from A0's routed and filled database, with the same RTL and netlist
+and B0's own constraints (``constraints/func_b0.sdc`` and ``shift_b0.sdc``, which read A0's and then
+set 10 ps of hold uncertainty and a 100 ps transition limit). It writes only into ``build/ece_b0``.
+The steps are:
+
+1. Extract A0's wires and record every cell's master and place.
+2. Remove the fillers and repair transitions by sizing and buffering, to 90 ps (10% of the limit in
+   hand), in both modes with scan_en and test_mode free. Clock nets are not touched.
+3. Repair hold to 15 ps at FF, 5 ps over B0's uncertainty because the layout's extraction read hold
+   up to 4 ps better than sign-off's on A0 (run W3). The repair adds delay buffers at the capture
+   pins and moves no cell.
+4. Return every cell of A0 to its place and legalise the added and resized cells, letting neighbours
+   give way by at most 1 um in each axis. Clock tree cells, taps and macros are held.
+5. Remove the wires of every net that meets a changed or moved cell and route those nets again.
+6. Fill, save, extract, and write the change list (``build/ece_b0/eco/changes.txt``) with each cell's
+   class (transition or hold), and a netlist without the scan outputs for the equivalence check.
+
+The script stops when it changes more than 3,000 cells or moves a cell of A0 more than 2 um (x plus
+y). The same limits, the unchanged die and power grid, the hold buffers' share of the cell area and
+the SLVT share are measured again by our own checks on B0's final DEF, and the sign-off
+configuration ``signoff/ece_b0.toml`` keeps ports, logic, clock tree, pins, pin order and outline
+frozen against A0's final DEF. No RTL or test change is needed for B0, so ``eco/`` holds no patch.
+
 
 Integration rules
 =================

@@ -1,0 +1,205 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# B0 starts from the routed and filled A0 database and writes only into its own folder.
+set start_stage final
+set eco_dir [file join $design_root build ece_b0 eco]
+file mkdir $eco_dir
+source [file join $design_root flow open.tcl]
+
+# The settings that open.tcl reads name A0's constraints, so B0's are set after it.
+set func_sdc [file join $design_root constraints func_b0.sdc]
+set shift_sdc [file join $design_root constraints shift_b0.sdc]
+source [file join $design_root flow scenes.tcl]
+source [file join $design_root flow procs.tcl]
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# ECO SETTINGS
+set hold_margin_b0 5                    ;# ps over the 10 ps uncertainty, for extraction against sign-off
+set slew_margin_b0 10                   ;# percent of the 100 ps limit kept in hand
+set max_move 2.0                        ;# um, for any cell of A0, in x plus y
+set max_step 1                          ;# um in each axis for the legaliser, so that x plus y stays within 2
+set max_changed_cells 3000
+
+# STATE OF A0
+# Every standard cell's master and place, so that added, resized and moved cells can be told apart.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+        continue
+    }
+    dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+}
+
+# PARASITICS OF A0
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $eco_dir a0.spef]
+read_spef [file join $eco_dir a0.spef]
+report_scenes [file join $eco_dir scenes_before.rpt]
+report_stage_summary [file join $eco_dir summary_before.rpt]
+
+# REPAIR
+# Transitions are repaired by sizing and buffering, then hold by delay cells at the capture pins.
+# The clock tree is left alone, since repair skips clock nets.
+# Transitions are judged on A0's extracted wires, because global-route estimates read up to 20 ps
+# lower on the nets that miss 100 ps.
+remove_fillers
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
+read_constraints
+estimate_parasitics -global_routing
+
+# Masters after the transition repair, so that the hold repair's own changes can be told apart.
+set transition_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set transition_cells [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $hold_margin_b0 -max_buffer_percent 3 -skip_last_gasp -skip_cell_moves \
+    -skip_placing_again
+
+# PLACEMENT OF THE CHANGES
+# Repair puts a grown cell into the nearest free room, which can lie far away. Every cell of A0 goes
+# back to its place first, and the overlaps are legalised by neighbours that give way by up to 1 um
+# in each axis.
+# The clock tree, the taps and the macros stay where they are.
+set returned 0
+dict for {name state} $start_cells {
+    set inst [$block findInst $name]
+    lassign $state master x y
+    if {$inst ne "NULL" && [$inst getLocation] ne [list $x $y]} {
+        $inst setLocation $x $y
+        incr returned
+    }
+}
+puts "eco: $returned cells of A0 returned to their places"
+set held {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+    }
+    set in_clock_tree [string match ICG* [$master getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set in_clock_tree 1
+        }
+    }
+    if {$in_clock_tree || [$master getName] eq $tap_cell} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+puts "eco: [llength $held] clock tree cells and taps held in place"
+detailed_placement -max_displacement [list $max_step $max_step]
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGE LIST
+# Every added, resized or moved cell, with its class from the name that repair gave it.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set listing [open [file join $eco_dir changes.txt] w]
+set counts [dict create]
+set largest_move 0.0
+set rewired {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match FILLER* $master]} {
+        continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $start_cells $name]} {
+        set class [expr {[dict exists $transition_cells $name] ? "transition" : "hold"}]
+        puts $listing [format "added %s %s %s %.3f %.3f" $class $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        dict incr counts "added $class"
+        lappend rewired $inst
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master start_x start_y
+    set move [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($dbu)}]
+    set largest_move [expr {max($largest_move, $move)}]
+    if {$start_master ne $master} {
+        set class [expr {[dict get $transition_cells $name] eq $master ? "transition" : "hold"}]
+        puts $listing [format "resized %s %s %s %s %.3f" $class $name $start_master $master $move]
+        dict incr counts "resized $class"
+        lappend rewired $inst
+    } elseif {$move > 0} {
+        puts $listing [format "moved %s %s %.3f" $name $master $move]
+        dict incr counts moved
+        lappend rewired $inst
+    }
+}
+set removed 0
+dict for {name state} $start_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $listing "removed $name [lindex $state 0]"
+        incr removed
+    }
+}
+close $listing
+set changed_cells 0
+dict for {kind count} $counts {
+    if {$kind ne "moved"} {
+        incr changed_cells $count
+    }
+    puts "eco: $kind $count"
+}
+puts [format "eco: removed %d, largest move %.3f um" $removed $largest_move]
+if {$changed_cells > $max_changed_cells || $largest_move > $max_move} {
+    error "the ECO changes $changed_cells cells and moves one by $largest_move um"
+}
+
+# ROUTING OF THE CHANGES
+# The wires of every net that meets a changed or moved cell are removed and routed again.
+set nets [dict create]
+foreach inst $rewired {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file [file join $eco_dir congestion.rpt]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc [file join $eco_dir drc.rpt] -or_seed 1 -verbose 1
+
+# FILL AND SAVE
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+set build_dir [file join $design_root build ece_b0]
+save_stage final
+
+# PARASITICS OF B0
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $eco_dir b0.spef]
+read_spef [file join $eco_dir b0.spef]
+report_scenes [file join $eco_dir scenes_after.rpt]
+report_stage_summary [file join $eco_dir summary_after.rpt]
+
+# EQUIVALENCE NETLIST
+# The RTL ties the scan outputs low, so the netlist for the comparison goes without them.
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] [file join $build_dir final ece_noscan.v]

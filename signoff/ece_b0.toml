@@ -1,0 +1,32 @@
+include = ["signoff/ece.limits.toml", "signoff/design.toml"]
+name = "ece_b0"
+
+# B0 is the routed A0 database after the hold and transition ECO, from the same RTL and netlist.
+[files]
+synth = "build/ece/synth/ece.v"
+def = "build/ece_b0/final/ece.def"
+gds = "build/ece_b0/final/ece.gds"
+
+# MODES
+# The extended-lifetime qualification: 10 ps of hold uncertainty and 100 ps of transition on
+# signal nets, set in B0's own constraints.
+[[mode]]
+name = "func"
+sdc = ["constraints/func_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_b0.sdc"]
+
+[[timing.clock]]
+name = ["core_clk", "ring_clk"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+# FROZEN
+# Placement is not kept, because resized cells may move up to 2 um; the ECO's own check measures
+# that, the count of changed cells and the power grid.
+[frozen]
+start = "build/ece/final/ece.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "B0 is an ECO on the routed A0 database: clock tree, macros, pins, power grid and outline are frozen"
