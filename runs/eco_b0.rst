@@ -1,0 +1,133 @@
+B0 ECO
+======
+
+B0 carries the extended-lifetime qualification: 10 ps of hold uncertainty and a 100 ps transition
+limit on signal nets. It is built by ``eco/b0.tcl`` on the routed and filled A0 database, and the
+RTL, the testbench and A0's scripts stay as they are.
+
+Run B1 applied the script to layout L16 (commit a74f52f, the same placement and routing as L14)
+on commit 4a9835e, with ``make b0``. It took 1.5 minutes at 8 threads. The tries on L14 that led
+to the script are at the end.
+
+What A0 missed under B0's constraints
+--------------------------------------
+
+Read from ``build/ece_b0/eco/timing.txt`` (``make eco-timing``, one session per mode and corner):
+
+- hold at FF was -1.7 ps in both modes, and 3.0 ps at TT;
+- the worst slew at SS was 129.2 ps (``rebuffer4458/A``, on the net of
+  ``u_enc_acc.u_input_buffer.out_data[178]``, a scan flop's QN that also drives the next flop's
+  SI), and a handful of other nets sat between 100 and 112 ps;
+- setup was +12.1 ps at SS, with no margin to give away to hold buffers.
+
+Changes
+-------
+
+The script writes every change with its class into ``build/ece_b0/eco/changes.txt``. Cells of A0
+that are only moved are listed as moved and are not counted as changed.
+
+==========================  ==========  ===============================================
+class                       cells       what
+==========================  ==========  ===============================================
+hold, added                 788         732 BUFx2, 56 BUFx4, at capture pins
+hold, resized               306         buffers on hold paths, BUFx2 to BUFx4
+transition, added           67          60 BUFx2, 5 BUFx3, 1 BUFx4 and 1 BUFx6f
+transition, resized         55          sizes and threshold swaps on slow nets
+total added or resized      1,216       of 3,000 allowed
+A0 cells moved              175         largest move 1.188 um (x plus y), ``hold59088``
+A0 cells removed            0
+==========================  ==========  ===============================================
+
+An excerpt of the list::
+
+    resized transition _090938_ OAI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_L 0.000
+    resized transition _094085_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL 0.000
+    resized hold rebuffer2140 BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R 0.000
+    added hold hold65618 BUFx4_ASAP7_75t_R 9.720 144.720
+    added transition load_slew65551 BUFx2_ASAP7_75t_R 193.104 145.260
+    moved _090560_ INVx2_ASAP7_75t_R 0.054
+
+The 2,720 nets that touch a changed or moved cell were routed again with 0 violations left.
+
+The project's own check on the final DEFs (``make check-eco-change``) agrees::
+
+    PASS eco_change: 855 cells added, 361 resized (1216 of 3000 allowed), 175 moved,
+    largest move 1.188 um (hold59088), 0 removed, die and power grid unchanged
+
+Timing before and after
+-----------------------
+
+One session per layout, mode and corner, on the layout program's own extraction. On L14 these
+sessions read A0 within 1.3 ps of the sign-off command (setup +12.1 against +11.4 ps at SS in run
+W3, hold +3.3 against +4.6 ps at FF).
+
+=================  ======  ===========  ===========  ==================
+constraints        corner  A0 setup     B0 setup     A0 / B0 hold
+=================  ======  ===========  ===========  ==================
+A0, func           SS      +12.1        +10.7        +17.4 / +32.1
+A0, func           TT      +98.7        +98.7        +8.0 / +17.5
+A0, func           FF      +142.0       +142.4       +3.3 / +11.2
+A0, shift          SS      +493.9       +495.0       +17.4 / +32.1
+A0, shift          TT      +615.4       +615.4       +8.0 / +17.5
+A0, shift          FF      +678.7       +679.2       +3.3 / +11.2
+B0, func           SS      +12.1        +10.7        +12.4 / +27.1
+B0, func           TT      +98.7        +98.7        +3.0 / +12.5
+B0, func           FF      +142.0       +142.4       -1.7 / +6.2
+B0, shift          SS      +493.9       +495.0       +12.4 / +27.1
+B0, shift          TT      +615.4       +615.4       +3.0 / +12.5
+B0, shift          FF      +678.7       +679.2       -1.7 / +6.2
+=================  ======  ===========  ===========  ==================
+
+Worst slew on any pin, in ps, against the limit of the constraints:
+
+=======  ==============  ==============
+corner   A0              B0
+=======  ==============  ==============
+SS       129.2           90.8
+TT       85.8            82.4
+FF       80.6            80.4
+=======  ==============  ==============
+
+All slacks are in ps and include the uncertainty of the constraints named.
+
+A0 is unchanged
+---------------
+
+``make b0`` takes the checksums of A0's final database, DEF, netlist and GDS before the ECO and
+compares them after the ECO and again after B0's GDS is written. In B1 all four read ``OK`` both
+times.
+
+The tries on L14
+----------------
+
+- The first try read A0's constraints, because ``flow/open.tcl`` reads the settings again and they
+  name A0's files. It repaired nothing for transitions. B0's constraints are now set after it.
+- With B0's constraints, the transition repair on global-route estimates grew five large inverters
+  into CKINVDC cells and placed them up to 16.1 um away. The script now returns every A0 cell to
+  its place and lets the legaliser push neighbours by at most 1 um a side (2.43 um in x plus y with
+  2 um a side). That try ended at 1,456 changed cells and a largest move of 1.40 um, but its
+  routed worst slew was still 111.6 ps at SS, because the estimates read those nets about 20 ps
+  lower than extraction did.
+- The transition repair now runs on A0's extracted wires, before any estimate. That try on L14 gave
+  the figures of B1 above to the tenth of a picosecond.
+
+Own checks on B1
+----------------
+
+``make checks-b0`` on B1, each with its bad case:
+
+::
+
+    PASS eco_change: 855 cells added, 361 resized (1216 of 3000 allowed), 175 moved,
+         largest move 1.188 um (hold59088), 0 removed, die and power grid unchanged
+    PASS hold_area: 7873 hold buffers, 683.5 of 18529.3 um2 of cells (3.69%), limit 10%, in ece.def
+    PASS slvt_share: 5049 of 123387 cells SLVT (4.1%), LVT 8884, RVT 109454, limit 25%, in ece.def
+
+The bad cases failed as they must: a cell moved 3 um (``largest move 3.000 um``), a DEF whose hold
+buffer is 17.86% of the cell area, and a netlist with 37.5% SLVT cells. The equivalence checker
+proved B0's final netlist, without the scan outputs and with scan_en held at 0, equal to the RTL
+in 4.2 minutes (``Verdict: EQUIVALENT (exit 0)``, 13 macros compared at their pins).
+
+The hold-buffer count includes A0's own 7,085 hold buffers (3.34% of the cell area on L14).
+
+The sign-off command's run on B1 (WB1) is recorded in the run table.
