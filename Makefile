@@ -347,15 +347,17 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 	check-slvt-fails equivalence-b0
 
 # SIGN-OFF
-# Both revisions from the RTL to the GDS, then the sign-off command and the project's own checks
-# on each. Every part runs even when another fails. Only one whole sign-off runs at a time, since it
-# takes most of the machine's memory.
+# Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own
+# checks. The checks run beside the sign-off runs and write build/checks.log; every part runs even
+# when another fails. Only one whole sign-off runs at a time, since it takes most of the machine's
+# memory.
 signoff: gds b0
 	status=0; \
+	{ $(MAKE) -k checks-placed checks-final checks-b0 > build/checks.log 2>&1 & checks=$$!; } ; \
 	$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
-	$(MAKE) checks-placed checks-final || status=1; \
 	$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) || status=1; \
-	$(MAKE) checks-b0 || status=1; \
+	wait $$checks || { status=1; echo "own checks failed: see build/checks.log"; }; \
+	grep -h '^PASS\|^FAIL' build/checks.log || true; \
 	exit $$status
 
 FORCE:
