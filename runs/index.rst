@@ -28,6 +28,8 @@ L8    b064495 + new flow        route, GDS      -13.5      n/m        +12.3     
 L9    443b156                   route, GDS      +17.7      n/m        +6.0      0            0          36,282      87,301
 L14   02c3e57                   route, GDS      +1.7       n/m        +8.3      0            0          36,386      86,945
 L15   9674c95                   route, GDS      +13.2      n/m        +11.8     0            0          36,546      86,945
+L16   a74f52f                   route, GDS      +12.1      n/m        +3.3      0            0          36,386      86,945
+B1    4a9835e                   B0 ECO, GDS     +10.7      n/m        +6.2      0            0          36,417      86,945
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -39,7 +41,11 @@ commit; its placement runs no timing repair, and its worst path (net_cmd_valid, 
 reset synchronizer) is repaired in the clock-tree stage. C3 took C2's placement through the clock
 tree and global route with the scripts of fd2f283. L8 to L15 are described in the record of the
 closing pass; their area is the routed design area, and L14 is the layout of 02c3e57. P4 and P5
-are the placements under L8 and L9, with no timing repair. The
+are the placements under L8 and L9, with no timing repair. L16 rebuilt L14 from the outline fixed
+in the settings: every cell is in the same place (the ECO change check finds 0 moved). Its setup and
+hold, and those of B1, are from ``eco/timing.tcl`` in one session per mode and corner, on the layout
+program's extraction; B1's hold is under B0's 10 ps uncertainty. B1 is the B0 ECO on L16 (record
+``eco_b0``). The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -86,3 +92,4 @@ Records
    layout_first_pass
    rtl_freeze
    closing_pass
+   eco_b0
