@@ -29,7 +29,7 @@ L9    443b156                   route, GDS      +17.7      n/m        +6.0      
 L14   02c3e57                   route, GDS      +1.7       n/m        +8.3      0            0          36,386      86,945
 L15   9674c95                   route, GDS      +13.2      n/m        +11.8     0            0          36,546      86,945
 L16   a74f52f                   route, GDS      +12.1      n/m        +3.3      0            0          36,386      86,945
-B1    4a9835e                   B0 ECO, GDS     +10.7      n/m        +6.2      0            0          36,417      86,945
+B1    4a9835e                   B0 ECO, GDS     +10.7      n/m        +6.2      0            0          36,459      86,945
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
