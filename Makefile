@@ -363,11 +363,12 @@ signoff: gds b0
 FORCE:
 
 # FUNCTION
-# The bench, its coverage and mutants, and the throughput goals, judged by the sign-off command.
+# The bench, its coverage and mutants, judged by the sign-off command. The goals are left to the
+# whole run, since the die area among them needs a layout; the bench still prints the throughput.
 # A run empties its folder, so each selection has its own.
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/ece.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	$(SIGNOFF) run signoff/ece.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PROJECT CHECKS
 # Targets of the specification that the sign-off command does not measure. Each is seen to fail
