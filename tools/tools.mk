@@ -40,5 +40,5 @@ equivalence = \
 # $(1): layout, $(2): folder
 early_signoff = $(SIGNOFF) run signoff/ece.toml --early $(1) --out $(2)
 # Four cores keep a whole run of this size within the machine's memory.
-# $(1): folder, $(2): configuration
-full_signoff = mkdir -p $(dir $(1)) && $(SIGNOFF) run $(2) -j 4 --out $(1) 2>&1 | tee $(1).log
+# $(1): folder, $(2): configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+full_signoff = mkdir -p $(dir $(1)) && $(SIGNOFF) run $(2) -j 4 $(SIGNOFF_FLAGS) --out $(1) 2>&1 | tee $(1).log
