@@ -130,4 +130,32 @@ in 4.2 minutes (``Verdict: EQUIVALENT (exit 0)``, 13 macros compared at their pi
 
 The hold-buffer count includes A0's own 7,085 hold buffers (3.34% of the cell area on L14).
 
-The sign-off command's run on B1 (WB1) is recorded in the run table.
+Sign-off of B1 (WB1)
+--------------------
+
+The whole sign-off of ``signoff/ece_b0.toml`` on B1, at commit 292547b, took 87 minutes at ``-j 4``
+and ended SIGNOFF FAIL: 28 checks pass, the two read-return goals are open as for A0, and the
+record check failed only because ``runs/signoff.csv`` had no row for ece_b0 yet::
+
+    PASS  frozen       6 of 6 items passed      (855 added, 361 resized, 175 moved, 0 removed)
+    PASS  slack        45 of 45 items passed
+    PASS  electrical   13 of 13 items passed    (worst slew 92.1 ps at SS, at most 100)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed      (0 beyond the stock markers)
+    PASS  ir           2 of 2 items passed      (1.79% VDD, 1.89% VSS)
+    OPEN  goals        3 of 5 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for ece_b0
+
+===============================  =========  =========  =========
+WB1, B0 constraints              SS         TT         FF
+===============================  =========  =========  =========
+setup WNS, func (ps)             +8.2       +98.7      +142.0
+setup WNS, shift (ps)            +492.1     +614.0     +677.5
+hold WNS, both modes (ps)        +26.7      +14.8      +8.8
+===============================  =========  =========  =========
+
+The hold figures include B0's 10 ps uncertainty. Power on the workload is 136.4 mW and port skew
+19.2 ps. The layout sessions of ``eco/timing.tcl`` read setup 2.5 ps better and hold 2.6 ps worse
+than the command on this layout.

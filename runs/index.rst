@@ -76,6 +76,9 @@ C4    f179437                   CI on a clean clone with a bare environment pass
 W3    1ba8d11                   whole sign-off on L14: SIGNOFF OPEN, only the two read-return
                                 goals fail (pending); setup +11.4 ps, hold +4.6 ps
 C5    7d405db                   CI on a clean clone passes (exit 0, 12 min)
+WB1   292547b                   whole sign-off of ece_b0 on B1: 28 checks pass, goals open as for A0,
+                                record fails (no ece_b0 row yet); setup +8.2 ps, hold +8.8 ps with
+                                10 ps uncertainty, worst slew 92.1 ps
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
