@@ -405,7 +405,7 @@ check-scan-fails: $(SCAN_NETLIST) $(SCAN_LISTING) scripts/scan_shift_tb.sv tests
 	grep -q "^FAIL scan_shift: 1 of 16 chains" $(CHECKS)/scan_case/scan_shift.log
 	grep -q "^chain 4: listed with [0-9]* flops, pattern arrives after [0-9]* clocks, inverted" $(CHECKS)/scan_case/scan_shift.log
 
-# CONTROL OUTPUTS KNOWN AFTER RESET
+# OUTPUTS KNOWN AFTER RESET
 check-reset: $(RTL_FILES) scripts/reset_x_tb.sv
 	$(call reset_x_rtl,$(CHECKS)/reset_rtl,$(RTL_FILES))
 
@@ -416,7 +416,7 @@ check-reset-netlist: $(BUILD)/synth/ece.v scripts/reset_x_tb.sv
 check-reset-fails: scripts/reset_x_tb.sv tests/cases/reset_x_unreset_valid.sv
 	if $(call reset_x,$(CHECKS)/reset_case,tests/cases/reset_x_unreset_valid.sv); then \
 		echo "reset check passed an unreset valid"; exit 1; fi
-	grep -q "^FAIL reset_x: 1 of 14 control outputs unknown .*host_cp_valid" $(CHECKS)/reset_case/reset_x.log
+	grep -q "^FAIL reset_x: 1 of 26 outputs unknown .*host_cp_valid" $(CHECKS)/reset_case/reset_x.log
 
 # SLVT SHARE
 check-slvt: $(SLVT_LAYOUT) scripts/slvt_share.tcl

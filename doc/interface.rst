@@ -435,4 +435,17 @@ Resets at the ports
 - A stream may transfer in the first cycle in which its ready is high again after a reset. Entries of
   the placement table are invalid after a core reset until software loads them again.
 
+Every output is known (0 or 1) once its domain has left reset, except the payload outputs in the table
+below. These have no defined value while their valid is low and may be unknown in simulation then, for
+example from a reset until the first beat. The receiver must not use them in those cycles. The host_cp
+fields, net_tx_last and ring_out_data are always known.
+
+==========================================================================  ==========================
+outputs                                                                     undefined while
+==========================================================================  ==========================
+host_rd_data, host_rd_addr, host_rd_tag                                     host_rd_valid is low
+net_tx_data, net_tx_node, net_tx_key, net_tx_split                          net_tx_valid is low
+net_cmd_cancel, net_cmd_node, net_cmd_key, net_cmd_split, net_cmd_slot      net_cmd_valid is low
+==========================================================================  ==========================
+
 The minimum length of each reset is given in *Wiarton-ECE specification*, section Resets.

@@ -1,4 +1,4 @@
-// Checks that no control output of the block is unknown after a reset from an unknown state.
+// Checks that no output of the block is unknown after a reset from an unknown state.
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -79,13 +79,24 @@ module reset_x_tb;
   end
 
   // WATCHED OUTPUTS
-  localparam int OUTPUTS = 14;
+  // The payload of host_rd, net_tx and net_cmd may be unknown while its valid is low (Wiarton-ECE
+  // interfaces, section Resets at the ports). Every other output must be known at every sample.
+  localparam int OUTPUTS = 26;
   string names [OUTPUTS] = '{
     "host_ev_ready", "host_rq_ready", "host_cp_valid", "host_cp_tag", "host_cp_read", "host_cp_error",
-    "host_rd_valid", "net_tx_valid", "net_tx_last", "net_rx_ready", "net_cmd_valid", "net_cmd_cancel",
-    "ring_out_valid", "scan_out"
+    "host_rd_valid", "host_rd_data", "host_rd_addr", "host_rd_tag",
+    "net_tx_valid", "net_tx_data", "net_tx_node", "net_tx_key", "net_tx_split", "net_tx_last",
+    "net_rx_ready", "net_cmd_valid", "net_cmd_cancel", "net_cmd_node", "net_cmd_key", "net_cmd_split",
+    "net_cmd_slot", "ring_out_valid", "ring_out_data", "scan_out"
   };
   logic [OUTPUTS-1:0] unknown;
+  logic rd_offered;
+  logic tx_offered;
+  logic cmd_offered;
+
+  assign rd_offered = host_rd_valid !== 1'b0;
+  assign tx_offered = net_tx_valid !== 1'b0;
+  assign cmd_offered = net_cmd_valid !== 1'b0;
 
   always_comb begin
     unknown[0] = $isunknown(host_ev_ready);
@@ -95,13 +106,25 @@ module reset_x_tb;
     unknown[4] = $isunknown(host_cp_read);
     unknown[5] = $isunknown(host_cp_error);
     unknown[6] = $isunknown(host_rd_valid);
-    unknown[7] = $isunknown(net_tx_valid);
-    unknown[8] = $isunknown(net_tx_last);
-    unknown[9] = $isunknown(net_rx_ready);
-    unknown[10] = $isunknown(net_cmd_valid);
-    unknown[11] = $isunknown(net_cmd_cancel);
-    unknown[12] = $isunknown(ring_out_valid);
-    unknown[13] = $isunknown(scan_out);
+    unknown[7] = rd_offered && $isunknown(host_rd_data);
+    unknown[8] = rd_offered && $isunknown(host_rd_addr);
+    unknown[9] = rd_offered && $isunknown(host_rd_tag);
+    unknown[10] = $isunknown(net_tx_valid);
+    unknown[11] = tx_offered && $isunknown(net_tx_data);
+    unknown[12] = tx_offered && $isunknown(net_tx_node);
+    unknown[13] = tx_offered && $isunknown(net_tx_key);
+    unknown[14] = tx_offered && $isunknown(net_tx_split);
+    unknown[15] = $isunknown(net_tx_last);
+    unknown[16] = $isunknown(net_rx_ready);
+    unknown[17] = $isunknown(net_cmd_valid);
+    unknown[18] = cmd_offered && $isunknown(net_cmd_cancel);
+    unknown[19] = cmd_offered && $isunknown(net_cmd_node);
+    unknown[20] = cmd_offered && $isunknown(net_cmd_key);
+    unknown[21] = cmd_offered && $isunknown(net_cmd_split);
+    unknown[22] = cmd_offered && $isunknown(net_cmd_slot);
+    unknown[23] = $isunknown(ring_out_valid);
+    unknown[24] = $isunknown(ring_out_data);
+    unknown[25] = $isunknown(scan_out);
   end
 
   // Each output is sampled at every falling edge of either clock once the resets are released.
@@ -151,10 +174,10 @@ module reset_x_tb;
       $fatal(1);
     end
     if (count) begin
-      $display("FAIL reset_x: %0d of %0d control outputs unknown after a %.0f ns reset:%s", count, OUTPUTS, RESET_LENGTH, listing);
+      $display("FAIL reset_x: %0d of %0d outputs unknown after a %.0f ns reset:%s", count, OUTPUTS, RESET_LENGTH, listing);
       $fatal(1);
     end
-    $display("PASS reset_x: 0 of %0d control outputs unknown in %0d samples over %.0f ns after a %.0f ns reset",
+    $display("PASS reset_x: 0 of %0d outputs unknown in %0d samples over %.0f ns after a %.0f ns reset",
              OUTPUTS, samples, WATCH_TIME, RESET_LENGTH);
     $finish;
   end

@@ -10,6 +10,7 @@ module ece_tb;
   localparam real RING_RESET_MIN_NS = 50.0;
   localparam int RING_RESPONSE_CYCLES = 16;
   localparam int CANCEL_LATENCY = 4;      // net_rx input register and the tracker's decision
+  localparam int RELEASE_TO_REQUEST = 64; // longest wait at host_rq once a slot is free in an idle block
 
   // response plans of the network model
   localparam int PLAN_NORMAL = 0;
@@ -269,6 +270,11 @@ module ece_tb;
   read_page rq_waiting [$];
   read_page rd_by_tag [logic [15:0]];
   read_page slot_owner [SLOTS];
+  longint slot_taken_at [SLOTS];
+  longint slot_released_at [SLOTS];
+  logic [SLOTS-1:0] lowest_history [8];
+  logic [SLOTS-1:0] slot_choices [logic [15:0]];   // slots a waiting request may take
+  longint rq_taken_at [logic [15:0]];
   int rd_open;
   bit wrap_addresses;
   int rd_records;
@@ -516,6 +522,7 @@ module ece_tb;
       if (page.cancel_due[s] && !page.cancel_seen[s] && !page.cancel_excused[s])
         fail($sformatf("slot %0d tag %h: no cancel for split %0d", page.slot, page.tag, s));
     slot_owner[page.slot] = null;
+    slot_released_at[page.slot] = cycle;
     rd_open--;
   endfunction
 
@@ -608,8 +615,13 @@ module ece_tb;
           fail($sformatf("read command for key %h that no accepted request holds", net_cmd_key));
           return;
         end
+        if (!slot_choices.exists(page.tag) || !slot_choices[page.tag][slot])
+          fail($sformatf("read tag %h took slot %0d, but only the slots of mask %h were the lowest free one between its request and its first command",
+                         page.tag, slot, slot_choices.exists(page.tag) ? slot_choices[page.tag] : 32'h0));
+        slot_choices.delete(page.tag);
         page.slot = slot;
         slot_owner[slot] = page;
+        slot_taken_at[slot] = cycle;
       end else if (page == null) begin
         fail($sformatf("read command split %0d for free slot %0d", split, slot));
         return;
@@ -972,9 +984,198 @@ module ece_tb;
     if (held_slots() >= SLOTS)
       fail($sformatf("read request tag %h accepted while all 32 slots are held (%0d of them with their completion offered and not yet accepted)",
                      page.tag, offered_slots()));
-    if (page.entry_valid)
+    if (page.entry_valid) begin
       rq_waiting.push_back(page);
+      rq_taken_at[page.tag] = cycle;
+      slot_choices[page.tag] = '0;
+    end
     rq_current = null;
+  endfunction
+
+  // SLOT ALLOCATION
+  // A request takes the lowest-numbered slot that was free in the cycle before the tracker took it.
+  // The tracker takes a request at least one cycle after host_rq and offers its first command at
+  // least ALLOCATION_TO_COMMAND cycles later. It sees a slot free three or four cycles after the
+  // bench has released it, so a slot released within four cycles may count as free or held. Every
+  // slot that may have been the lowest free one in some cycle of that window is allowed.
+  localparam int RELEASE_SEEN_MIN = 3;
+  localparam int RELEASE_SEEN_MAX = 4;
+  localparam int ALLOCATION_TO_COMMAND = 3;
+  localparam int CHOICE_DELAY = ALLOCATION_TO_COMMAND + 1;
+
+  function automatic logic [SLOTS-1:0] lowest_free_slots();
+    logic [SLOTS-1:0] choices;
+    choices = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_owner[k] != null || cycle < slot_released_at[k] + RELEASE_SEEN_MIN)
+        continue;
+      choices[k] = 1;
+      if (cycle >= slot_released_at[k] + RELEASE_SEEN_MAX)
+        break;
+    end
+    return choices;
+  endfunction
+
+  // The choices of a cycle are added CHOICE_DELAY cycles later, up to the first offer of the command.
+  function automatic void watch_slot_choices();
+    longint seen;
+    bit offered;
+    lowest_history[cycle % 8] = lowest_free_slots();
+    seen = cycle - CHOICE_DELAY;
+    if (seen < 0)
+      return;
+    foreach (rq_waiting[i]) begin
+      offered = net_cmd_valid && !net_cmd_cancel && net_cmd_split == 0 && net_cmd_key == rq_waiting[i].key &&
+                cmd_offered_at < cycle;
+      if (!offered && seen >= rq_taken_at[rq_waiting[i].tag])
+        slot_choices[rq_waiting[i].tag] |= lowest_history[seen % 8];
+    end
+  endfunction
+
+  // READ-RETURN LOSS MONITOR
+  // Every cycle of a read measuring window in which net_rx takes no beat is counted by its first
+  // cause below, from the ports and the network model. It only counts and never judges the design.
+  typedef enum int {
+    LOSS_QUEUE_FULL,        // ready low after host_rd back-pressure
+    LOSS_TAG_READ,          // ready low after a one-beat status-0 response
+    LOSS_READY_OTHER,
+    LOSS_NET_DELAY,         // a response is in the network model's transit delay
+    LOSS_CANCEL_WAIT,       // only responses held until their cancel are owed
+    LOSS_COMMANDS,          // a request is taken and its read commands are not all out
+    LOSS_NO_SLOT,           // all 32 slots held
+    LOSS_HOST_RQ,           // a slot is free and host_rq_ready is low
+    LOSS_NO_REQUEST,
+    LOSS_CAUSES
+  } loss_cause_e;
+
+  // what the oldest held slot waits for
+  typedef enum int {
+    HELD_OPEN,              // not yet eight admissions
+    HELD_SOLVER,            // complete, no rebuilt beat out yet
+    HELD_REBUILT,           // rebuilt beats on their way to host_rd
+    HELD_HOST_RD,           // passed beats on their way to host_rd
+    HELD_ANSWERS,           // beats done, splits still owe their answer
+    HELD_RECORD,            // completion not yet offered
+    HELD_RECORD_OFFERED,    // completion offered, not accepted
+    HELD_STATES
+  } held_state_e;
+
+  localparam string LOSS_NAMES [LOSS_CAUSES] = '{"ready_queue_full", "ready_tag_read", "ready_other",
+                                                 "net_delay", "cancel_wait", "commands_pending", "no_free_slot",
+                                                 "host_rq_held", "no_request"};
+  localparam string HELD_NAMES [HELD_STATES] = '{"open", "solver", "rebuilt_out", "passed_out", "answers",
+                                                 "record", "record_offered"};
+  localparam int LOSS_LOOKBACK = 8;      // cycles in which a cause of low ready is still counted
+
+  string loss_figure;
+  bit loss_counting;
+  longint loss_count [LOSS_CAUSES];
+  longint loss_full [LOSS_CAUSES];      // of them, with all 32 slots held
+  longint held_count [HELD_STATES];
+  longint loss_total;
+  longint last_rd_stall;
+  longint last_one_beat;
+
+  function automatic void clear_losses();
+    for (int k = 0; k < LOSS_CAUSES; k++) begin
+      loss_count[k] = 0;
+      loss_full[k] = 0;
+    end
+    for (int k = 0; k < HELD_STATES; k++)
+      held_count[k] = 0;
+    loss_total = 0;
+  endfunction
+
+  function automatic held_state_e slot_wait(read_page page);
+    if (page.record_offered)
+      return HELD_RECORD_OFFERED;
+    if (!page.complete && !page.failed)
+      return HELD_OPEN;
+    if (page.required_missing() != 0) begin
+      if (page.failed || page.missing_x >= DATA_SPLITS)
+        return HELD_HOST_RD;
+      return rebuilt_first_at.exists(page.tag) ? HELD_REBUILT : HELD_SOLVER;
+    end
+    if (page.answered_count != SPLITS)
+      return HELD_ANSWERS;
+    return HELD_RECORD;
+  endfunction
+
+  function automatic read_page oldest_held();
+    int oldest;
+    oldest = -1;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_owner[k] != null)
+        if (oldest < 0 || slot_taken_at[k] < slot_taken_at[oldest])
+          oldest = k;
+    return (oldest < 0) ? null : slot_owner[oldest];
+  endfunction
+
+  function automatic loss_cause_e loss_cause();
+    bit delayed;
+    bit commands_due;
+    if (net_rx_valid) begin
+      if (cycle - last_rd_stall <= LOSS_LOOKBACK)
+        return LOSS_QUEUE_FULL;
+      if (cycle - last_one_beat <= LOSS_LOOKBACK)
+        return LOSS_TAG_READ;
+      return LOSS_READY_OTHER;
+    end
+    if (net_pending.size() > 0) begin
+      delayed = 0;
+      foreach (net_pending[i])
+        if (net_pending[i].ready_at > cycle && net_pending[i].ready_at != 64'h7fff_ffff_ffff_ffff)
+          delayed = 1;
+      return delayed ? LOSS_NET_DELAY : LOSS_CANCEL_WAIT;
+    end
+    commands_due = rq_waiting.size() > 0;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_owner[k] != null && slot_owner[k].commands < SPLITS)
+        commands_due = 1;
+    if (commands_due)
+      return LOSS_COMMANDS;
+    if (held_slots() >= SLOTS)
+      return LOSS_NO_SLOT;
+    if (host_rq_valid && !host_rq_ready)
+      return LOSS_HOST_RQ;
+    return LOSS_NO_REQUEST;
+  endfunction
+
+  // called once a cycle on the cycle's sampled values, before the monitors
+  function automatic void watch_rx_loss();
+    loss_cause_e cause;
+    read_page oldest;
+    if (loss_counting && !(net_rx_valid && net_rx_ready)) begin
+      cause = loss_cause();
+      loss_count[cause]++;
+      if (held_slots() >= SLOTS)
+        loss_full[cause]++;
+      oldest = oldest_held();
+      if (!net_rx_valid && oldest != null)
+        held_count[slot_wait(oldest)]++;
+      loss_total++;
+    end
+    if (host_rd_valid && !host_rd_ready)
+      last_rd_stall = cycle;
+    if (net_rx_valid && net_rx_ready && !rx_busy && net_rx_status == STATUS_PACKET && net_rx_last)
+      last_one_beat = cycle;
+  endfunction
+
+  function automatic void report_losses();
+    string line;
+    line = $sformatf("note: %s lost %0d cycles:", loss_figure, loss_total);
+    for (int k = 0; k < LOSS_CAUSES; k++)
+      line = {line, $sformatf(" %s=%0d", LOSS_NAMES[k], loss_count[k])};
+    $display("%s", line);
+    line = $sformatf("note: %s lost cycles with all 32 slots held:", loss_figure);
+    for (int k = 0; k < LOSS_CAUSES; k++)
+      line = {line, $sformatf(" %s=%0d", LOSS_NAMES[k], loss_full[k])};
+    $display("%s", line);
+    line = $sformatf("note: %s oldest slot in cycles without net_rx_valid, %0d requests still queued at the end:",
+                     loss_figure, rq_queue.size() + (rq_current != null));
+    for (int k = 0; k < HELD_STATES; k++)
+      line = {line, $sformatf(" %s=%0d", HELD_NAMES[k], held_count[k])};
+    $display("%s", line);
   endfunction
 
   // CORE DOMAIN DRIVERS
@@ -1099,8 +1300,11 @@ module ece_tb;
       if (!rd_by_tag[tag].record_seen)
         rd_by_tag[tag].record_seen = 1;
     rq_waiting.delete();
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       slot_owner[s] = null;
+      slot_released_at[s] = cycle;
+    end
+    slot_choices.delete();
     rd_open = 0;
     net_pending.delete();
     net_urgent.delete();
@@ -1128,18 +1332,22 @@ module ece_tb;
                      net_cmd_valid));
   endfunction
 
-  // Handshakes and the control fields of offered beats must be known once the reset has acted. This only
-  // matters in a four-state simulator.
+  // Core outputs must be known once the reset has acted, the payload of host_rd, net_tx and net_cmd only
+  // while its valid is high. This only matters in a four-state simulator.
   function automatic void check_known_outputs();
     if ($isunknown({host_ev_ready, host_cp_valid, host_rq_ready, host_rd_valid, net_tx_valid, net_rx_ready,
                     net_cmd_valid}))
       fail("a valid or ready output of the core domain is unknown");
-    if (host_cp_valid && $isunknown({host_cp_tag, host_cp_read, host_cp_error}))
-      fail("host_cp control fields unknown while valid");
-    if (net_tx_valid && $isunknown(net_tx_last))
-      fail("net_tx_last unknown while valid");
-    if (net_cmd_valid && $isunknown(net_cmd_cancel))
-      fail("net_cmd_cancel unknown while valid");
+    if ($isunknown({host_cp_tag, host_cp_read, host_cp_error}))
+      fail("host_cp fields unknown");
+    if ($isunknown(net_tx_last))
+      fail("net_tx_last unknown");
+    if (net_cmd_valid && $isunknown({net_cmd_cancel, net_cmd_node, net_cmd_key, net_cmd_split, net_cmd_slot}))
+      fail("net_cmd payload unknown while valid");
+    if (host_rd_valid && $isunknown({host_rd_data, host_rd_addr, host_rd_tag}))
+      fail("host_rd payload unknown while valid");
+    if (net_tx_valid && $isunknown({net_tx_data, net_tx_node, net_tx_key, net_tx_split}))
+      fail("net_tx payload unknown while valid");
   endfunction
 
   // core outputs other than the readies, by stream
@@ -1200,8 +1408,10 @@ module ece_tb;
       ev_moved = host_ev_valid && host_ev_ready;
       rq_moved = host_rq_valid && host_rq_ready;
       rx_moved = net_rx_valid && net_rx_ready;
+      watch_rx_loss();
       check_cp_offer();
       watch_net_cmd_offer();
+      watch_slot_choices();
       watch_contexts();
       monitor_host_ev();
       monitor_host_rq();
@@ -1254,8 +1464,8 @@ module ece_tb;
       if (ring_checking && ring_start_edges >= 3 && ring_out_valid !== 1'b0)
         fail("ring_out_valid during ring reset");
       ring_owed <= 0;
-    end else if (ring_checking && $isunknown(ring_out_valid)) begin
-      fail("ring_out_valid unknown");
+    end else if (ring_checking && $isunknown({ring_out_valid, ring_out_data})) begin
+      fail("ring_out_valid or ring_out_data unknown");
     end else if (ring_out_valid && ring_checking) begin
       if (trace)
         $display("%0t ring cycle %0d: response %h", $realtime, ring_cycle, ring_out_data);
@@ -1519,6 +1729,14 @@ module ece_tb;
     tx_packet_open = 0;
     tx_open_packet = 0;
     rx_busy = 0;
+    loss_counting = 0;
+    last_rd_stall = -100;
+    last_one_beat = -100;
+    clear_losses();
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_taken_at[k] = 0;
+      slot_released_at[k] = -100;
+    end
     for (int n = 0; n < 256; n++)
       node_down[n] = 0;
     for (int e = 0; e < ENTRIES; e++)

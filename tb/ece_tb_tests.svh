@@ -77,6 +77,16 @@
       plan(page, order[k], (k < 3) ? lost_plan : (k < 5) ? owed_plan : other_plan);
   endfunction
 
+  // the network owes nothing but responses held for a cancel, and net_rx is idle
+  function automatic bit only_held_owed();
+    if (rx_busy || rx_current != null || net_urgent.size() != 0)
+      return 0;
+    foreach (net_pending[i])
+      if (net_pending[i].plan != PLAN_HOLD)
+        return 0;
+    return 1;
+  endfunction
+
   // host_cp_ready high for exactly one cycle
   task automatic pulse_cp_ready();
     @(negedge core_clk);
@@ -104,6 +114,9 @@
     start_beats = rx_accepted;
     idle = 0;
     stalled = 0;
+    clear_losses();
+    loss_figure = figure;
+    loss_counting = 1;
     while (rd_records < base + warm + window && cycle - start_cycle < 40000) begin
       @(posedge core_clk);
       if (!net_rx_valid) begin
@@ -125,12 +138,14 @@
       end else if (!net_rx_ready)
         stalled++;
     end
+    loss_counting = 0;
     if (rd_records < base + warm + window)
       fail($sformatf("%s: window not finished", figure));
     value = real'(cycle - start_cycle) / real'(rx_accepted - start_beats);
     $display("FIGURE %s %0.3f", figure, value);
     $display("note: %s window of %0d cycles, %0d net_rx beats, %0d cycles stalled by net_rx_ready, %0d without net_rx_valid",
              figure, cycle - start_cycle, rx_accepted - start_beats, stalled, idle);
+    report_losses();
   endtask
 
   // WORKLOAD
@@ -319,6 +334,49 @@
     end
     priority_margin = 0;
 
+    // Eight pages whose completions cannot be offered, because host_cp holds a read completion, keep
+    // every context. A ninth page must wait at beat 0 until one of them has been offered.
+    begin
+      read_page blocking;
+      evict_page held [$];
+      evict_page ninth;
+      int waited;
+      int sent;
+      set_streams(100);
+      cp_ready_percent = 0;
+      blocking = queue_read(preloaded_page(0), 0);
+      waited = 0;
+      while (!blocking.record_offered && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!blocking.record_offered)
+        fail("ninth page: the read completion that holds host_cp was not offered");
+      for (int i = 0; i < CONTEXTS; i++)
+        held.push_back(queue_evict(new_page(), i % 6));
+      ninth = queue_evict(new_page(), 1);
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        sent = 0;
+        foreach (held[i])
+          if (held[i].tx_beats[SPLIT_Q] == PACKET_BEATS)
+            sent++;
+      end while (sent < CONTEXTS && waited < 8000);
+      if (sent < CONTEXTS)
+        fail($sformatf("ninth page: %0d of eight pages sent their Q packet within %0d cycles", sent, waited));
+      cycles(200);
+      if (ninth.host_beats != 0)
+        fail($sformatf("ninth page key %h: %0d beats accepted while eight completions wait behind a read completion on host_cp",
+                       ninth.key, ninth.host_beats));
+      foreach (held[i])
+        if (held[i].record_offered)
+          fail($sformatf("key %h: eviction completion offered while host_cp holds a read completion", held[i].key));
+      cp_ready_percent = 100;
+      wait_quiet(8000, "a ninth page behind eight held completions");
+    end
+
     // pages read back from the nodes that got them
     evict_and_read(6, 0, 6);
     check_registers();
@@ -419,6 +477,55 @@
       wait_quiet(4000, "read after an unloaded entry");
     end
     cancel_effect_percent = 50;
+
+    // Every slot taken, then one freed while the block is otherwise idle. Thirty-one pages wait for three
+    // splits that the network holds back, and the thirty-second completes. Its completion is held until
+    // all its splits have answered, so that accepting it is the last event. The request behind them must
+    // be taken within a few cycles of the slot being freed.
+    set_streams(100);
+    cp_ready_percent = 0;
+    begin
+      read_page last;
+      read_page next;
+      int waited;
+      int free_slot;
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        page = preloaded_page(i % 4);
+        for (int s = 0; s < 3; s++)
+          plan(page, s, PLAN_HOLD);
+        void'(queue_read(page, i % 4));
+      end
+      last = queue_read(preloaded_page(0), 0);
+      next = queue_read(preloaded_page(1), 1);
+      waited = 0;
+      while (!(last.record_offered && last.answered_count == SPLITS && only_held_owed()) && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(20);
+      cp_ready_percent = 100;
+      waited = 0;
+      while (!(last.finished() && slot_owner[last.slot] != last) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      free_slot = last.slot;
+      if (!last.finished())
+        fail($sformatf("every slot taken: tag %h did not finish (%0d splits answered, completion offered %b)",
+                       last.tag, last.answered_count, last.record_offered));
+      waited = 0;
+      while (!rd_by_tag.exists(next.tag) && waited < RELEASE_TO_REQUEST) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!rd_by_tag.exists(next.tag))
+        fail($sformatf("every slot taken: slot %0d was freed, but host_rq_ready stayed low for %0d cycles (%0d slots held)",
+                       free_slot, RELEASE_TO_REQUEST, held_slots()));
+      foreach (net_pending[i])
+        if (net_pending[i].plan == PLAN_HOLD)
+          net_pending[i].ready_at = cycle;
+      wait_quiet(20000, "every slot taken");
+    end
 
     // pages evicted through the block
     set_streams(100);
