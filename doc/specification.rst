@@ -189,6 +189,15 @@ register only while it is empty, so it never waits for the solver. The tracker t
 many slots are certainly free, and ``host_port`` takes a request at host_rq only while a slot is left for
 it. A slot is freed when ``host_port`` reports that its completion has been accepted on host_cp.
 
+A read request takes the lowest-numbered slot that was free in the cycle before the tracker takes
+it. A slot counts as free three or four cycles after its completion is accepted on host_cp. While a
+slot is free, host_rq_ready is high within 64 cycles unless the tracker is issuing the commands,
+cancels, records or rebuild offers of other reads. The free-slot choice and the credit that
+``host_port`` reads are registers on the free core clock, not on the tracker's gated clock, because
+the gate can close in the cycle after a release, before they have seen it. On the gated clock a
+release into an idle block left the credit at 0, so host_rq was never taken again after all 32
+slots had been in use.
+
 The read pipeline counts from the cycle t in which a beat is accepted from ``net_port``:
 
 ======  ==============================================================================================

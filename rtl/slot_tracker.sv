@@ -541,8 +541,9 @@ module slot_tracker
 
   // FREE SLOT
   // Allocations are at least eleven cycles apart, so a slot found free in the cycle before is
-  // still free when it is taken.
-  always_ff @(posedge gated_clk) begin
+  // still free when it is taken. The choice and the credit below run on the free clock, because
+  // the gate can close in the cycle after a release, before they have seen it.
+  always_ff @(posedge core_clk) begin
     free_select <= lowest_one(~allocated);
     free_slot <= slot_number(lowest_one(~allocated));
   end
@@ -562,7 +563,7 @@ module slot_tracker
     end
   endfunction
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge core_clk) begin
     for (int group = 0; group < 4; group++) begin
       free_part[group] <= free_in_group(allocated[8*group +: 8]);
     end
@@ -572,7 +573,7 @@ module slot_tracker
   assign free_sum = {2'd0, free_part[0]} + {2'd0, free_part[1]} + {2'd0, free_part[2]} + {2'd0, free_part[3]};
   assign taken = allocate || allocated_last;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       rq_credit <= 6'd0;
     end else if (free_sum == 6'd0) begin
