@@ -95,4 +95,6 @@ Records
    layout_first_pass
    rtl_freeze
    closing_pass
+   read_return
    eco_b0
+   slot_release
