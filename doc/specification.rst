@@ -193,10 +193,9 @@ A read request takes the lowest-numbered slot that was free in the cycle before 
 it. A slot counts as free three or four cycles after its completion is accepted on host_cp. While a
 slot is free, host_rq_ready is high within 64 cycles unless the tracker is issuing the commands,
 cancels, records or rebuild offers of other reads. The free-slot choice and the credit that
-``host_port`` reads are registers on the free core clock, not on the tracker's gated clock, because
-the gate can close in the cycle after a release, before they have seen it. On the gated clock a
-release into an idle block left the credit at 0, so host_rq was never taken again after all 32
-slots had been in use.
+``host_port`` reads follow a release one and two edges of the tracker's gated clock later, so the
+clock gate stays enabled for two edges after every release. Without that, a release into an idle
+block left the credit at 0, so host_rq was never taken again after all 32 slots had been in use.
 
 The read pipeline counts from the cycle t in which a beat is accepted from ``net_port``:
 

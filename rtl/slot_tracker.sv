@@ -96,6 +96,7 @@ module slot_tracker
   logic [SLOTS-1:0]  record_pending;
   logic [SLOTS-1:0]  record_done;
   logic [SLOTS-1:0]  release_due;
+  logic [1:0]        release_settle;      // gated edges still owed to the slot choice and credit
   logic [SPLITS-1:0] answered [SLOTS];
   logic [SPLITS-1:0] admitted [SLOTS];
   logic [3:0]        admitted_count [SLOTS];
@@ -193,7 +194,8 @@ module slot_tracker
                     || (cancel_pending != '0)
                     || (rebuild_pending != '0)
                     || (record_pending != '0)
-                    || (release_due != '0);
+                    || (release_due != '0)
+                    || (release_settle != 2'd0);
 
   // HEADER
   // A first beat is judged against the state of its own slot. Every slot works out its own
@@ -541,11 +543,22 @@ module slot_tracker
 
   // FREE SLOT
   // Allocations are at least eleven cycles apart, so a slot found free in the cycle before is
-  // still free when it is taken. The choice and the credit below run on the free clock, because
-  // the gate can close in the cycle after a release, before they have seen it.
-  always_ff @(posedge core_clk) begin
+  // still free when it is taken.
+  always_ff @(posedge gated_clk) begin
     free_select <= lowest_one(~allocated);
     free_slot <= slot_number(lowest_one(~allocated));
+  end
+
+  // The choice and the credit follow a release one and two edges later, so the gate stays open
+  // for two edges after it. Without that, a release into an idle block left the credit at 0.
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      release_settle <= 2'd0;
+    end else if (release_due != '0) begin
+      release_settle <= 2'd2;
+    end else if (release_settle != 2'd0) begin
+      release_settle <= release_settle - 2'd1;
+    end
   end
 
   assign any_free = allocated != '1;
@@ -563,7 +576,7 @@ module slot_tracker
     end
   endfunction
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int group = 0; group < 4; group++) begin
       free_part[group] <= free_in_group(allocated[8*group +: 8]);
     end
@@ -573,7 +586,7 @@ module slot_tracker
   assign free_sum = {2'd0, free_part[0]} + {2'd0, free_part[1]} + {2'd0, free_part[2]} + {2'd0, free_part[3]};
   assign taken = allocate || allocated_last;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       rq_credit <= 6'd0;
     end else if (free_sum == 6'd0) begin
