@@ -238,8 +238,10 @@ proc balance_port_registers {file {parasitics placement}} {
         # A register that is late by more than the window moves up one level of its tree, onto the
         # net that feeds its leaf buffer. The core reset synchronizer, which drives the ready and
         # valid outputs, sat 35 ps late at the end of an ungated branch.
+        # Only a few registers are lifted. When a whole group of port registers comes out late, lifting
+        # them one by one loaded one net of the tree with 188 sinks at 148 ps of slew (layout L17).
         lassign [lindex $sorted end] name clock scene offset
-        if {$offset > $::port_window && ![dict exists $lifted $name]} {
+        if {$offset > $::port_window && ![dict exists $lifted $name] && [dict size $lifted] < $::port_lift_limit} {
             set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
             set leaf [$iterm getNet]
             set parent NULL
