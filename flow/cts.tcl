@@ -80,10 +80,6 @@ foreach {iterm net_name} $macro_clocks {
 }
 estimate_parasitics -placement
 
-# CLOCK GATES ENABLED FROM PINS
-delay_gates_enabled_from_pins
-estimate_parasitics -placement
-
 # PORT REGISTER ARRIVALS
 # Gated branches are balanced only coarsely, so the faster gates are padded one buffer at a time
 # until the port registers sit inside the window about their clock's mean arrival at SS and FF.

@@ -194,35 +194,6 @@ proc write_port_spread {file offsets owner pads} {
     return $worst
 }
 
-# A gate's clock pin arrives a whole subtree ahead of its registers, while the port budgets count
-# from the registers' mean arrival. An enable that an input pin drives therefore has only what is
-# left of the pin's budget less that subtree. Such a gate gets one buffer ahead of its clock pin,
-# which delays the gate and its registers alike and gives the enable the buffer's delay.
-proc delay_gates_enabled_from_pins {} {
-    set delayed 0
-    foreach gate [clock_gates] {
-        set enable [get_pins "[$gate getName]/ENA"]
-        set from_pins 0
-        foreach start [get_fanin -to $enable -startpoints_only] {
-            set name [get_full_name $start]
-            if {[llength [get_ports -quiet $name]] && ![regexp $::non_functional_pins $name]} {
-                set from_pins 1
-            }
-        }
-        if {!$from_pins} {
-            continue
-        }
-        lassign [inst_centre $gate] x y
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $::gate_pad_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_gate_delay -net_name clock_gate_delay
-        puts "cts: [$gate getName] delayed, its enable comes from an input pin"
-        incr delayed
-    }
-    return $delayed
-}
-
 proc balance_port_registers {file {parasitics placement}} {
     set scenes {func_ss func_ff}
     set registers [port_registers]
