@@ -18,20 +18,91 @@ set block [ord::get_db_block]
 # ECO SETTINGS
 set hold_margin_b0 5                    ;# ps over the 10 ps uncertainty, for extraction against sign-off
 set slew_margin_b0 10                   ;# percent of the 100 ps limit kept in hand
+set setup_margin_b0 10                  ;# ps of setup that hold repair leaves, of A0's few at SS
 set max_move 2.0                        ;# um, for any cell of A0, in x plus y
 set max_step 1                          ;# um in each axis for the legaliser, so that x plus y stays within 2
 set max_changed_cells 3000
 
+# Master and place of every standard cell, fill left out
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        dict set states [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# Repair puts a grown cell into the nearest free room, which can lie far away. Every cell that was
+# there before goes back to its place, and the overlaps are legalised by neighbours that give way by
+# up to 1 um in each axis. The clock tree, the taps and the macros stay where they are. Then the
+# wires of every net that meets a changed or moved cell are removed and routed again.
+proc place_and_route_changes {before round} {
+    set block [ord::get_db_block]
+    set returned 0
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        lassign $state master x y
+        if {$inst ne "NULL" && [$inst getLocation] ne [list $x $y]} {
+            $inst setLocation $x $y
+            incr returned
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        set in_clock_tree [string match ICG* [$master getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set in_clock_tree 1
+            }
+        }
+        if {$in_clock_tree || [$master getName] eq $::tap_cell} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement [list $::max_step $::max_step]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set nets [dict create]
+    set changed 0
+    dict for {name state} [cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        incr changed
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: round $round, $returned cells returned to their places, [llength $held] clock tree cells and taps held, $changed cells changed or moved, [dict size $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file [file join $::eco_dir congestion_$round.rpt]
+    detailed_route -output_drc [file join $::eco_dir drc_$round.rpt] -or_seed 1 -verbose 1
+}
+
 # STATE OF A0
 # Every standard cell's master and place, so that added, resized and moved cells can be told apart.
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
-        continue
-    }
-    dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-}
+set start_cells [cell_states]
 
 # PARASITICS OF A0
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
@@ -60,82 +131,59 @@ set transition_cells [dict create]
 foreach inst [$block getInsts] {
     dict set transition_cells [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $hold_margin_b0 -max_buffer_percent 3 -skip_last_gasp -skip_cell_moves \
-    -skip_placing_again
-
-# PLACEMENT OF THE CHANGES
-# Repair puts a grown cell into the nearest free room, which can lie far away. Every cell of A0 goes
-# back to its place first, and the overlaps are legalised by neighbours that give way by up to 1 um
-# in each axis.
-# The clock tree, the taps and the macros stay where they are.
-set returned 0
-dict for {name state} $start_cells {
-    set inst [$block findInst $name]
-    lassign $state master x y
-    if {$inst ne "NULL" && [$inst getLocation] ne [list $x $y]} {
-        $inst setLocation $x $y
-        incr returned
-    }
-}
-puts "eco: $returned cells of A0 returned to their places"
-set held {}
+repair_timing -hold -hold_margin $hold_margin_b0 -setup_margin $setup_margin_b0 -max_buffer_percent 3 \
+    -skip_last_gasp -skip_cell_moves -skip_placing_again
+set hold_cells [dict create]
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        continue
-    }
-    set in_clock_tree [string match ICG* [$master getName]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set in_clock_tree 1
-        }
-    }
-    if {$in_clock_tree || [$master getName] eq $tap_cell} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
+    dict set hold_cells [$inst getName] [[$inst getMaster] getName]
 }
-puts "eco: [llength $held] clock tree cells and taps held in place"
-detailed_placement -max_displacement [list $max_step $max_step]
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+set_routing_layers -signal $signal_layers -clock $clock_layers
+place_and_route_changes $start_cells 1
+
+# SECOND ROUND ON B0'S OWN WIRES
+# New nets are only estimated in the first round, so transitions are read again on B0's extracted
+# wires and repaired once more where they still miss.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $eco_dir round1.spef]
+read_spef [file join $eco_dir round1.spef]
+set round1_cells [cell_states]
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
-check_placement -verbose
+repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
+read_constraints
+place_and_route_changes $round1_cells 2
 
 # CHANGE LIST
-# Every added, resized or moved cell, with its class from the name that repair gave it.
+# Every added, resized or moved cell against A0, with its class: a cell that hold repair named or
+# sized is a hold fix, any other a transition fix.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set listing [open [file join $eco_dir changes.txt] w]
 set counts [dict create]
 set largest_move 0.0
-set rewired {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match FILLER* $master]} {
-        continue
-    }
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
+dict for {name state} [cell_states] {
+    lassign $state master x y
     if {![dict exists $start_cells $name]} {
-        set class [expr {[dict exists $transition_cells $name] ? "transition" : "hold"}]
+        set class [expr {[regexp {^hold\d+$} $name] ? "hold" : "transition"}]
         puts $listing [format "added %s %s %s %.3f %.3f" $class $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         dict incr counts "added $class"
-        lappend rewired $inst
         continue
     }
     lassign [dict get $start_cells $name] start_master start_x start_y
     set move [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($dbu)}]
     set largest_move [expr {max($largest_move, $move)}]
     if {$start_master ne $master} {
-        set class [expr {[dict get $transition_cells $name] eq $master ? "transition" : "hold"}]
+        set class transition
+        if {[dict get $transition_cells $name] ne $master && [dict get $hold_cells $name] eq $master} {
+            set class hold
+        }
         puts $listing [format "resized %s %s %s %s %.3f" $class $name $start_master $master $move]
         dict incr counts "resized $class"
-        lappend rewired $inst
     } elseif {$move > 0} {
         puts $listing [format "moved %s %s %.3f" $name $master $move]
         dict incr counts moved
-        lappend rewired $inst
     }
 }
 set removed 0
@@ -154,31 +202,9 @@ dict for {kind count} $counts {
     puts "eco: $kind $count"
 }
 puts [format "eco: removed %d, largest move %.3f um" $removed $largest_move]
-if {$changed_cells > $max_changed_cells || $largest_move > $max_move} {
-    error "the ECO changes $changed_cells cells and moves one by $largest_move um"
+if {$changed_cells > $max_changed_cells || $largest_move > $max_move || $removed} {
+    error "the ECO changes $changed_cells cells, removes $removed and moves one by $largest_move um"
 }
-
-# ROUTING OF THE CHANGES
-# The wires of every net that meets a changed or moved cell are removed and routed again.
-set nets [dict create]
-foreach inst $rewired {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file [file join $eco_dir congestion.rpt]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc [file join $eco_dir drc.rpt] -or_seed 1 -verbose 1
 
 # FILL AND SAVE
 filler_placement $filler_cells
