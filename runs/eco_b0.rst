@@ -5,12 +5,71 @@ B0 carries the extended-lifetime qualification: 10 ps of hold uncertainty and a 
 limit on signal nets. It is built by ``eco/b0.tcl`` on the routed and filled A0 database, and the
 RTL, the testbench and A0's scripts stay as they are.
 
-Run B1 applied the script to layout L16 (commit a74f52f, the same placement and routing as L14)
-on commit 4a9835e, with ``make b0``. It took 1.5 minutes at 8 threads. The tries on L14 that led
-to the script are at the end.
+The B0 that is delivered is B4: the script of commit abd5f51 on layout L21, the A0 of commit
+d9d5efb (whose A0 inputs abd5f51 leaves unchanged). ``make b0`` built it in 2.6 minutes at 8
+threads, and a second clone built the same DEF (sha256 abc45121...). The whole sign-off of B4 is run
+WB4. The sections after B4 describe the earlier runs B1 and B3 that shaped the script.
 
-What A0 missed under B0's constraints
---------------------------------------
+B4 on layout L21
+----------------
+
+Under B0's constraints A0 (L21) reads, in one session per mode and corner (``make eco-timing``):
+setup +1.9 ps at SS, hold +0.4 ps at FF, and a worst slew of 130.0 ps at SS
+(``rebuffer35985/A``), with more nets between 100 and 130 ps.
+
+==========================  ==========  ===============================================
+class                       cells       what
+==========================  ==========  ===============================================
+hold, added                 1,076       1,061 BUFx2 and 15 BUFx4, at capture pins
+hold, resized               129         cells on hold paths
+transition, added           109         96 BUFx2, 11 BUFx3, 1 BUFx4f, 1 BUFx6f
+transition, resized         68          sizes and threshold swaps on slow nets
+total added or resized      1,382       of 3,000 allowed
+A0 cells moved              50          largest move 1.188 um (x plus y)
+A0 cells removed            0
+==========================  ==========  ===============================================
+
+The first round changed 1,426 cells and routed 2,788 nets again; the second round, on B0's own
+extracted wires, changed 10 more and routed 28 nets. An excerpt of ``build/ece_b0/eco/changes.txt``::
+
+    resized transition _095904_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL 0.000
+    resized hold rebuffer2114 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 0.000
+    added hold hold75245 BUFx2_ASAP7_75t_R 9.882 172.530
+    added transition load_slew75137 BUFx2_ASAP7_75t_R 55.620 158.760
+    moved _089394_ INVx1_ASAP7_75t_R 0.378
+
+Timing before (A0, L21) and after (B0, B4), one session per mode and corner, slacks in ps with the
+uncertainty of the constraints named:
+
+=================  ======  ========  ========  ================
+constraints        corner  A0 setup  B0 setup  A0 / B0 hold
+=================  ======  ========  ========  ================
+A0, func           SS      +1.9      +1.5      +30.7 / +30.6
+A0, func           TT      +96.0     +96.0     +12.8 / +12.5
+A0, func           FF      +143.6    +144.5    +5.4 / +6.0
+A0, shift          SS      +521.9    +521.8    +30.7 / +30.6
+A0, shift          TT      +635.1    +635.0    +12.8 / +12.5
+A0, shift          FF      +694.3    +695.0    +5.4 / +6.0
+B0, func           SS      +1.9      +1.5      +25.7 / +25.6
+B0, func           TT      +96.0     +96.0     +7.8 / +7.5
+B0, func           FF      +143.6    +144.5    +0.4 / +1.0
+B0, shift          SS      +521.9    +521.8    +25.7 / +25.6
+B0, shift          TT      +635.1    +635.0    +7.8 / +7.5
+B0, shift          FF      +694.3    +695.0    +0.4 / +1.0
+=================  ======  ========  ========  ================
+
+Worst slew on any pin: 130.0 / 90.0 ps at SS, 110.7 / 74.6 ps at TT and 102.6 / 71.3 ps at FF
+(A0 / B0).
+
+The margins left are small. Hold repair keeps 10 ps of setup where it can (``setup_margin_b0``),
+and A0 has only 1.9 ps at SS, so hold at FF under B0's uncertainty ends at +1.0 ps instead of the
+15 ps aimed at. Without that margin (run B3, below) hold ended at +6.2 ps and setup at -1.2 ps.
+
+B1 on layout L16
+----------------
+
+B1 applied the first script (commit 4a9835e) to layout L16, the A0 of the RTL before the slot
+release fix. What A0 missed under B0's constraints there:
 
 Read from ``build/ece_b0/eco/timing.txt`` (``make eco-timing``, one session per mode and corner):
 
@@ -21,7 +80,7 @@ Read from ``build/ece_b0/eco/timing.txt`` (``make eco-timing``, one session per 
 - setup was +12.1 ps at SS, with no margin to give away to hold buffers.
 
 Changes
--------
+~~~~~~~
 
 The script writes every change with its class into ``build/ece_b0/eco/changes.txt``. Cells of A0
 that are only moved are listed as moved and are not counted as changed.
@@ -55,7 +114,7 @@ The project's own check on the final DEFs (``make check-eco-change``) agrees::
     largest move 1.188 um (hold59088), 0 removed, die and power grid unchanged
 
 Timing before and after
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 One session per layout, mode and corner, on the layout program's own extraction. On L14 these
 sessions read A0 within 1.3 ps of the sign-off command (setup +12.1 against +11.4 ps at SS in run
@@ -94,8 +153,17 @@ A0 is unchanged
 ---------------
 
 ``make b0`` takes the checksums of A0's final database, DEF, netlist and GDS before the ECO and
-compares them after the ECO and again after B0's GDS is written. In B1 all four read ``OK`` both
-times.
+compares them after the ECO and again after B0's GDS is written. In B1, B3 and B4 all four read
+``OK`` both times.
+
+B3 on layout L21
+----------------
+
+B3 ran the script of d9d5efb, with one transition round and no setup margin in hold repair, on L21.
+It changed 1,500 cells (1,191 hold buffers added, 138 hold and 64 transition resizes, 107
+transition buffers) with a largest move of 1.188 um, but left setup at -1.2 ps at SS and a new
+buffer's input (``load_slew75232/A``) at 108.5 ps at SS, because new nets are only estimated while
+they are repaired. Its whole sign-off was started and stopped, and B4 took its place.
 
 The tries on L14
 ----------------
@@ -112,7 +180,7 @@ The tries on L14
   the figures of B1 above to the tenth of a picosecond.
 
 Own checks on B1
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make checks-b0`` on B1, each with its bad case:
 
@@ -131,7 +199,7 @@ in 4.2 minutes (``Verdict: EQUIVALENT (exit 0)``, 13 macros compared at their pi
 The hold-buffer count includes A0's own 7,085 hold buffers (3.34% of the cell area on L14).
 
 Sign-off of B1 (WB1)
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off of ``signoff/ece_b0.toml`` on B1, at commit 292547b, took 87 minutes at ``-j 4``
 and ended SIGNOFF FAIL: 28 checks pass, the two read-return goals are open as for A0, and the

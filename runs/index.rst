@@ -30,6 +30,11 @@ L14   02c3e57                   route, GDS      +1.7       n/m        +8.3      
 L15   9674c95                   route, GDS      +13.2      n/m        +11.8     0            0          36,546      86,945
 L16   a74f52f                   route, GDS      +12.1      n/m        +3.3      0            0          36,386      86,945
 B1    4a9835e                   B0 ECO, GDS     +10.7      n/m        +6.2      0            0          36,459      86,945
+L17   be898f1                   global route    -66.2      n/m        n/m       0            n/m        n/m         n/m
+L18   2e0f1e0                   route, GDS      -37.6      n/m        -96.6     0            0          n/m         n/m
+L19   28237d5                   route, GDS      -5.7       n/m        +2.8      0            0          n/m         n/m
+L21   d9d5efb                   route, GDS      +1.9       n/m        +5.4      0            0          36,482      86,770
+B4    abd5f51                   B0 ECO, GDS     +1.5       n/m        +1.0      0            0          36,572      86,770
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -45,7 +50,10 @@ are the placements under L8 and L9, with no timing repair. L16 rebuilt L14 from 
 in the settings: every cell is in the same place (the ECO change check finds 0 moved). Its setup and
 hold, and those of B1, are from ``eco/timing.tcl`` in one session per mode and corner, on the layout
 program's extraction; B1's hold is under B0's 10 ps uncertainty. B1 is the B0 ECO on L16 (record
-``eco_b0``). The
+``eco_b0``). L17 to L21 are the layouts after the slot release fix (record ``slot_release``), with
+setup and hold from one-corner sessions; L17 stopped at global route, L18 and L19 failed, L20 was a
+trial of a last sizing repair that changed nothing. B4 is the ECO on L21 that is delivered as B0,
+with B0's 10 ps hold uncertainty in its hold figure. The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -79,6 +87,15 @@ C5    7d405db                   CI on a clean clone passes (exit 0, 12 min)
 WB1   292547b                   whole sign-off of ece_b0 on B1: 28 checks pass, goals open as for A0,
                                 record fails (no ece_b0 row yet); setup +8.2 ps, hold +8.8 ps with
                                 10 ps uncertainty, worst slew 92.1 ps
+RR0   a8e72ea                   read-return counts and three attempts on copies (record
+                                ``read_return``): best 1.000 and 1.031, none meets both goals
+fn2   be898f1                   bench 16 of 16, coverage 100%, mutants 100% with the bench's slot
+                                checks (goals leave out: die area needs a layout)
+fn3   2e0f1e0                   bench 16 of 16 with the two-edge gate hold in place of fn2's fix
+fn4   2e0f1e0                   bench, coverage (100%) and mutants (100%, control 100%) pass
+W4    e7ce986                   whole sign-off of A0 on L19, stopped after lvs: L19 misses setup
+W5    d9d5efb                   whole sign-off of A0 on L21 from a clone: W5_RESULT
+WB4   abd5f51                   whole sign-off of B0 on B4 from the same clone: WB4_RESULT
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -76,11 +76,24 @@ A last setup repair by sizing on the extracted wires (L20, a trial in the final 
 nothing: the repair was taken back (``RSZ-9930 ... it ended worse than it began``), and it was not
 kept.
 
-Where this leaves A0
---------------------
+No delay buffer ahead of the gates (L21)
+----------------------------------------
 
-With the fixed RTL, A0 misses setup at SS by about 6 ps on layout L19, where the RTL of d6214ec met
-it by 11.4 ps (run W3). The next step is to build the host port subtree so that its registers sit
-at the mean arrival without lifting, for example by placing the host port's clock gate and its
-first buffers nearer the west band, and to give the gate's enable its margin in the RTL instead of
-by a clock delay. It has not been tried.
+The flow put a delay buffer ahead of each clock gate whose enable comes from an input pin. It was
+added when the host port's enable missed setup by 13.5 ps (layout L8), before each port group had a
+reset stage of its own. On L19 that enable had +22.4 ps with a hold buffer of 40.9 ps on its path,
+so the delay buffer was no longer needed, while it made the host port subtree later still. Layout
+L21 drops it:
+
+==========================  ==========  ==========  ==========
+one-corner sessions, A0     SS          TT          FF
+==========================  ==========  ==========  ==========
+setup WNS, func (ps)        +1.9        +96.0       +143.6
+setup WNS, shift (ps)       +521.9      +635.1      +694.3
+hold WNS (ps)               +30.7       +12.8       +5.4
+worst slew (ps)             130.0       110.7       102.6
+==========================  ==========  ==========  ==========
+
+The port registers sit within 22.2 ps of the mean arrival after global routing and none was lifted.
+Setup at SS keeps only 1.9 ps, against 12.1 ps for L16 in the same sessions. L21 is the layout of
+commit d9d5efb, on which the whole sign-off ran (run W5).
