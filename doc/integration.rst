@@ -38,10 +38,10 @@ Clocks
 - ring_clk: 10 ns (100 MHz), asynchronous to core_clk.
 - In scan shift the tester drives both clocks at 10 ns.
 
-Port budgets count from the mean arrival of each clock at the block's port registers. In W3, the
-whole sign-off on layout L14 (of commit 02c3e57), the core_clk latency of the block's registers
-was 352 ps at SS, and the project's port arrival check on L14 found every port register within
-35.9 ps of it at SS. The chip's clock tree must balance the registers that talk to the block against
+Port budgets count from the mean arrival of each clock at the block's port registers. In W5, the
+whole sign-off of layout L21 (commit d9d5efb), the core_clk latency of the block's registers was
+325 ps at SS, and six port registers sat up to 50.7 ps after it, over the 47.15 ps that sign-off
+allows; that item is open. The chip's clock tree must balance the registers that talk to the block against
 that latency, at every corner. The Liberty views give the earliest and latest arrival at the block's
 sinks, with the block's derates:
 
@@ -53,7 +53,7 @@ ring_clk   55 to 62            43 to 48            35 to 39
 =========  ==================  ==================  ==================
 
 These are read at a 20 ps transition on the clock pin, from the views that ``make views-ece`` wrote
-on layout L14.
+on layout L14; the views of L21 have not been read for this table.
 
 
 Port budgets
@@ -181,12 +181,12 @@ shapes of each rail, so the chip's grid must connect to every strap from M8.
 =====================================  =============================  ======
 figure                                 value                          run
 =====================================  =============================  ======
-power on the testbench's workload      136.3 mW (estimate)            W3
-of which the macros                    91.5 mW (estimate)             W3
-of which the clock network             9.9 mW                         W3
-of which leakage                       1.8 mW                         W3
-static IR drop, VDD                    1.79%, 12.5 mV (estimate)      W3
-static IR drop, VSS                    1.88%, 13.2 mV (estimate)      W3
+power on the testbench's workload      136.1 mW (estimate)            W5
+of which the macros                    91.5 mW (estimate)             W5
+of which the clock network             9.9 mW                         W5
+of which leakage                       1.8 mW                         W5
+static IR drop, VDD                    1.77%, 12.4 mV (estimate)      W5
+static IR drop, VSS                    1.84%, 12.9 mV (estimate)      W5
 =====================================  =============================  ======
 
 The macros' share comes from their typical-only models and from the specification's estimate of
@@ -274,10 +274,11 @@ corner.
 
 A step fails and leaves no file when its layout or constraints are missing, or when the layout
 program stops on an error. A0's views follow the final stage, so on a clean checkout
-``make views-ece`` first builds the level from the RTL. B0's steps fail until its layout and
-constraints exist, and ``make views`` with them. On layout L14, ``make -j2 views-ece`` wrote about
-810 MB in 73 s with two sessions at once: the GDS 201 MB, each SPEF 179 MB, the netlist 43 MB, each
-Liberty view 4.5 MB, each SDC 0.8 MB and the abstract 0.3 MB.
+``make views-ece`` first builds the level from the RTL, and B0's views follow the ECO. ``make views``
+wrote every view of A0 (layout L21) and B0 (B4) in the clone of runs W5 and WB4 (exit 0). On
+layout L14, ``make -j2 views-ece`` wrote about 810 MB in 73 s with two sessions at once: the GDS
+201 MB, each SPEF 179 MB, the netlist 43 MB, each Liberty view 4.5 MB, each SDC 0.8 MB and the
+abstract 0.3 MB.
 
 
 What is delivered
@@ -288,13 +289,15 @@ sign-off configuration, the project's own checks, these documents, the A0 flow f
 through scan insertion, placement, clock tree and routing to GDS, and the rules that write the
 hand-off views. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
 
+B0 is built by the ECO in ``eco/`` from A0's routed database, with its own constraints, and has
+views of its own.
+
 Not delivered, or not yet built:
 
-- the B0 ECO, its constraints and so its views,
 - LANES = 16, since the block is built for 32 lanes only,
 - the fallback that moves the accumulator write-back two cycles later, with its reservation table.
 
-The hand-off views of A0 were written on layout L14 only. No chip-level run has read them, and
+The hand-off views were written on layouts L14, L21 and B4. No chip-level run has read them, and
 whether the chip's timing with the views matches flat timing of the block has not been checked.
 
 The README lists the targets against the measured results and the runs that made them, and says

@@ -94,12 +94,18 @@ fn2   be898f1                   bench 16 of 16, coverage 100%, mutants 100% with
 fn3   2e0f1e0                   bench 16 of 16 with the two-edge gate hold in place of fn2's fix
 fn4   2e0f1e0                   bench, coverage (100%) and mutants (100%, control 100%) pass
 W4    e7ce986                   whole sign-off of A0 on L19, stopped after lvs: L19 misses setup
-W5    d9d5efb                   whole sign-off of A0 on L21 from a clone: W5_RESULT
-WB4   abd5f51                   whole sign-off of B0 on B4 from the same clone: WB4_RESULT
+W5    d9d5efb                   whole sign-off of A0 on L21 from a clone: FAIL, 25 pass; port skew
+                                50.7 ps (47.15) and one port without buffer fail, goals open; setup
+                                +5.1 ps, hold +9.8 ps (record ``release_pass``)
+WB4   abd5f51                   whole sign-off of B0 on B4 from the same clone: FAIL, 26 pass; the
+                                same two items fail, goals open; setup +5.6 ps, hold +4.6 ps with
+                                10 ps uncertainty, worst slew 91.9 ps
+C6    b0bde70                   CI on a clean clone with an empty HOME passes (exit 0, 14 min)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
-now holds the main figures of W3, and later whole runs are held within 2% of them.
+now holds the main figures of W5 (ece) and WB4 (ece_b0), and later whole runs are held within 2% of
+them.
 
 Records
 -------
@@ -115,3 +121,4 @@ Records
    read_return
    eco_b0
    slot_release
+   release_pass
