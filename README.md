@@ -28,7 +28,8 @@ pass. These items are open, each listed in `signoff/pending` with its figure and
 - the two read-return goals beyond the locked limits (1.053 and 1.069 cycles a beat against 1.0),
   after three attempts (`runs/read_return.rst`);
 - port skew at SS: six port registers sit 50.7 ps after the mean clock arrival, against 47.15 ps;
-- one host input, host_ev_data[133], drives a gate with no port buffer in the final netlist.
+- one host input, host_ev_data[133], drives a gate with no port buffer in the final netlist; the
+  setup repair of the clock-tree stage removed that buffer.
 
 The port items came with layout L21. The RTL gained a fix after the bench found that the slot
 tracker stopped taking reads after all 32 slots had been in use, and the layouts of that RTL first
