@@ -104,6 +104,18 @@ Views
 ``make views`` in the clone wrote every view of both revisions (exit 0): for each, the GDS, the
 abstract LEF (269,791 bytes), the netlist, three SPEF files, six Liberty files and two SDC files.
 
+Stopped run W4
+--------------
+
+W4 was the first whole sign-off of A0 from a clone, at commit e7ce986 on layout L19. While it ran,
+a ``make picture`` call with another thread count changed the stage commands that the content
+stamps hold, so the clone rebuilt A0 from the floorplan on. The rebuilt final DEF was the same
+(sha256 10f8b62f...), but the GDS was missing for about three minutes, and the own checks that ran
+then failed (``utilisation: no readable layout in LAYOUT``); they were run again and passed. W4
+passed lock, design, size, structure, crossings, equiv, grid and lvs, and was stopped 25 minutes in,
+because L19 misses setup at SS by 5.7 ps in one-corner sessions (record ``slot_release``) and L21
+took its place.
+
 Not run
 -------
 

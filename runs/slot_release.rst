@@ -38,7 +38,12 @@ Second fix: the gate held open for two edges (L18)
 The registers stay on the gated clock. A two-bit count, ``release_settle``, is loaded with 2 by a
 release and counts down on the gated clock, and the gate enable includes it, so the choice (one edge
 after the release) and the credit (two edges after) are always updated. Only two flops and an OR
-input to the gate enable are added. The bench passed 16 of 16 (run fn3).
+input to the gate enable are added. The bench passed 16 of 16 (run fn3), and with coverage and
+mutants (run fn4, the tree of 2e0f1e0)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
 
 Layout L18 reached setup -9.9 ps at global route, against -5.4 ps for L16, and was routed. The port
 balancing had again lifted 436 host port registers onto a few nets of their tree, and the routed
