@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 set ::clock_tree_built 1
 read_constraints
+protect_port_buffers
 set report_dir [file join $build_dir grt]
 file mkdir $report_dir
 

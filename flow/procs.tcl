@@ -84,14 +84,17 @@ proc clock_of_register {name} {
     get_full_name $clocks
 }
 
-# Clocks, raw resets and test pins
-set non_functional_pins {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en|scan_in)}
+# Clocks, raw resets and the test pins that are constant in both modes
+set non_functional_pins {^(core_clk|ring_clk|core_rst_n|ring_rst_n|test_mode|scan_en)$}
 
-# Registers that a functional port reaches, as the port budgets see them
+# Registers that a port reaches, as the port budgets see them. The scan inputs and outputs count
+# in the functional mode too: each chain's first register has a setup check at its scan input,
+# and its last drives a scan output in every mode. Sign-off counted them (run W5), and six such
+# chain ends, left out of this list, sat up to 50.7 ps after the mean.
 proc port_registers {} {
     set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
         $::non_functional_pins]
-    set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] { get_full_name $port }] {^scan_out}]
+    set outputs [lmap port [all_outputs] { get_full_name $port }]
     set registers {}
     foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
         [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
@@ -194,6 +197,16 @@ proc write_port_spread {file offsets owner pads} {
     return $worst
 }
 
+# The net that feeds the buffer which drives a leaf net, or NULL
+proc tree_parent_net {leaf} {
+    foreach driver [$leaf getITerms] {
+        if {[$driver isOutputSignal] && [is_buffer [$driver getInst]]} {
+            return [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return NULL
+}
+
 proc balance_port_registers {file {parasitics placement}} {
     set scenes {func_ss func_ff}
     set registers [port_registers]
@@ -201,35 +214,50 @@ proc balance_port_registers {file {parasitics placement}} {
     set owner [gate_of_registers]
     set pads {}
     set lifted {}
+    set lifted_onto {}
+    set lifts 0
     while {1} {
         set means [mean_arrivals $sample $scenes]
         set offsets [port_offsets $registers $means $scenes]
         set sorted [lsort -real -index 3 $offsets]
 
         # A register that is late by more than the window moves up one level of its tree, onto the
-        # net that feeds its leaf buffer. The core reset synchronizer, which drives the ready and
-        # valid outputs, sat 35 ps late at the end of an ungated branch.
-        # Only a few registers are lifted. When a whole group of port registers comes out late, lifting
-        # them one by one loaded one net of the tree with 188 sinks at 148 ps of slew (layout L17).
-        lassign [lindex $sorted end] name clock scene offset
-        if {$offset > $::port_window && ![dict exists $lifted $name] && [dict size $lifted] < $::port_lift_limit} {
-            set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
-            set leaf [$iterm getNet]
-            set parent NULL
-            foreach driver [$leaf getITerms] {
-                if {[$driver isOutputSignal] && [is_buffer [$driver getInst]]} {
-                    set parent [[[$driver getInst] findITerm A] getNet]
-                }
+        # net that feeds its leaf buffer, and once more if that is not enough. The core reset
+        # synchronizer, which drives the ready and valid outputs, sat 35 ps late at the end of an
+        # ungated branch, and the scan chains' ends up to 50.7 ps (run W5).
+        # Only a few registers are lifted, and only a few onto one net. When a whole group of port
+        # registers comes out late, lifting them one by one loaded one net of the tree with 188 sinks
+        # at 148 ps of slew (layout L17).
+        set candidate {}
+        foreach item [lreverse $sorted] {
+            lassign $item name clock scene offset
+            if {$offset <= $::port_window || $lifts >= $::port_lift_limit} {
+                break
             }
-            dict set lifted $name 1
-            if {$parent ne "NULL"} {
-                $iterm disconnect
-                $iterm connect $parent
-                puts [format "cts: %s moved from %s to %s (%.1f ps late in %s)" $name [$leaf getName] \
-                    [$parent getName] $offset $scene]
-                estimate_parasitics -$parasitics
+            if {[dict exists $lifted $name] && [dict get $lifted $name] >= $::port_lift_levels} {
                 continue
             }
+            set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+            set parent [tree_parent_net [$iterm getNet]]
+            if {$parent eq "NULL" || ([dict exists $lifted_onto [$parent getName]] && \
+                    [dict get $lifted_onto [$parent getName]] >= $::port_lift_per_net)} {
+                continue
+            }
+            set candidate [list $name $scene $offset $iterm $parent]
+            break
+        }
+        if {[llength $candidate]} {
+            lassign $candidate name scene offset iterm parent
+            set leaf [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $parent
+            dict incr lifted $name
+            dict incr lifted_onto [$parent getName]
+            incr lifts
+            puts [format "cts: %s moved from %s to %s (%.1f ps late in %s)" $name [$leaf getName] \
+                [$parent getName] $offset $scene]
+            estimate_parasitics -$parasitics
+            continue
         }
 
         lassign [lindex $sorted 0] name clock scene offset
@@ -471,6 +499,27 @@ proc buffer_all_ports {} {
     if {[llength $bare]} {
         error "[llength $bare] ports meet logic without a buffer: [lrange $bare 0 4]"
     }
+    protect_port_buffers
+}
+
+# The port buffers are kept out of timing repair. Setup repair after placement takes out buffers
+# that it finds on critical paths, and removed the buffer of host_ev_data[133] (run W5), so that
+# the port met an AO32 gate directly.
+proc protect_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in {core_clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[is_buffer [$iterm getInst]]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+                incr kept
+            }
+        }
+    }
+    puts "cts: $kept port buffers kept out of repair"
 }
 
 # No x1 register drives a macro input. The xp cells are barred from the whole flow.

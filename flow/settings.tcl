@@ -110,7 +110,9 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_L     ;# beside the macro's clock pin
 set macro_clock_driver BUFx12f_ASAP7_75t_L    ;# beside the tap's driver, drives the long wire
 set clock_wire_span 60                  ;# um of clock wire between repeaters
 set port_window 30                      ;# port registers about the mean clock arrival
-set port_lift_limit 8                   ;# late port registers lifted one level of the tree
+set port_lift_limit 24                  ;# lifts of late port registers, up the tree, in one call
+set port_lift_levels 2                  ;# levels that one register may be lifted
+set port_lift_per_net 3                 ;# lifted registers on one net of the tree
 set gate_pad_buffer BUFx4f_ASAP7_75t_L
 set gate_pad_limit 6                    ;# buffers behind one clock gate
 
