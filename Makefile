@@ -349,13 +349,23 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own
 # checks. The checks run beside the sign-off runs and write build/checks.log; every part runs even
-# when another fails. Only one whole sign-off runs at a time, since it takes most of the machine's
-# memory.
+# when another fails. One whole sign-off takes about half of a 48 GB machine's memory, so the two
+# run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
+# one that the kernel ends first if memory runs out (two side by side peaked at 43 GB).
+SIGNOFF_TOGETHER ?= 0
 signoff: gds b0
 	status=0; \
 	{ $(MAKE) -k checks-placed checks-final checks-b0 > build/checks.log 2>&1 & checks=$$!; } ; \
-	$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
-	$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) || status=1; \
+	if [ "$(SIGNOFF_TOGETHER)" = 1 ]; then \
+		{ ( echo 1000 > /proc/self/oom_score_adj; \
+			$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) ) > /dev/null & b0=$$!; } ; \
+		$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
+		wait $$b0 || status=1; \
+		tail -n 1 build/signoff/full_b0.log; \
+	else \
+		$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
+		$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) || status=1; \
+	fi; \
 	wait $$checks || { status=1; echo "own checks failed: see build/checks.log"; }; \
 	grep -h '^PASS\|^FAIL' build/checks.log || true; \
 	exit $$status

@@ -101,8 +101,9 @@ check together with its failing case.
 
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`),
-and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.toml`, with the
-project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
+and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.toml` (side by side
+with `SIGNOFF_TOGETHER=1`, which needs about 43 GB; `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`), with the project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
 `build/checks.log`). `make eco-timing` writes the ECO's before-and-after timing table, `make views`
 the hand-off views of both revisions (listed in `doc/integration.rst`), and `make model` runs the
 protocol models, outside CI; it needs Rumur.
