@@ -111,8 +111,12 @@ $(BUILD)/final/ece.def: $(BUILD)/final/inputs.sha256
 
 gds: $(BUILD)/final/ece.gds
 
-$(BUILD)/final/ece.gds: $(BUILD)/final/ece.def flow/gds.py
-	$(call stream_gds,$(@D)/stream.txt,$<,$@,$(@D)/gds.log)
+$(BUILD)/final/gds.sha256: $(BUILD)/final/ece.def flow/gds.py FORCE
+	$(call update_stamp,$(call stream_gds,$(@D)/stream.txt,$<,ece.gds,))
+
+$(BUILD)/final/ece.gds: $(BUILD)/final/gds.sha256
+	rm -f $@
+	$(call stream_gds,$(@D)/stream.txt,$(@D)/ece.def,$@,$(@D)/gds.log)
 	test -s $@
 
 # PICTURES OF THE FINAL LAYOUT
@@ -253,7 +257,8 @@ ci: function synth place equivalence early check-floorplan check-floorplan-fails
 
 # B0 ECO
 # B0 is an ECO on the routed A0 database. Its script reads A0's final stage and writes only into
-# its own folder, which the checksums of A0's final files, taken before and compared after, confirm.
+# its own folder, which the checksums of A0's final files, taken before and compared after the ECO
+# and again around B0's stream, confirm.
 B0_BUILD := build/ece_b0
 A0_FINAL := $(BUILD)/final/ece.odb $(BUILD)/final/ece.def $(BUILD)/final/ece.v $(BUILD)/final/ece.gds
 ECO_SCRIPTS := eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/final.tcl $(STAGE_SCRIPTS)
@@ -263,17 +268,22 @@ b0: $(B0_BUILD)/final/ece.gds
 $(B0_BUILD)/eco/inputs.sha256: $(BUILD)/final/ece.def $(ECO_SCRIPTS) FORCE
 	$(call update_stamp,$(call layout,eco/b0.tcl,))
 
-$(B0_BUILD)/final/ece.def: $(B0_BUILD)/eco/inputs.sha256 $(BUILD)/final/ece.gds
+$(B0_BUILD)/final/ece.def: $(B0_BUILD)/eco/inputs.sha256 | $(BUILD)/final/ece.gds
 	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds
 	sha256sum $(A0_FINAL) > $(B0_BUILD)/eco/a0_final.sha256
 	$(call layout,eco/b0.tcl,$(B0_BUILD)/eco/eco.log)
 	test -s $@
 	sha256sum -c $(B0_BUILD)/eco/a0_final.sha256
 
-$(B0_BUILD)/final/ece.gds: $(B0_BUILD)/final/ece.def flow/gds.py
-	$(call stream_gds,$(BUILD)/final/stream.txt,$<,$@,$(@D)/gds.log)
+$(B0_BUILD)/final/gds.sha256: $(B0_BUILD)/final/ece.def flow/gds.py FORCE
+	$(call update_stamp,$(call stream_gds,$(BUILD)/final/stream.txt,$<,ece.gds,))
+
+$(B0_BUILD)/final/ece.gds: $(B0_BUILD)/final/gds.sha256 | $(BUILD)/final/ece.gds
+	rm -f $@
+	sha256sum $(A0_FINAL) > $(@D)/a0_final.sha256
+	$(call stream_gds,$(BUILD)/final/stream.txt,$(@D)/ece.def,$@,$(@D)/gds.log)
 	test -s $@
-	sha256sum -c $(B0_BUILD)/eco/a0_final.sha256
+	sha256sum -c $(@D)/a0_final.sha256
 
 # Timing of A0 and B0 under both revisions' constraints, for the ECO record. Each line is one
 # session of one mode at one corner, as sign-off times them; run with -j for several at once.

@@ -67,5 +67,9 @@ for name in missing:
     cell.clear_insts()
     emptied.append(name)
 
-layout.write(gds_file)
+# Without the time stamps of GDS records, the same layout streams to the same bytes, so that a
+# rebuild can be compared with a checksum.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: {len(masters)} masters, {len(emptied)} left empty ({', '.join(emptied)}), written to {gds_file}")
