@@ -5,10 +5,74 @@ B0 carries the extended-lifetime qualification: 10 ps of hold uncertainty and a 
 limit on signal nets. It is built by ``eco/b0.tcl`` on the routed and filled A0 database, and the
 RTL, the testbench and A0's scripts stay as they are.
 
-The B0 that is delivered is B4: the script of commit abd5f51 on layout L21, the A0 of commit
-d9d5efb (whose A0 inputs abd5f51 leaves unchanged). ``make b0`` built it in 2.6 minutes at 8
-threads, and a second clone built the same DEF (sha256 abc45121...). The whole sign-off of B4 is run
-WB4. The sections after B4 describe the earlier runs B1 and B3 that shaped the script.
+The B0 that is delivered is B5: the script of commit abd5f51 (unchanged since) on layout L22, the
+A0 of commit 17e97b4. ``make b0`` built it in 1.7 minutes at 8 threads, and the clone of the
+sign-off runs built the same DEF (sha256 2e9e7880...). Its whole sign-off is run WB6 (record
+``port_closure``). The sections after B5 describe the earlier runs B4, B1 and B3 that shaped the
+script.
+
+B5 on layout L22
+----------------
+
+Under B0's constraints A0 (L22) reads, in one session per mode and corner (``make eco-timing``):
+setup +15.2 ps at SS, hold +8.0 ps at FF, and a worst slew of 118.5 ps at SS
+(``rebuffer4442/A``). So B0's hold uncertainty leaves A0 inside the limit here, and the transition
+limit is what A0 misses.
+
+==========================  ==========  ===============================================
+class                       cells       what
+==========================  ==========  ===============================================
+hold, added                 985         904 BUFx2 and 81 BUFx4, at capture pins
+hold, resized               381         cells on hold paths
+transition, added           118         105 BUFx2, 9 BUFx3, 2 BUFx4f, 2 BUFx5
+transition, resized         73          sizes and threshold swaps on slow nets
+total added or resized      1,557       of 3,000 allowed
+A0 cells moved              265         largest move 1.296 um (x plus y)
+A0 cells removed            0
+==========================  ==========  ===============================================
+
+Hold repair, with 5 ps of margin beyond the constraints (``hold_margin_b0``), found no end that
+missed that margin after the transition round, but it reported 1,212 ends that met hold narrowly
+and padded them within its own area cap; that is where the 985 hold buffers and most of the hold
+resizes went (``build/ece_b0/eco/eco.log``). The first round changed
+or moved 1,816 cells and routed 3,529 nets again; the second round, on B0's own extracted wires,
+changed or moved 7 and routed 11 nets. An excerpt of ``build/ece_b0/eco/changes.txt``::
+
+    resized transition _089812_ OR3x1_ASAP7_75t_R OR3x1_ASAP7_75t_L 0.000
+    resized hold hold59845 BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R 0.000
+    added transition load_slew67305 BUFx3_ASAP7_75t_R 56.808 149.850
+    moved _089319_ INVx1_ASAP7_75t_R 0.324
+
+Two port buffers (``input43126``, ``input43320``) are among the moved cells: their dont_touch keeps
+them from being resized or removed, not from being pushed by the legaliser.
+
+Timing before (A0, L22) and after (B0, B5), one session per mode and corner on the layout
+program's extraction (``build/ece_b0/eco/timing.txt``), slacks in ps with the uncertainty of the
+constraints named:
+
+=================  ======  ========  ========  ================
+constraints        corner  A0 setup  B0 setup  A0 / B0 hold
+=================  ======  ========  ========  ================
+A0, func           SS      +15.2     +15.1     +31.8 / +31.8
+A0, func           TT      +97.6     +96.7     +21.6 / +21.6
+A0, func           FF      +141.5    +140.9    +13.0 / +13.7
+A0, shift          SS      +493.2    +493.4    +31.8 / +31.8
+A0, shift          TT      +615.1    +615.1    +21.6 / +21.6
+A0, shift          FF      +678.4    +678.4    +13.0 / +13.7
+B0, func           SS      +15.2     +15.1     +26.8 / +26.8
+B0, func           TT      +97.6     +96.7     +16.6 / +16.6
+B0, func           FF      +141.5    +140.9    +8.0 / +8.7
+B0, shift          SS      +493.2    +493.4    +26.8 / +26.8
+B0, shift          TT      +615.1    +615.1    +16.6 / +16.6
+B0, shift          FF      +678.4    +678.4    +8.0 / +8.7
+=================  ======  ========  ========  ================
+
+Worst slew on any pin: 118.5 / 90.0 ps at SS, 97.4 / 81.7 ps at TT and 90.8 / 79.8 ps at FF
+(A0 / B0).
+
+The worst hold end moved little (+8.0 to +8.7 ps at FF) although 1,366 hold cells were added or
+resized, since the padding spread over the narrow ends rather than the worst one. Why the worst end
+stayed where it is was not traced.
 
 B4 on layout L21
 ----------------
@@ -153,8 +217,9 @@ A0 is unchanged
 ---------------
 
 ``make b0`` takes the checksums of A0's final database, DEF, netlist and GDS before the ECO and
-compares them after the ECO and again after B0's GDS is written. In B1, B3 and B4 all four read
-``OK`` both times.
+compares them after it, and takes and compares them again around B0's stream (since commit 41313d8;
+before it, the second comparison used the checksums taken before the ECO). In B1, B3, B4 and B5
+all four read ``OK`` each time.
 
 B3 on layout L21
 ----------------
