@@ -38,22 +38,22 @@ Clocks
 - ring_clk: 10 ns (100 MHz), asynchronous to core_clk.
 - In scan shift the tester drives both clocks at 10 ns.
 
-Port budgets count from the mean arrival of each clock at the block's port registers. In W5, the
-whole sign-off of layout L21 (commit d9d5efb), the core_clk latency of the block's registers was
-325 ps at SS, and six port registers sat up to 50.7 ps after it, over the 47.15 ps that sign-off
-allows; that item is open. The chip's clock tree must balance the registers that talk to the block against
+Port budgets count from the mean arrival of each clock at the block's port registers. In W6, the
+whole sign-off of layout L22 (commit 79c3afb), the core_clk latency of the block's registers was
+339 ps at SS, and its 2,212 port registers sat within 14.1 ps of it, inside the 47.15 ps that
+sign-off allows. The chip's clock tree must balance the registers that talk to the block against
 that latency, at every corner. The Liberty views give the earliest and latest arrival at the block's
 sinks, with the block's derates:
 
 =========  ==================  ==================  ==================
 clock      SS (ps)             TT (ps)             FF (ps)
 =========  ==================  ==================  ==================
-core_clk   272 to 360          207 to 277          170 to 230
-ring_clk   55 to 62            43 to 48            35 to 39
+core_clk   263 to 358          201 to 269          165 to 220
+ring_clk   67 to 75            52 to 57            42 to 47
 =========  ==================  ==================  ==================
 
-These are read at a 20 ps transition on the clock pin, from the views that ``make views-ece`` wrote
-on layout L14; the views of L21 have not been read for this table.
+These are read at a 20 ps rising transition on the clock pin, from the func-mode views that
+``make views`` wrote on layout L22 in the clone of run W6.
 
 
 Port budgets
@@ -181,12 +181,12 @@ shapes of each rail, so the chip's grid must connect to every strap from M8.
 =====================================  =============================  ======
 figure                                 value                          run
 =====================================  =============================  ======
-power on the testbench's workload      136.1 mW (estimate)            W5
-of which the macros                    91.5 mW (estimate)             W5
-of which the clock network             9.9 mW                         W5
-of which leakage                       1.8 mW                         W5
-static IR drop, VDD                    1.77%, 12.4 mV (estimate)      W5
-static IR drop, VSS                    1.84%, 12.9 mV (estimate)      W5
+power on the testbench's workload      135.9 mW (estimate)            W6
+of which the macros                    91.5 mW (estimate)             W6
+of which the clock network             9.5 mW                         W6
+of which leakage                       1.8 mW                         W6
+static IR drop, VDD                    1.86%, 13.0 mV (estimate)      W6
+static IR drop, VSS                    1.82%, 12.8 mV (estimate)      W6
 =====================================  =============================  ======
 
 The macros' share comes from their typical-only models and from the specification's estimate of
@@ -267,15 +267,16 @@ it. Paths into and out of the macros are timed with the macros' typical views an
 the views are estimates there.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same values. The netlist
-holds the 698,919 filler cells of the final layout, which have no function and no model, and leaves
+holds the filler cells of the final layout (697,489 in L22), which have no function and no model, and leaves
 out the tap cells. The constraints as written need no helper script, since each port budget names
 the register clock pin that was nearest the mean arrival at SS. The sign-off chooses that pin at each
 corner.
 
 A step fails and leaves no file when its layout or constraints are missing, or when the layout
 program stops on an error. A0's views follow the final stage, so on a clean checkout
-``make views-ece`` first builds the level from the RTL, and B0's views follow the ECO. ``make views``
-wrote every view of A0 (layout L21) and B0 (B4) in the clone of runs W5 and WB4 (exit 0). On
+``make views-ece`` first builds the level from the RTL, and B0's views follow the ECO. ``make -j2 views``
+wrote every view of A0 (layout L22) and B0 (B5) in the clone of runs W6 and WB6 (exit 0, 2.1
+minutes, 774 MB for A0). On
 layout L14, ``make -j2 views-ece`` wrote about 810 MB in 73 s with two sessions at once: the GDS
 201 MB, each SPEF 179 MB, the netlist 43 MB, each Liberty view 4.5 MB, each SDC 0.8 MB and the
 abstract 0.3 MB.
@@ -297,7 +298,7 @@ Not delivered, or not yet built:
 - LANES = 16, since the block is built for 32 lanes only,
 - the fallback that moves the accumulator write-back two cycles later, with its reservation table.
 
-The hand-off views were written on layouts L14, L21 and B4. No chip-level run has read them, and
+The hand-off views were written on layouts L14, L21, L22, B4 and B5. No chip-level run has read them, and
 whether the chip's timing with the views matches flat timing of the block has not been checked.
 
 The README lists the targets against the measured results and the runs that made them, and says

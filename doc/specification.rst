@@ -406,8 +406,11 @@ max transition on clock paths, so no check of our own reads the slew at the othe
 The ring clock has its own small tree in the north-west corner.
 
 The tree builder balances gated branches only coarsely. After the tree is built the flow measures each
-gate's subtree latency and pads the faster gate outputs until the port registers sit within 30 ps of
-the mean arrival at SS and FF.
+gate's subtree latency and pads the faster gate outputs, and lifts a late port register one or two
+levels up its tree, until the port registers sit within 30 ps of the mean arrival at SS and FF.
+The port registers are those that any port other than the clocks, the raw resets, scan_en and
+test_mode reaches; the first and last register of each scan chain count among them, since sign-off
+times their scan paths in the functional mode too. Every port buffer is kept out of timing repair.
 
 The macros are clocked from a tap about 50 ps ahead of the registers that drive them. Their 50 ps hold
 requirement is then met without buffer chains, for about 50 ps less setup on register-to-macro paths.

@@ -35,6 +35,8 @@ L18   2e0f1e0                   route, GDS      -37.6      n/m        -96.6     
 L19   28237d5                   route, GDS      -5.7       n/m        +2.8      0            0          n/m         n/m
 L21   d9d5efb                   route, GDS      +1.9       n/m        +5.4      0            0          36,482      86,770
 B4    abd5f51                   B0 ECO, GDS     +1.5       n/m        +1.0      0            0          36,572      86,770
+L22   17e97b4                   route, GDS      +15.2      n/m        +13.0     0            0          36,426      86,770
+B5    abd5f51, on L22           B0 ECO, GDS     +15.1      n/m        +8.7      0            0          36,519      86,770
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -52,8 +54,10 @@ hold, and those of B1, are from ``eco/timing.tcl`` in one session per mode and c
 program's extraction; B1's hold is under B0's 10 ps uncertainty. B1 is the B0 ECO on L16 (record
 ``eco_b0``). L17 to L21 are the layouts after the slot release fix (record ``slot_release``), with
 setup and hold from one-corner sessions; L17 stopped at global route, L18 and L19 failed, L20 was a
-trial of a last sizing repair that changed nothing. B4 is the ECO on L21 that is delivered as B0,
-with B0's 10 ps hold uncertainty in its hold figure. The
+trial of a last sizing repair that changed nothing. B4 is the ECO on L21, with B0's 10 ps hold uncertainty in its hold figure.
+L22 is the layout after the port register and port buffer fixes (record ``port_closure``), and B5
+the ECO on it that is delivered as B0; their setup and hold are from one-corner sessions
+(``make eco-timing``), B5's hold under B0's 10 ps uncertainty. The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -101,10 +105,19 @@ WB4   abd5f51                   whole sign-off of B0 on B4 from the same clone: 
                                 same two items fail, goals open; setup +5.6 ps, hold +4.6 ps with
                                 10 ps uncertainty, worst slew 91.9 ps
 C6    b0bde70                   CI on a clean clone with an empty HOME passes (exit 0, 14 min)
+q22   17e97b4                   slack, clocks and electrical on L22: slack passes (setup +13.8 ps,
+                                hold +12.2 ps), port buffers pass; stopped before clocks ended
+                                (record ``port_closure``)
+W6    79c3afb                   whole sign-off of A0 on L22 from a clone: SIGNOFF OPEN, 27 pass, only
+                                the two goals open; setup +13.8 ps, hold +12.2 ps, port skew
+                                14.1 ps (record ``release_pass``)
+WB6   79c3afb                   whole sign-off of B0 on B5, beside W6: SIGNOFF OPEN, 28 pass, only
+                                the goals open; setup +13.3 ps, hold +8.3 ps with 10 ps uncertainty,
+                                worst slew 92.8 ps
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
-now holds the main figures of W5 (ece) and WB4 (ece_b0), and later whole runs are held within 2% of
+now holds the main figures of W6 (ece) and WB6 (ece_b0), and later whole runs are held within 2% of
 them.
 
 Records
@@ -121,4 +134,5 @@ Records
    read_return
    eco_b0
    slot_release
+   port_closure
    release_pass

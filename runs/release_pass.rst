@@ -1,13 +1,95 @@
-Sign-off of A0 and B0 from a clone
-==================================
+Sign-off of A0 and B0 for release 1.0
+=====================================
 
-Runs W5 (A0, ``signoff/ece.toml``) and WB4 (B0, ``signoff/ece_b0.toml``) are the whole sign-off of
-both revisions from a clone of the repository, with ``--record``. Neither is signed off: besides the
-two read-return goals, both fail the sign-off command's port skew and port buffer items. Every own
-check passes.
+Runs W6 (A0, ``signoff/ece.toml``) and WB6 (B0, ``signoff/ece_b0.toml``) are the whole sign-off of
+both revisions on layout L22 and ECO run B5, with ``--record``. Both end SIGNOFF OPEN: every check
+passes but the two read-return goals, which stay in ``signoff/pending``. The design is therefore not
+signed off. Runs R1 and RB1 are ``signoff run --release`` for both, from a clean clone with an
+empty ``build/``. Runs W5 and WB4, further down, are the earlier whole runs on L21 and B4.
+
+W6 and WB6
+----------
+
+- ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--record`` in a clone of 79c3afb. Its
+  ``build/`` held a copy of the build in which L22 and B5 were made, from the inputs of 17e97b4,
+  which 79c3afb leaves unchanged (it removes four pending rows and changes the Makefile's sign-off
+  rule). The content stamps kept every stage; the GDS streams of A0 and B0 and the ECO ran again,
+  because the stream rule then went by file dates (fixed in 41313d8), and the ECO wrote the same DEF
+  (sha256 2e9e7880...).
+- B0's whole run went beside A0's, and the own checks beside both. The call took 93 minutes, and
+  the machine's memory in use peaked near 43 GB of 48, as in W5 and WB4.
+
+Summary lines of W6 (WB6 has the same lines, with ``frozen 6 of 6`` passing, 28 passed)::
+
+    PASS  lock, design, size, structure, equiv, crossings, placement, grid, coverage, bench,
+          lvs, rtl, power, electrical, parasitics, slack, corners, macros, ir, gatesim, drc,
+          exceptions, clocks, constrained, sdc, routing, mutants
+    OPEN  goals        3 of 5 items passed
+            fail bench_read_cycles_per_beat_cancel: 1.053 (at most 1) [open: ...]
+            fail bench_read_cycles_per_beat_two_down: 1.069 (at most 1) [open: ...]
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ece (not signed off): 27 passed; open: goals; not applicable: frozen, antenna,
+          rebuilt, levels, faults, record
+    SIGNOFF OPEN ece_b0 (not signed off): 28 passed; open: goals; not applicable: antenna,
+          rebuilt, levels, faults, record
+
+The summary is shortened to the group names above; each line of the logs
+(``build/signoff/full.log``, ``build/signoff/full_b0.log`` in the clone) gives the group's item
+count and time.
+
+========================================  ====================  ====================
+figure                                    A0 (W6)               B0 (WB6)
+========================================  ====================  ====================
+setup WNS at SS, func / shift (ps)        +13.8 / +492.4        +13.3 / +492.8
+setup WNS at TT / FF, func (ps)           +96.9 / +140.8        +96.9 / +140.6
+hold WNS at SS / TT / FF (ps)             +30.9 / +20.4 / +12.2  +26.1 / +15.4 / +8.3
+worst transition at SS (ps), limit        116.7, 150            92.8, 100
+port skew, func at SS (ps), limit 47.15   14.1 (2,212 regs)     14.2
+clock skew (ps), clock-pin slew at TT     37.9, 27.4            38.0, 27.4
+static IR drop, VDD / VSS                 1.86% / 1.82%         1.87% / 1.83%
+power on the workload (mW)                135.9                 136.0
+DRC beyond stock, router violations       0, 0                  0, 0
+utilisation of the core                   60.2%                 60.3%
+placed cells                              122,371               123,474
+frozen: ports, logic, tree, pins, outline n/a                   0 changes each
+coverage, mutants                         100%, 100%            100%, 100%
+========================================  ====================  ====================
+
+Setup and hold are the sign-off command's, with 28 ps of setup uncertainty, 5 ps (A0) and 10 ps
+(B0) of hold uncertainty, 5% OCV and 10% on the typical-only macros; figures that touch the macros
+are estimates. Power is at TT on the workload run.
+
+Own checks of W6 and WB6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/checks.log`` of the clone, on L22 and B5, each with its bad case failing as it must::
+
+    PASS scan_shift: 16 chains, 23087 flops (203 to 1526 a chain)
+    PASS reset_x: 0 of 26 outputs unknown in 348 samples over 300 ns after a 50 ns reset   (RTL, netlist)
+    PASS slvt_share: 3904 of 122371 cells SLVT (3.2%) ... in ece.def                      (A0)
+    PASS utilisation: 58.3% of the core ...; densest 20 um bin 63.7% at (122, 62) um
+    PASS eco_size: 20 predicted cells, budget 1500: 20 signal nets over 100 ps at SS,
+         0 endpoints under 10 ps of hold at FF
+    PASS eco_change: 1103 cells added, 454 resized (1557 of 3000 allowed), 342 moved,
+         largest move 1.296 um (hold62931), 0 removed, die and power grid unchanged
+    PASS hold_area: 7859 hold buffers, 681.2 of 18589.9 um2 of cells (3.66%), limit 10%
+    PASS slvt_share: 3942 of 123474 cells SLVT (3.2%) ... in ece.def                      (B0)
+    Verdict: EQUIVALENT (exit 0)   (B0's final netlist against the RTL, eqcheck)
+
+The ECO script counts 265 moved cells and the eco_change check 342: the check counts every A0 cell
+whose place changed, resized ones included, while the script lists a resized cell only as resized.
+
+Views
+~~~~~
+
+``make -j2 views`` in the same clone after the runs wrote every view of both revisions in 2.1
+minutes (exit 0).
+
+W5 and WB4 (layout L21, ECO run B4)
+-----------------------------------
 
 How the runs were made
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - A0: ``make signoff SIGNOFF_FLAGS=--record`` in a clone of d9d5efb. Its ``build/`` held a copy of
   the build of the trial layout L21, which differed from d9d5efb only in ``flow/cts.tcl`` and
@@ -27,7 +109,7 @@ W5 and WB4 took 91 and 93 minutes at ``-j 4`` side by side, with up to 43 GB of 
 48 GB in use.
 
 Summary lines
--------------
+~~~~~~~~~~~~~
 
 W5::
 
@@ -54,7 +136,7 @@ WB4::
     SIGNOFF FAIL ece_b0 (not signed off): 26 passed; failed: clocks, electrical; open: goals
 
 Figures
--------
+~~~~~~~
 
 ========================================  ==================  ==================
 figure                                    A0 (W5)             B0 (WB4)
@@ -78,7 +160,7 @@ Setup and hold are the sign-off command's, with 28 ps of setup uncertainty, 5 ps
 are estimates. Power is at TT on the workload run.
 
 Own checks
-----------
+~~~~~~~~~~
 
 From ``build/checks.log`` of the clone, on L21 and B4, each with its bad case failing as it must::
 
@@ -99,13 +181,13 @@ the layout program's one-corner sessions read +5.4 ps on the same layout and the
 +9.8 ps. The difference between the two timers on these paths is not explained.
 
 Views
------
+~~~~~
 
 ``make views`` in the clone wrote every view of both revisions (exit 0): for each, the GDS, the
 abstract LEF (269,791 bytes), the netlist, three SPEF files, six Liberty files and two SDC files.
 
 Stopped run W4
---------------
+~~~~~~~~~~~~~~
 
 W4 was the first whole sign-off of A0 from a clone, at commit e7ce986 on layout L19. While it ran,
 a ``make picture`` call with another thread count changed the stage commands that the content
@@ -117,7 +199,7 @@ because L19 misses setup at SS by 5.7 ps in one-corner sessions (record ``slot_r
 took its place.
 
 Not run
--------
+~~~~~~~
 
 - ``signoff run --release`` for either configuration. It runs every check again (about 90 minutes
   each) and cannot pass while items are open, so it was left for a design without open items.

@@ -7,68 +7,67 @@ the returning splits in any order, passes the data splits to the host, closes th
 arrival and rebuilds up to two missing data splits. The block is one flat level, `ece`, in ASAP7 at
 1.06 GHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 87,000 cells at 32 GF byte lanes.
 
-![Placement of layout L21 by unit](doc/layout.png)
+![Placement of layout L22 by unit](doc/layout.png)
 
-The picture shows layout L21, the A0 layout of commit d9d5efb, with every standard cell coloured by
-its unit: host_port blue, net_port orange, enc_acc green, dec_acc red, solver purple, its rebuild
-buffer pink, slot_tracker cyan and ring_if olive. The four decode slices stand along the south edge,
-each a bank 0 and a bank 1 macro around a channel of dec_acc and solver logic, and the encode
-macros hang from the north edge. The dashed boxes are the port register bands, pin ticks outside the
-die carry the colour of their group, and the grey lines are the M6 and M7 straps. Only flops, clock
-gates and tie cells keep their unit in the flat netlist, so other cells take the unit of most of
-their neighbours. The routed view is in [doc/layout_routed.png](doc/layout_routed.png); both are
-drawn by `make picture` and copied into `doc/` by hand.
+The picture shows layout L22, the A0 layout of commit 17e97b4 (the inputs of run W6), with every
+standard cell coloured by its unit: host_port blue, net_port orange, enc_acc green, dec_acc red,
+solver purple, its rebuild buffer pink, slot_tracker cyan and ring_if olive. The four decode slices
+stand along the south edge, each a bank 0 and a bank 1 macro around a channel of dec_acc and solver
+logic, and the encode macros hang from the north edge. The dashed boxes are the port register
+bands, pin ticks outside the die carry the colour of their group, and the grey lines are the M6 and
+M7 straps. Only flops, clock gates and tie cells keep their unit in the flat netlist, so other cells
+take the unit of most of their neighbours. The routed view is in
+[doc/layout_routed.png](doc/layout_routed.png); both are drawn by `make picture` and copied into
+`doc/` by hand.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off runs, W5 for A0 and WB4 for B0, end
-SIGNOFF FAIL. Setup, hold, transition, IR drop, DRC, LVS, equivalence, the frozen items of B0 and every own check
-pass. These items are open, each listed in `signoff/pending` with its figure and cause:
+The design is **not signed off**. The whole sign-off runs of this release, W6 for A0 and WB6 for
+B0, end **SIGNOFF OPEN**: every check of the sign-off command passes except the two read-return
+goals, which the specification adds beyond the locked limits and which stay in `signoff/pending`
+after three attempts (`runs/read_return.rst`):
 
-- the two read-return goals beyond the locked limits (1.053 and 1.069 cycles a beat against 1.0),
-  after three attempts (`runs/read_return.rst`);
-- port skew at SS: six port registers sit 50.7 ps after the mean clock arrival, against 47.15 ps;
-- one host input, host_ev_data[133], drives a gate with no port buffer in the final netlist; the
-  setup repair of the clock-tree stage removed that buffer.
+- read return with effective cancels: 1.053 cycles a beat, against 1.0;
+- read return with two data nodes down: 1.069 cycles a beat, against 1.0.
 
-The port items came with layout L21. The RTL gained a fix after the bench found that the slot
-tracker stopped taking reads after all 32 slots had been in use, and the layouts of that RTL first
-missed setup (`runs/slot_release.rst`). L21 closes setup and hold but not those two items. The
-layout of the previous RTL (L14, rebuilt as L16, with B0 as B1) passed both items (runs W3 and
-WB1), with that fault in its RTL.
+Setup, hold, transition, port skew, port buffers, clock slew, IR drop, DRC, LVS, equivalence, the
+RTL comparison, the bench, coverage and mutants, and for B0 the frozen items, pass, and so does every
+own check. The port skew and port buffer items that failed in W5 and WB4 were closed in the flow by
+layout L22 (`runs/port_closure.rst`). `signoff run --release` cannot pass while the two goals are
+open; its runs are recorded in `runs/release_pass.rst`.
 
-| Target (specification) | Limit | A0 (W5) | B0 (WB4) |
+| Target (specification) | Limit | A0 (W6) | B0 (WB6) |
 |---|---|---|---|
 | Eviction throughput | at most 160 cycles a page | 160 | 160 |
 | Read return, all ten splits back | at most 1.0 cycle a beat | 1.000 | 1.000 |
 | Read return, cancels take effect | at most 1.0 cycle a beat | 1.053 (pending) | 1.053 (pending) |
 | Read return, two data nodes down | at most 1.0 cycle a beat | 1.069 (pending) | 1.069 (pending) |
 | Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% | 100%, 100% |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +5.1 ps func, +523.6 ps shift | +5.6 ps func, +524.3 ps shift |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +9.8 ps | +4.6 ps |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 125.1 ps | 91.9 ps |
-| Port buffers on every switching port | all | host_ev_data[133] has none (pending) | the same (pending) |
-| Port registers about the mean clock arrival | within 47.15 ps | 50.7 ps at SS (pending) | 50.9 ps at SS (pending) |
-| Clock-pin slew at TT | 60 ps | 25.5 ps | 25.5 ps |
-| Static IR drop | at most 3% per rail | 1.77% VDD, 1.84% VSS | 1.77% VDD, 1.84% VSS |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +13.8 ps func, +492.4 ps shift | +13.3 ps func, +492.8 ps shift |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +12.2 ps | +8.3 ps |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 116.7 ps | 92.8 ps |
+| Port buffers on every switching port | all | all | all |
+| Port registers about the mean clock arrival, func at SS | within 47.15 ps | 14.1 ps | 14.2 ps |
+| Clock-pin slew at TT | 60 ps | 27.4 ps | 27.4 ps |
+| Static IR drop | at most 3% per rail | 1.86% VDD, 1.82% VSS | 1.87% VDD, 1.83% VSS |
 | DRC beyond a stock block, LVS, router | none, clean, none | 0, passed, 0 | 0, passed, 0 |
 | Equivalence with the RTL | proved | proved | proved, and by the own step |
 | Die area | at most 62,718 um2 | 62,717 um2 | 62,717 um2 |
-| SLVT share (own check) | at most 25% of cells | 3.3% | 3.3% |
+| SLVT share (own check) | at most 25% of cells | 3.2% | 3.2% |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 58.3%, 63.7% | |
-| Predicted B0 ECO (own check) | at most 1,500 cells | 11 | |
-| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 1,382, 1.188 um |
-| Hold buffers (own check) | under 10% of cell area | | 4.20% |
+| Predicted B0 ECO (own check) | at most 1,500 cells | 20 | |
+| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 1,557, 1.296 um |
+| Hold buffers (own check) | under 10% of cell area | | 3.66% |
 | Scan shift through 16 chains, reset to known outputs (own checks) | pass | pass | |
-| Power on the workload, at TT | | 136.1 mW | 136.3 mW |
-| Cells | planned 87,000, ceiling 100,000 | 86,770 synthesized | 86,770 synthesized, 1,185 added |
+| Power on the workload, at TT | | 135.9 mW | 136.0 mW |
+| Cells | planned 87,000, ceiling 100,000 | 86,770 synthesized, 122,371 placed | 86,770 synthesized, 123,474 placed |
 
-W5 and WB4 are the whole sign-off runs of A0 (commit d9d5efb, layout L21) and of B0 (commit
-abd5f51, ECO run B4 on L21), from one clone; abd5f51 changes only the ECO script. The own checks ran
-in the same clone. How the runs were made, and what was not run, is in `runs/release_pass.rst`; the
-ECO's record is `runs/eco_b0.rst`. `runs/signoff.csv` holds the figures that W5 and WB4 recorded.
-CI run C6, `.ci/run` on a clean clone of b0bde70 with an empty HOME, passed in 14 minutes; the
-later commits change only documents, records and `signoff/pending`.
+W6 and WB6 are the whole sign-off runs of A0 (layout L22) and B0 (ECO run B5 on L22), made by one
+`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--record` in a clone of commit 79c3afb, in 93
+minutes; the own checks ran in the same call (`build/checks.log`). The clone's `build/` held a copy
+of the build that made L22 and B5 from the same inputs; a from-scratch rebuild is part of the
+release runs in `runs/release_pass.rst`. `runs/signoff.csv` holds the figures that W6 and WB6
+recorded. The ECO's record is `runs/eco_b0.rst`.
 
 ## Layout of the repository
 
