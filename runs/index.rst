@@ -114,6 +114,10 @@ W6    79c3afb                   whole sign-off of A0 on L22 from a clone: SIGNOF
 WB6   79c3afb                   whole sign-off of B0 on B5, beside W6: SIGNOFF OPEN, 28 pass, only
                                 the goals open; setup +13.3 ps, hold +8.3 ps with 10 ps uncertainty,
                                 worst slew 92.8 ps
+R1    a6af921                   make signoff with --release on a clean clone, build/ empty: rebuilt
+                                A0 and B0 byte for byte as in W6; SIGNOFF FAIL, 28 pass, only the
+                                two goals fail (record ``release_pass``)
+RB1   a6af921                   --release on B0 beside R1: SIGNOFF FAIL, 29 pass, only the goals fail
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

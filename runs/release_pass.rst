@@ -4,8 +4,8 @@ Sign-off of A0 and B0 for release 1.0
 Runs W6 (A0, ``signoff/ece.toml``) and WB6 (B0, ``signoff/ece_b0.toml``) are the whole sign-off of
 both revisions on layout L22 and ECO run B5, with ``--record``. Both end SIGNOFF OPEN: every check
 passes but the two read-return goals, which stay in ``signoff/pending``. The design is therefore not
-signed off. Runs R1 and RB1 are ``signoff run --release`` for both, from a clean clone with an
-empty ``build/``. Runs W5 and WB4, further down, are the earlier whole runs on L21 and B4.
+signed off. Runs R1 and RB1 are ``signoff run --release`` for both, from one ``make signoff`` on a
+clean clone with an empty ``build/``; they fail only on the same two goals. Runs W5 and WB4, further down, are the earlier whole runs on L21 and B4.
 
 W6 and WB6
 ----------
@@ -84,6 +84,37 @@ Views
 
 ``make -j2 views`` in the same clone after the runs wrote every view of both revisions in 2.1
 minutes (exit 0).
+
+Release runs R1 and RB1
+-----------------------
+
+``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`` in a fresh clone of a6af921 with
+``build/`` empty: one call that rebuilt A0 and B0 from the RTL, ran ``signoff run --release`` on
+``signoff/ece.toml`` (R1) and beside it on ``signoff/ece_b0.toml`` (RB1), and the own checks. It
+took 98 minutes and ended with exit 1, because both runs fail their release bar on the two open
+goals:
+
+::
+
+    R1   PASS  every group that W6 passed (27), and record (19 of 19 items, against W6)
+         FAIL  goals        3 of 5 items passed
+                 fail bench_read_cycles_per_beat_cancel: 1.053 (at most 1) [open: ...]
+                 fail bench_read_cycles_per_beat_two_down: 1.069 (at most 1) [open: ...]
+         SIGNOFF FAIL ece (not signed off): 28 passed; failed: goals; not applicable: frozen,
+               antenna, rebuilt, levels, faults
+    RB1  SIGNOFF FAIL ece_b0 (not signed off): 29 passed; failed: goals; not applicable: antenna,
+               rebuilt, levels, faults
+
+Under ``--release`` a pending row no longer turns a failing item into an open one, so the goals
+count as failed; nothing else failed, and no check was left unrun (``not_run`` is empty in both
+reports). The record check found every figure within 2% of W6's and WB6's. The own checks in
+``build/checks.log`` gave the same lines as in W6's clone, B0's equivalence proved again.
+
+The rebuild from the RTL reached A0's GDS 6.7 minutes after the call began and B0's 2 minutes
+later. It wrote the same files as the build of W6 and WB6, compared by sha256: A0's final DEF
+(f9ebc95f...) and netlist (897bb25c...), B0's final DEF (2e9e7880...) and netlist (4a821674...),
+and the GDS of both (80dca359... and 80d093c7..., against streams of W6's layouts with the stream
+script of 41313d8).
 
 W5 and WB4 (layout L21, ECO run B4)
 -----------------------------------
@@ -201,7 +232,5 @@ took its place.
 Not run
 ~~~~~~~
 
-- ``signoff run --release`` for either configuration. It runs every check again (about 90 minutes
-  each) and cannot pass while items are open, so it was left for a design without open items.
-- ``make signoff`` in one call on a clone with ``build/`` empty. The layouts were rebuilt from
-  scratch separately (above), and the sign-off runs read the same files.
+At the time of W5 and WB4, neither ``signoff run --release`` nor ``make signoff`` in one call on a
+clone with ``build/`` empty had been run; both were run for release 1.0 (R1 and RB1, above).

@@ -34,7 +34,9 @@ Setup, hold, transition, port skew, port buffers, clock slew, IR drop, DRC, LVS,
 RTL comparison, the bench, coverage and mutants, and for B0 the frozen items, pass, and so does every
 own check. The port skew and port buffer items that failed in W5 and WB4 were closed in the flow by
 layout L22 (`runs/port_closure.rst`). `signoff run --release` cannot pass while the two goals are
-open; its runs are recorded in `runs/release_pass.rst`.
+open: one `make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone of a6af921
+with `build/` empty (runs R1 and RB1) rebuilt both revisions byte for byte as in W6 and WB6 and
+failed only on those two goals (`runs/release_pass.rst`).
 
 | Target (specification) | Limit | A0 (W6) | B0 (WB6) |
 |---|---|---|---|
@@ -65,8 +67,8 @@ open; its runs are recorded in `runs/release_pass.rst`.
 W6 and WB6 are the whole sign-off runs of A0 (layout L22) and B0 (ECO run B5 on L22), made by one
 `make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--record` in a clone of commit 79c3afb, in 93
 minutes; the own checks ran in the same call (`build/checks.log`). The clone's `build/` held a copy
-of the build that made L22 and B5 from the same inputs; a from-scratch rebuild is part of the
-release runs in `runs/release_pass.rst`. `runs/signoff.csv` holds the figures that W6 and WB6
+of the build that made L22 and B5 from the same inputs; the rebuild from the RTL in R1 and RB1
+wrote the same DEF, netlists and GDS. `runs/signoff.csv` holds the figures that W6 and WB6
 recorded. The ECO's record is `runs/eco_b0.rst`.
 
 ## Layout of the repository
