@@ -118,6 +118,7 @@ R1    a6af921                   make signoff with --release on a clean clone, bu
                                 A0 and B0 byte for byte as in W6; SIGNOFF FAIL, 28 pass, only the
                                 two goals fail (record ``release_pass``)
 RB1   a6af921                   --release on B0 beside R1: SIGNOFF FAIL, 29 pass, only the goals fail
+C7    40765f4                   CI on a clean clone with an empty HOME passes (exit 0, 10 min)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -69,7 +69,9 @@ W6 and WB6 are the whole sign-off runs of A0 (layout L22) and B0 (ECO run B5 on 
 minutes; the own checks ran in the same call (`build/checks.log`). The clone's `build/` held a copy
 of the build that made L22 and B5 from the same inputs; the rebuild from the RTL in R1 and RB1
 wrote the same DEF, netlists and GDS. `runs/signoff.csv` holds the figures that W6 and WB6
-recorded. The ECO's record is `runs/eco_b0.rst`.
+recorded. The ECO's record is `runs/eco_b0.rst`. CI run C7, `.ci/run` on a clean clone of 40765f4
+with an empty HOME, passed (exit 0, 10 minutes); the later commits change only the README and the
+run table.
 
 ## Layout of the repository
 
