@@ -259,7 +259,7 @@ Own checks on B1
 The bad cases failed as they must: a cell moved 3 um (``largest move 3.000 um``), a DEF whose hold
 buffer is 17.86% of the cell area, and a netlist with 37.5% SLVT cells. The equivalence checker
 proved B0's final netlist, without the scan outputs and with scan_en held at 0, equal to the RTL
-in 4.2 minutes (``Verdict: EQUIVALENT (exit 0)``, 13 macros compared at their pins).
+in 4.2 minutes (exit 0, 13 macros compared at their pins).
 
 The hold-buffer count includes A0's own 7,085 hold buffers (3.34% of the cell area on L14).
 

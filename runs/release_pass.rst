@@ -74,7 +74,7 @@ From ``build/checks.log`` of the clone, on L22 and B5, each with its bad case fa
          largest move 1.296 um (hold62931), 0 removed, die and power grid unchanged
     PASS hold_area: 7859 hold buffers, 681.2 of 18589.9 um2 of cells (3.66%), limit 10%
     PASS slvt_share: 3942 of 123474 cells SLVT (3.2%) ... in ece.def                      (B0)
-    Verdict: EQUIVALENT (exit 0)   (B0's final netlist against the RTL, eqcheck)
+    equivalence: B0's final netlist proved equal to the RTL (equivalence checker, exit 0)
 
 The ECO script counts 265 moved cells and the eco_change check 342: the check counts every A0 cell
 whose place changed, resized ones included, while the script lists a resized cell only as resized.
@@ -205,7 +205,7 @@ From ``build/checks.log`` of the clone, on L21 and B4, each with its bad case fa
          largest move 1.188 um (hold70076), 0 removed, die and power grid unchanged
     PASS hold_area: 9056 hold buffers, 783.9 of 18643.1 um2 of cells (4.20%), limit 10%
     PASS slvt_share: 4109 of 125783 cells SLVT (3.3%) ... in ece.def                      (B0)
-    Verdict: EQUIVALENT (exit 0)   (B0's final netlist against the RTL)
+    equivalence: B0's final netlist proved equal to the RTL (equivalence checker, exit 0)
 
 The predicted-ECO check times hold in the open timer and found no endpoint under 10 ps at FF, where
 the layout program's one-corner sessions read +5.4 ps on the same layout and the sign-off command

@@ -78,7 +78,7 @@ gives the gate's enable from the pins its setup, makes that subtree later still,
 both be met by moving the gate alone.
 
 A last setup repair by sizing on the extracted wires (L20, a trial in the final stage) changed
-nothing: the repair was taken back (``RSZ-9930 ... it ended worse than it began``), and it was not
+nothing: the layout program took the repair back, since it ended worse than it began, and it was not
 kept.
 
 No delay buffer ahead of the gates (L21)
