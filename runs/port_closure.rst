@@ -58,5 +58,5 @@ L22, before the pending rows were removed:
 
 The clocks group had not ended after 20 minutes, with two of its timing sessions still running,
 and the run was stopped so that the whole runs could start; its verdict on port skew is that of W6
-below. From the run's func/SS timing, read as above, the port registers lay between -12.8 and
+(record ``release_pass``): 14.1 ps at SS, 0 of 2,212 port registers over. From the run's func/SS timing, read as above, the port registers lay between -12.8 and
 +14.1 ps of the mean. Worst slacks in that run: setup +13.8 ps at SS (func), hold +12.2 ps at FF.
