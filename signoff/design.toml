@@ -20,16 +20,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# THROUGHPUT BEYOND THE LOCKED CASES
-# One split beat per cycle on read return holds also when two data nodes are down and when cancels take effect.
-[[goal]]
-figure = "bench_read_cycles_per_beat_cancel"
-max = 1.0
-
-[[goal]]
-figure = "bench_read_cycles_per_beat_two_down"
-max = 1.0
-
 # CROSSINGS
 # The raw resets reach only their two-flop reset synchronizers, and the ring side's copy of the
 # core reset, in functional mode.

@@ -1,7 +1,7 @@
 # Wiarton-ECE sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 174000                      # ceiling: twice the planned 87,000 at 32 lanes (first synthesis 86,745)
 
 [limits]
 ir_drop_pct = 3.0                   # static drop per rail
@@ -77,6 +77,14 @@ max = 160
 
 [[goal]]
 figure = "bench_read_cycles_per_beat"    # FIGURE read_cycles_per_beat, sustained read return
+max = 1.0
+
+[[goal]]
+figure = "bench_read_cycles_per_beat_cancel"     # FIGURE read_cycles_per_beat_cancel, cancels take effect
+max = 1.0
+
+[[goal]]
+figure = "bench_read_cycles_per_beat_two_down"   # FIGURE read_cycles_per_beat_two_down, two data nodes down
 max = 1.0
 
 # OUTLINE
