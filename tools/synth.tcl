@@ -22,6 +22,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# The rebuild buffer's arrays hold 32 entries of 256 bits, built from registers.
+set_memory_limit 8192
 read_rtl -top $design_top {*}$sources
 read_sdc -read_dir /opt/signoff $func_sdc
 
