@@ -378,9 +378,47 @@ Every net_tx beat carries its whole header (node, key, split) as sideband and ne
 so beats of different packets may interleave at any LANES value. At LANES = 32 in steady eviction
 every context is busy, so an older page's parity starts as soon as it is ready, also inside a data
 packet of the next page. At LANES = 16 parity beats would fill the idle egress cycles and a page would
-take 256 cycles. The testbench workload
-run prints the four throughput figures (``evict_cycles_per_page``, ``read_cycles_per_beat``,
-``read_cycles_per_beat_cancel`` and ``read_cycles_per_beat_two_down``).
+take 256 cycles.
+
+Measured figures
+----------------
+
+The testbench workload run prints four throughput figures, each on a line of its own that starts
+with ``FIGURE``:
+
+==================================  ================================================  ==========
+figure                              case                                              goal
+==================================  ================================================  ==========
+``evict_cycles_per_page``           eviction, net_tx always ready                     160
+``read_cycles_per_beat``            all ten splits return                             1.000
+``read_cycles_per_beat_cancel``     two splits held until cancelled                   1.000
+``read_cycles_per_beat_two_down``   two data nodes down                               1.000
+==================================  ================================================  ==========
+
+The eviction figure is the number of cycles in which host_ev accepts 16 pages in steady eviction,
+after the first 14 pages, divided by 16.
+
+The three read figures are sustained rates in cycles per accepted net_rx beat, measured alike. Each
+case has a phase of its own that starts with the block idle and queues 240 reads, with host_rq
+offered and host_rd_ready high in every cycle. Completions are counted on host_cp:
+
+- Warm-up, the first 64 completions. From idle the first 32 reads take every slot at once and their
+  pages close at about the same time, and the 32 reads that take the freed slots start within the
+  same short span. After two turns of the slots the completions are spread as in steady operation.
+- Window, the next 128 completions, which is four more turns of the slots. That is about 16,600
+  cycles with two splits missing and 20,500 with all ten returned, so the three printed decimals
+  resolve a loss of about eight cycles.
+- Supply, 64 + 128 + 32 + 16 = 240 reads. Up to 32 reads hold slots when the window closes, and 16
+  more keep the request queue from running dry.
+
+The request supply must never run dry inside the window, because cycles with nothing left to offer
+would be charged to the block. The testbench fails the run, and prints no figure, when its request
+queue empties before the window has closed.
+
+The same run first measures each read case from idle, over the 10th to the 40th completion of a
+64-read phase. There the supply runs out at about the 32nd completion, so these figures include the
+drain of the block. They are printed as notes (``read_cycles_per_beat_from_idle`` and so on) and
+have no goal.
 
 
 Clocks and modes
