@@ -100,25 +100,52 @@
       load_entry(e);
   endtask
 
-  // Cycles per accepted net_rx beat between two read completions, with pages still queued behind the window.
-  task automatic measure_reads(int warm, int window, string figure);
+  // READ RETURN WINDOWS
+
+  localparam int WARM_COMPLETIONS = 2 * SLOTS;
+  localparam int WINDOW_COMPLETIONS = 4 * SLOTS;
+  localparam int READ_SUPPLY = WARM_COMPLETIONS + WINDOW_COMPLETIONS + SLOTS + 16;
+  localparam int BURST_READS = 64;
+
+  function automatic bit supply_empty();
+    return rq_queue.size() == 0 && rq_current == null;
+  endfunction
+
+  // Cycles per accepted net_rx beat between two read completions. A sustained window prints the FIGURE
+  // and fails when the bench runs out of requests before it ends, since the idle cycles that follow
+  // would be charged to the block. A burst window only prints notes.
+  task automatic measure_reads(int warm, int window, string figure, bit sustained);
     int base;
+    int dry_at;
     longint start_cycle;
     longint start_beats;
     longint idle;
     longint stalled;
     real value;
+    string label;
+    label = sustained ? figure : {figure, "_from_idle"};
     base = rd_records;
-    wait_records(1, base + warm, 20000, figure);
+    dry_at = -1;
+    start_cycle = cycle;
+    while (rd_records < base + warm && cycle - start_cycle < (warm + SLOTS) * 400) begin
+      @(posedge core_clk);
+      if (sustained && dry_at < 0 && supply_empty())
+        dry_at = rd_records - base;
+    end
+    if (rd_records < base + warm)
+      fail($sformatf("%s: %0d of %0d warm-up completions after %0d cycles", label, rd_records - base, warm,
+                     cycle - start_cycle));
     start_cycle = cycle;
     start_beats = rx_accepted;
     idle = 0;
     stalled = 0;
     clear_losses();
-    loss_figure = figure;
+    loss_figure = label;
     loss_counting = 1;
-    while (rd_records < base + warm + window && cycle - start_cycle < 40000) begin
+    while (rd_records < base + warm + window && cycle - start_cycle < window * 400) begin
       @(posedge core_clk);
+      if (sustained && dry_at < 0 && supply_empty())
+        dry_at = rd_records - base;
       if (!net_rx_valid) begin
         idle++;
         if (trace && idle % 50 == 1) begin
@@ -139,13 +166,42 @@
         stalled++;
     end
     loss_counting = 0;
-    if (rd_records < base + warm + window)
-      fail($sformatf("%s: window not finished", figure));
+    if (rd_records < base + warm + window) begin
+      fail($sformatf("%s: window not finished", label));
+      return;
+    end
     value = real'(cycle - start_cycle) / real'(rx_accepted - start_beats);
-    $display("FIGURE %s %0.3f", figure, value);
+    if (!sustained)
+      $display("note: %s %0.3f, completions %0d to %0d of a %0d-read phase", label, value, warm, warm + window,
+               BURST_READS);
+    else if (dry_at >= 0)
+      fail($sformatf("%s: the request queue emptied at completion %0d, before the window ended at completion %0d (%0.3f not reported)",
+                     figure, dry_at, warm + window, value));
+    else
+      $display("FIGURE %s %0.3f", figure, value);
     $display("note: %s window of %0d cycles, %0d net_rx beats, %0d cycles stalled by net_rx_ready, %0d without net_rx_valid",
-             figure, cycle - start_cycle, rx_accepted - start_beats, stalled, idle);
+             label, cycle - start_cycle, rx_accepted - start_beats, stalled, idle);
     report_losses();
+  endtask
+
+  // Reads of one kind from an idle block, planned by kind: 0 all ten return, 1 two splits held until
+  // their cancel, 2 two data nodes down.
+  task automatic queue_read_phase(int kind, int count);
+    page_data page;
+    for (int i = 0; i < count; i++) begin
+      page = preloaded_page(i % 4);
+      if (kind == 1) begin
+        int x;
+        int y;
+        x = $urandom_range(SPLITS - 1, 0);
+        do
+          y = $urandom_range(SPLITS - 1, 0);
+        while (y == x);
+        plan(page, x, PLAN_HOLD);
+        plan(page, y, PLAN_HOLD);
+      end
+      void'(queue_read(page, i % 4));
+    end
   endtask
 
   // WORKLOAD
@@ -190,40 +246,40 @@
              cycle - start_cycle, tx_accepted - start_beats, tx_interleaved - start_interleaved);
     wait_quiet(20000, "eviction");
 
-    // all ten splits return
+    // Burst from idle, 10th to 40th completion of 64 reads, with the supply gone at about the 32nd.
+    // The first phase reads back the evicted pages.
     net_delay_min = 0;
     net_delay_max = 6;
     cancel_effect_percent = 0;
     foreach (evicted[i])
       void'(queue_read(evicted[i], page_place[evicted[i].key]));
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < BURST_READS - evicted.size(); i++)
       void'(queue_read(preloaded_page(i % 4), i % 4));
-    measure_reads(10, 30, "read_cycles_per_beat");
-    wait_quiet(20000, "reads, all returned");
-
-    // cancels take effect
-    for (int i = 0; i < 64; i++) begin
-      int x;
-      int y;
-      page = preloaded_page(i % 4);
-      x = $urandom_range(SPLITS - 1, 0);
-      do
-        y = $urandom_range(SPLITS - 1, 0);
-      while (y == x);
-      plan(page, x, PLAN_HOLD);
-      plan(page, y, PLAN_HOLD);
-      void'(queue_read(page, i % 4));
-    end
-    measure_reads(10, 30, "read_cycles_per_beat_cancel");
-    wait_quiet(20000, "reads, cancels");
-
-    // two data nodes down
+    measure_reads(10, 30, "read_cycles_per_beat", 0);
+    wait_quiet(20000, "reads from idle, all returned");
+    queue_read_phase(1, BURST_READS);
+    measure_reads(10, 30, "read_cycles_per_beat_cancel", 0);
+    wait_quiet(20000, "reads from idle, cancels");
     node_down[240] = 1;
     node_down[241] = 1;
-    for (int i = 0; i < 64; i++)
-      void'(queue_read(preloaded_page(i % 4), i % 4));
-    measure_reads(10, 30, "read_cycles_per_beat_two_down");
-    wait_quiet(20000, "reads, two down");
+    queue_read_phase(2, BURST_READS);
+    measure_reads(10, 30, "read_cycles_per_beat_two_down", 0);
+    wait_quiet(20000, "reads from idle, two down");
+    node_down[240] = 0;
+    node_down[241] = 0;
+
+    // sustained read return
+    queue_read_phase(0, READ_SUPPLY);
+    measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat", 1);
+    wait_quiet(20000, "sustained reads, all returned");
+    queue_read_phase(1, READ_SUPPLY);
+    measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat_cancel", 1);
+    wait_quiet(20000, "sustained reads, cancels");
+    node_down[240] = 1;
+    node_down[241] = 1;
+    queue_read_phase(2, READ_SUPPLY);
+    measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat_two_down", 1);
+    wait_quiet(20000, "sustained reads, two down");
     node_down[240] = 0;
     node_down[241] = 0;
 
