@@ -239,12 +239,43 @@ rest of a dropped packet of its old page is still arriving, and those beats stay
 
 Admitted data packets (splits 0 to 7) pass straight to host_rd, each beat with
 host_rd_addr = host_rq_addr + split * 512 + beat * 32 and the request's tag. Admitted P and Q packets
-are folded only. When the eighth admitted packet has been written back, the page is complete, and the
-missing data splits (at most two) are rebuilt and sent on host_rd with the same address rule.
+are folded only. When the eighth admitted packet has ended with its last on beat 15, the page is
+complete, and the missing data splits (at most two) are rebuilt and sent on host_rd with the same
+address rule.
 
 The completion {tag, read = 1, error = 0} is offered (host_cp_valid high with its tag) no earlier than
 the cycle after the edge at which the page's last host_rd beat was accepted. The slot is freed when all
 ten splits have answered and the completion has been accepted on host_cp.
+
+Rebuilt beats
+-------------
+
+A rebuilt beat of a page is offered on host_rd only after the last beat of the page's eighth admitted
+packet, with net_rx_last on beat 15, has been accepted on net_rx. Every rebuilt beat of a complete page
+is offered exactly once and before the page's completion. Their order is free in these ways:
+
+- within a page, in any order of split and of beat, also within one split,
+- between pages, whatever the order of their requests and of their closes.
+
+The rebuilt beats of two pages never interleave. After the first rebuilt beat of a page has been
+accepted on host_rd, no rebuilt beat of another page is offered before the last one of that page.
+
+The block rebuilds a page either by hand-off, taking the syndromes of the closing packet as it folds
+them, or by reading them back after the close (*Wiarton-ECE specification*, section Solver). The two
+ways differ at the ports only in timing. For a page handed off, the ports show:
+
+=======================  ==================================================  =====================================
+closing packet           host_rd                                             host_cp
+=======================  ==================================================  =====================================
+last on beat 15          a data packet's 16 beats, then the rebuilt beats    {tag, read = 1, error = 0} after the
+                         as above                                            page's last host_rd beat
+short (early last)       a data packet's beats up to its last, no rebuilt    {tag, read = 1, error = 1} after every
+                         beat                                                admitted beat of the page
+long (no last on 15)     a data packet's beats 0 to 15, no rebuilt beat      {tag, read = 1, error = 1} after every
+                                                                             admitted beat, possibly while the rest
+                                                                             of the packet still arrives
+core reset               no further beat of the page                         none
+=======================  ==================================================  =====================================
 
 Failure
 -------
@@ -257,8 +288,10 @@ outstanding. A page that fails after its close, because its closing packet has t
 no further cancels, since the close has already sent them. The completion {tag, read = 1, error = 1} is
 offered only after host_rd has accepted every beat already admitted for the page. A long packet fails
 its page at its beat 15, so the completion may be offered while the rest of that packet is still
-arriving. No host_rd beat of a page ever follows its completion, failed or not. Data beats of a failed
-page may have reached host_rd before the completion, and the host must discard them.
+arriving. No host_rd beat of a page ever follows its completion, failed or not. A failed page never
+sends a rebuilt beat, also when its closing packet fails it after the block has begun to rebuild it.
+Passed data beats of a failed page may have reached host_rd before the completion, and the host must
+discard them.
 
 Stray responses and packet length
 ---------------------------------

@@ -183,9 +183,10 @@ answered bits, the ten admitted bits with their count, and the count of splits t
 admission. At the first beat of every response it decides admission, and it issues the cancels that a
 close or a failure calls for. The admission, close and failure rules are those of *Wiarton-ECE
 interfaces*, section Read protocol. One engine in the tracker serves allocations with their ten
-commands, cancels, completion records and rebuild offers, with records ahead of rebuilds. A completed
-page goes to the solver's offer register straight from its last write-back, and the engine fills that
-register only while it is empty, so it never waits for the solver. The tracker tells ``host_port`` how
+commands, cancels, completion records and rebuild offers, with records ahead of rebuilds. A page
+that the solver has taken by hand-off (see Solver) is never offered again. Any other completed page
+with a data split missing goes to the solver's offer register straight from its last write-back, and
+the engine fills that register only while it is empty, so it never waits for the solver. The tracker tells ``host_port`` how
 many slots are certainly free, and ``host_port`` takes a request at host_rq only while a slot is left for
 it. A slot is freed when ``host_port`` reports that its completion has been accepted on host_cp.
 
@@ -205,8 +206,8 @@ cycle   action
 t       ``slot_tracker`` decides admission from the header. A first data beat reads metadata row
         {slot, 0} (host address), and row {slot, 1} (tag) is read in the next cycle.
 t + 1   ``dec_acc`` holds the beat and issues the bank read of row {slot, beat[3:1]} in bank beat[0].
-t + 2   The folded word is written back into the same row. A data beat enters the solver's
-        pass-through queue with its host address and tag.
+t + 2   The folded word is written back into the same row, or goes to the solver for a page handed
+        off. A data beat enters the solver's pass-through queue with its host address and tag.
 ======  ==============================================================================================
 
 The first admitted packet of a page writes its rows without reading. The seven that follow read at
@@ -219,18 +220,84 @@ status-0 packet, whose tag read must keep the metadata port for a second cycle.
 Solver
 ------
 
-When the eighth admitted packet has written back, the page is complete. If a data split is missing,
-``slot_tracker`` hands the page to ``solver``, naming the first missing data split x and the second
-missing split (data y, P or Q). The solver reads the 16 rows of the slot, asking ``dec_acc`` for a row of
-bank 0 or bank 1, and a read is granted only in a cycle in which that bank has no fold read and no
-write-back. Each row gives S0 and S1 of one beat position and yields the rebuilt beats at that position
-(Dx, and Dy in the data-data case). The solver never stalls net_rx. It waits for free bank cycles and for
-room in its rebuild buffer, which keeps one page's rebuilt splits until host_rd has a cycle. The buffer
-has 16 entries of two beats, 32 beats or 8,192 data bits of flops. When a page has lost only one data
-split, two rows share an entry, so the buffer holds 32 beats for every kind of page. Pass-through beats
-have priority on host_rd, and rebuilt beats take the cycles that they leave free. The solver logic of
-lanes 8m to 8m+7 sits in the channel of decode slice m, and the rebuild buffer runs on the solver's gated
-clock. Rebuilt beats leave the buffer oldest page first.
+The solver rebuilds the missing data splits of complete pages and merges the rebuilt beats with the
+pass-through beats on host_rd. It holds up to four pages, each in a context of its own (slot, host
+address, tag and the count of beats still to send), and their rebuilt beats in the rebuild buffer. A
+page reaches the solver in one of two ways. It is handed off while its closing packet arrives, or, if
+the solver cannot take it then, it is offered once its closing packet has been written back.
+
+Every page is rebuilt row by row. A row holds S0 and S1 of one beat position, and the solver gives
+the rebuilt beats at that position (Dx, and Dy in the data-data case) two cycles after it has the
+row's syndromes. The product stage multiplies by the coefficients of the page, which travel with the
+row, so the rows of two pages may follow each other in the pipeline without a gap.
+
+Hand-off
+^^^^^^^^
+
+At the first beat of the closing packet the tracker registers the two missing splits. In the next
+cycle, in which beat 0 reads its row, it offers the page for hand-off when a data split is missing.
+The solver takes the page when all of these hold:
+
+- no rows of another page are still to be read, and no other page is handed off,
+- a context is free,
+- the buffer has room for 32 beats beyond every beat that it holds or that is on its way to it.
+
+Each beat of a page that is taken reads and folds its row as usual. Its write-back is suppressed, and
+the fold's write data, which holds the final S0 and S1 of that beat position, is captured by the
+solver at the edge at which it would have been written. The tap sits on the write data after the XOR
+and leads to a multiplexer in front of the solver's syndrome register, so the read-modify-write loop
+is still the read data, the bank multiplexer and one XOR. The page needs none of the solver's 16 row
+reads, and the tracker never offers it again.
+
+=================  ==========================  ===================================================
+signal             cycle                       meaning
+=================  ==========================  ===================================================
+handoff_valid      t + 1 of beat 0             offer of the closing packet's page, registered
+handoff_ready      every cycle                 the solver can take a page by hand-off, registered
+access_handoff     t + 1 of each beat          the beat of a page taken skips its write-back
+handoff_row        t + 2 of each beat          the syndrome data holds the folded word of the beat
+handoff_close      t + 2 of the deciding beat  the closing packet has ended or failed
+handoff_good       with handoff_close          it ended with its last on beat 15
+=================  ==========================  ===================================================
+
+A page that is taken by hand-off keeps its rebuilt beats held in the buffer until its closing packet
+has ended. If the packet's last comes on beat 15, the held beats are released in the cycle after
+the write-back slot of beat 15 (t + 3 of that beat). If the packet is short or long, the page fails
+as *Wiarton-ECE interfaces*, section Failure, describes. The solver then drops the held beats,
+including a row still in its pipeline, and frees the context, and the error completion takes the
+pass-through queue as for any other failed page. No held beat is ever popped, so none reaches
+host_rd. A core reset empties every context and the whole buffer, held beats included.
+
+Rebuild offer
+^^^^^^^^^^^^^
+
+A page that is not handed off writes back its closing packet. When its eighth admitted packet has
+written back and a data split is missing, ``slot_tracker`` offers the page to ``solver``, naming the
+first missing data split x and the second missing split (data y, P or Q). The solver reads the 16
+rows of the slot, asking ``dec_acc`` for a row of bank 0 or bank 1. A read is granted only in a
+cycle in which that bank has no fold read and no write-back, so the solver never stalls net_rx. It
+reads a row only when the buffer has room for that row's beats, counting rows still in flight.
+
+The offer register is loaded without regard to the hand-off, so a rebuild offer and a hand-off can
+both find the solver ready in the same cycle. The hand-off is taken, because its page cannot wait,
+and rebuild_ready is low in that cycle, so the offer stays in its register until the solver is free
+again.
+
+Rebuild buffer
+^^^^^^^^^^^^^^
+
+The buffer has 32 entries of two beats, 64 beats or 16,384 data bits of flops, and 17,216 flops with
+each beat's low address bits. When a page has lost only one data split, two rows share an entry, so a
+page takes 16 entries with two data splits missing and 8 with one. The buffer counts released and held
+entries apart, and only released entries leave it. Nothing else is written while a page is held, so a
+held page is always the newest in the buffer and is dropped by moving the write pointer back. The head
+entry is chosen by a one-hot select of the 32 into a head register, so the read multiplexer ends at a
+register and not on the way to host_rd.
+
+Pass-through beats have priority on host_rd, and rebuilt beats take the cycles that they leave free.
+Rebuilt beats leave the buffer one page after another, in the order in which the solver took the
+pages. The solver logic of lanes 8m to 8m+7 sits in the channel of decode slice m, and the rebuild
+buffer runs on the solver's gated clock.
 
 A read's completion record is raised only after host_rd has accepted the page's last beat on the
 internal stream. ``host_port`` holds a record on host_cp while a read beat it has taken is still
@@ -325,6 +392,10 @@ solver reads                            8
 total                                   128
 ======================================  =========
 
+A page handed off to the solver needs no solver reads, and its closing packet reads without writing
+back, so it uses 112 cycles of each bank. The write-back cycles that it leaves free fall while the
+solver is held by that page and serve only net_rx.
+
 A write-only beat leaves its bank free in the following cycle, a status beat leaves one free cycle on
 each bank, and a dropped packet leaves 16 on each bank. At one net_rx beat per cycle this gives three
 cases:
@@ -344,7 +415,12 @@ net_rx carries parity or status beats. With two data splits missing, six data pa
 which leaves 34 host_rd cycles for 32 rebuilt beats. With one data split and one parity split missing,
 112 beats pass and 18 cycles are left for 16. The rebuilt beats of a page are read during the first
 packet of a later page, whose beats pass to host_rd in the same cycles. They must therefore wait for
-that page's parity packets, and the buffer must hold a whole page's rebuilt beats, 2 x 16 = 32.
+that page's parity packets, and the buffer must hold a whole page's rebuilt beats, 2 x 16 = 32. We
+give it 64 beats and four contexts, so that a page can still be handed off or read while an earlier
+page's beats wait for host_rd. With 32 beats and two contexts the bench's workload run measured 1.053
+and 1.069 cycles a beat with cancels and with two data nodes down (run RR0), and 1.000 and 1.031 with
+64 beats, four contexts and the hand-off (run RR3a, on a copy of the tree), as the record *Read return
+with cancels and two data nodes down* gives.
 
 Encode access budget
 --------------------
