@@ -281,7 +281,9 @@ reads a row only when the buffer has room for that row's beats, counting rows st
 The offer register is loaded without regard to the hand-off, so a rebuild offer and a hand-off can
 both find the solver ready in the same cycle. The hand-off is taken, because its page cannot wait,
 and rebuild_ready is low in that cycle, so the offer stays in its register until the solver is free
-again.
+again. An offer waits for at most one such hand-off. Once a hand-off has been taken ahead of it, the
+solver takes no further hand-off until it has taken the offer, and pages that close meanwhile fall
+back to the offer.
 
 Rebuild buffer
 ^^^^^^^^^^^^^^
