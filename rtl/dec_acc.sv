@@ -14,6 +14,7 @@ module dec_acc
   input  logic         access_bank,
   input  logic [7:0]   access_row,
   input  logic [3:0]   access_split,
+  input  logic         access_handoff,
 
   output logic [255:0] pass_data,
 
@@ -35,6 +36,7 @@ module dec_acc
   logic         s2_bank;
   logic [MACROS-1:0] fold_copy;           // fold and bank select of S2, one copy per macro pair
   logic [MACROS-1:0] bank_copy;
+  logic [MACROS-1:0] handoff_copy;        // S2 holds a beat of a page handed off to the solver
   logic [7:0]   s2_row;
   logic         syndrome_bank;
   logic [1:0]   fold_read;
@@ -102,6 +104,7 @@ module dec_acc
     s2_bank <= access_bank;
     fold_copy <= {MACROS{access_fold}};
     bank_copy <= {MACROS{access_bank}};
+    handoff_copy <= {MACROS{access_valid && access_handoff}};
     s2_row <= access_row;
     syndrome_bank <= syndrome_grant[1];
   end
@@ -110,7 +113,7 @@ module dec_acc
     if (!core_reset_n) begin
       s2_write <= 1'b0;
     end else begin
-      s2_write <= access_valid;
+      s2_write <= access_valid && !access_handoff;
     end
   end
 
@@ -175,10 +178,20 @@ module dec_acc
   end
 
   // SOLVER READ DATA
+  // A beat handed off to the solver skips its write-back, and the solver takes the fold's write
+  // data instead. The tap leaves the loop after the XOR, so it adds nothing inside the loop.
+  logic [127:0] solver_word [MACROS];
+
+  always_comb begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      solver_word[macro] = handoff_copy[macro] ? write_data[macro] : read_data[syndrome_bank][macro];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      syndrome_data[8*lane +: 8] = read_data[syndrome_bank][lane / 8][8*(lane % 8) +: 8];
-      syndrome_data[256 + 8*lane +: 8] = read_data[syndrome_bank][lane / 8][64 + 8*(lane % 8) +: 8];
+      syndrome_data[8*lane +: 8] = solver_word[lane / 8][8*(lane % 8) +: 8];
+      syndrome_data[256 + 8*lane +: 8] = solver_word[lane / 8][64 + 8*(lane % 8) +: 8];
     end
   end
 
@@ -193,6 +206,12 @@ module dec_acc
   bank_collision : assert property (
     @(posedge gated_clk) disable iff (!core_reset_n)
     !(access_valid && access_fold && s2_write && (access_bank == s2_bank))
+  );
+
+  // A row granted in a handed-off beat's S1 would meet it on the solver's syndrome data.
+  handoff_without_grant : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(access_valid && access_handoff && (syndrome_grant != 2'b00))
   );
 
 endmodule

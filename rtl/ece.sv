@@ -185,6 +185,7 @@ module ece #(
   logic         access_bank;
   logic [7:0]   access_row;
   logic [3:0]   access_split;
+  logic         access_handoff;
   logic [255:0] pass_data;
   logic         return_pending;
   logic         return_beat;
@@ -199,6 +200,16 @@ module ece #(
   logic [3:0]   rebuild_second;
   logic [63:0]  rebuild_addr;
   logic [15:0]  rebuild_tag;
+  logic         handoff_valid;
+  logic         handoff_ready;
+  logic [4:0]   handoff_slot;
+  logic [2:0]   handoff_first;
+  logic [3:0]   handoff_second;
+  logic         handoff_row;
+  logic [3:0]   handoff_beat;
+  logic [63:0]  handoff_addr;
+  logic         handoff_close;
+  logic         handoff_good;
   logic         record_valid;
   logic [4:0]   record_slot;
   logic [1:0]   syndrome_request;
@@ -246,6 +257,7 @@ module ece #(
     .access_bank       (access_bank),
     .access_row        (access_row),
     .access_split      (access_split),
+    .access_handoff    (access_handoff),
     .return_pending    (return_pending),
     .return_beat       (return_beat),
     .return_record     (return_record),
@@ -259,6 +271,16 @@ module ece #(
     .rebuild_second    (rebuild_second),
     .rebuild_addr      (rebuild_addr),
     .rebuild_tag       (rebuild_tag),
+    .handoff_valid     (handoff_valid),
+    .handoff_ready     (handoff_ready),
+    .handoff_slot      (handoff_slot),
+    .handoff_first     (handoff_first),
+    .handoff_second    (handoff_second),
+    .handoff_row       (handoff_row),
+    .handoff_beat      (handoff_beat),
+    .handoff_addr      (handoff_addr),
+    .handoff_close     (handoff_close),
+    .handoff_good      (handoff_good),
     .record_valid      (record_valid),
     .record_slot       (record_slot)
   );
@@ -274,6 +296,7 @@ module ece #(
     .access_bank      (access_bank),
     .access_row       (access_row),
     .access_split     (access_split),
+    .access_handoff   (access_handoff),
     .pass_data        (pass_data),
     .syndrome_request (syndrome_request),
     .syndrome_row0    (syndrome_row0),
@@ -303,6 +326,16 @@ module ece #(
     .rebuild_second   (rebuild_second),
     .rebuild_addr     (rebuild_addr),
     .rebuild_tag      (rebuild_tag),
+    .handoff_valid    (handoff_valid),
+    .handoff_ready    (handoff_ready),
+    .handoff_slot     (handoff_slot),
+    .handoff_first    (handoff_first),
+    .handoff_second   (handoff_second),
+    .handoff_row      (handoff_row),
+    .handoff_beat     (handoff_beat),
+    .handoff_addr     (handoff_addr),
+    .handoff_close    (handoff_close),
+    .handoff_good     (handoff_good),
     .syndrome_request (syndrome_request),
     .syndrome_row0    (syndrome_row0),
     .syndrome_row1    (syndrome_row1),

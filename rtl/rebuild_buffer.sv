@@ -5,47 +5,48 @@ module rebuild_buffer (
 
   input  logic         write_valid,
   input  logic         write_pair,       // both beats of a row, else the first only
+  input  logic         write_held,       // a beat of the held page
   input  logic [255:0] write_first,
   input  logic [255:0] write_second,     // for a lone beat, the same as write_first
   input  logic [12:0]  write_first_low,  // address bits 11:0 of the beat, and the carry into bit 12
   input  logic [12:0]  write_second_low,
+
+  input  logic         release_held,     // the held page may leave, with a write of it in this cycle
+  input  logic         drop_held,        // the held page is dropped, never with a write
 
   input  logic         read_pop,
   output logic [255:0] read_first,
   output logic [255:0] read_second,
   output logic [12:0]  read_first_low,
   output logic [12:0]  read_second_low,
-  output logic         read_ready,       // the head entry holds two beats
-  output logic [5:0]   beats             // beats held, up to 32
+  output logic         read_ready,       // a released entry is at the head
+  output logic [6:0]   beats             // beats held, released or not, up to 64
 );
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 32;
 
   logic [255:0] first_beats [ENTRIES];
   logic [255:0] second_beats [ENTRIES];
   logic [12:0]  first_lows [ENTRIES];
   logic [12:0]  second_lows [ENTRIES];
-  logic [3:0]   write_pointer;
+  logic [4:0]   write_pointer;
   logic [ENTRIES-1:0] read_select;        // one-hot head entry
-  logic [4:0]   entries;                  // entries with both beats written
+  logic [5:0]   released;                 // whole entries free to leave
+  logic [4:0]   held;                     // whole entries of the held page
   logic         second_half;              // a lone beat waits in the first half at write_pointer
   logic         write_first_half;
   logic         write_second_half;
   logic         entry_done;
   logic [12:0]  second_low;
-  logic [4:0]   entries_written;
-  logic [5:0]   beats_written;
+  logic [5:0]   released_written;
+  logic [6:0]   beats_written;
 
   // A page that loses one data split gives one beat per row. Two such rows share an entry, so
-  // the store holds 32 beats for either kind of page.
+  // every page ends on a whole entry.
   assign write_first_half = write_valid && !second_half;
   assign write_second_half = write_valid && (write_pair || second_half);
   assign entry_done = write_second_half;
   assign second_low = write_pair ? write_second_low : write_first_low;
-
-  // The pop comes late in the cycle, so it only picks between two sums made without it.
-  assign entries_written = entries + {4'd0, entry_done};
-  assign beats_written = beats + {5'd0, write_first_half} + {5'd0, write_second_half};
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -72,36 +73,63 @@ module rebuild_buffer (
       read_second_low = read_second_low | (second_lows[entry] & {13{read_select[entry]}});
     end
   end
-  assign read_ready = entries != 5'd0;
+  assign read_ready = released != 6'd0;
+
+  // COUNTS
+  // The pop comes late in the cycle, so it only picks between two sums made without it.
+  always_comb begin
+    released_written = released + {5'd0, entry_done && !write_held};
+    if (release_held) begin
+      released_written = released + {1'b0, held} + {5'd0, entry_done};
+    end
+  end
+
+  always_comb begin
+    beats_written = beats + {6'd0, write_first_half} + {6'd0, write_second_half};
+    if (drop_held) begin
+      beats_written = beats - {1'b0, held, 1'b0} - {6'd0, second_half};
+    end
+  end
 
   // POINTERS
+  // The held page is the newest in the store, so dropping it moves the write pointer back.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 4'd0;
-      read_select <= 16'd1;
-      entries <= 5'd0;
+      write_pointer <= 5'd0;
+      read_select <= 32'd1;
+      released <= 6'd0;
+      held <= 5'd0;
       second_half <= 1'b0;
-      beats <= 6'd0;
+      beats <= 7'd0;
     end else begin
-      if (entry_done) begin
-        write_pointer <= write_pointer + 4'd1;
+      if (drop_held) begin
+        write_pointer <= write_pointer - held;
+      end else if (entry_done) begin
+        write_pointer <= write_pointer + 5'd1;
       end
       if (read_pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
-      if (write_valid && !write_pair) begin
+      if (drop_held) begin
+        second_half <= 1'b0;
+      end else if (write_valid && !write_pair) begin
         second_half <= !second_half;
       end
-      entries <= read_pop ? entries_written - 5'd1 : entries_written;
-      beats <= read_pop ? beats_written - 6'd2 : beats_written;
+      if (release_held || drop_held) begin
+        held <= 5'd0;
+      end else if (entry_done && write_held) begin
+        held <= held + 5'd1;
+      end
+      released <= read_pop ? released_written - 6'd1 : released_written;
+      beats <= read_pop ? beats_written - 7'd2 : beats_written;
     end
   end
 
   // CHECKS
-  // The solver reserves room before it reads a row, so the store never overflows.
+  // The solver reserves room before it reads a row or takes a page by hand-off.
   no_overflow : assert property (
     @(posedge clk) disable iff (!reset_n)
-    !(entry_done && !read_pop && (entries == 5'd16))
+    beats <= 7'd64
   );
 
   // Every page has 16 rows, so a page of pairs always starts on a fresh entry.
@@ -110,9 +138,21 @@ module rebuild_buffer (
     !(write_valid && write_pair && second_half)
   );
 
+  // Only released entries leave, so no beat of a held or dropped page is ever read out.
   no_underflow : assert property (
     @(posedge clk) disable iff (!reset_n)
-    !(read_pop && (entries == 5'd0))
+    !(read_pop && (released == 6'd0))
+  );
+
+  drop_without_write : assert property (
+    @(posedge clk) disable iff (!reset_n)
+    !(drop_held && (write_valid || release_held))
+  );
+
+  // A beat of another page written behind the held page would be released or dropped with it.
+  held_page_newest : assert property (
+    @(posedge clk) disable iff (!reset_n)
+    !(write_valid && !write_held && (held != 5'd0))
   );
 
 endmodule

@@ -47,6 +47,7 @@ module slot_tracker
   output logic          access_bank,
   output logic [7:0]    access_row,
   output logic [3:0]    access_split,
+  output logic          access_handoff,    // the beat's folded word goes to the solver, not back
 
   output logic          return_pending,
   output logic          return_beat,
@@ -62,6 +63,17 @@ module slot_tracker
   output logic [3:0]    rebuild_second,
   output logic [63:0]   rebuild_addr,
   output logic [15:0]   rebuild_tag,
+
+  output logic          handoff_valid,
+  input  logic          handoff_ready,
+  output logic [4:0]    handoff_slot,
+  output logic [2:0]    handoff_first,
+  output logic [3:0]    handoff_second,
+  output logic          handoff_row,
+  output logic [3:0]    handoff_beat,
+  output logic [63:0]   handoff_addr,
+  output logic          handoff_close,
+  output logic          handoff_good,
 
   input  logic          record_valid,
   input  logic [4:0]    record_slot
@@ -111,6 +123,7 @@ module slot_tracker
   logic        packet_first;              // first admitted packet of its page
   logic        packet_closing;            // eighth admitted packet of its page
   logic        packet_all_data;           // no data split of the page is missing
+  logic        packet_handoff;            // the page of this closing packet is with the solver
   logic [63:0] packet_addr;
   logic [15:0] packet_tag;
 
@@ -129,6 +142,9 @@ module slot_tracker
   logic [4:0]  s2_slot;
   logic [2:0]  s2_split;
   logic [3:0]  s2_beat;
+  logic        s1_handoff_body;
+  logic        s1_handoff_close;
+  logic        s1_handoff_good;
 
   // METADATA PORT
   logic        meta_read_enable;
@@ -186,6 +202,7 @@ module slot_tracker
                     || cmd_valid
                     || s1_pass || s1_record || s1_rebuild || access_valid
                     || s2_pass || s2_record || s2_rebuild
+                    || handoff_valid || s1_handoff_body || s1_handoff_close || handoff_row || handoff_close
                     || tag_read || address_load || tag_load || engine_address_load
                     || rx_stray || rx_protocol_error || rx_hold
                     || record_valid
@@ -205,7 +222,6 @@ module slot_tracker
   logic             first_beat;
   logic             split_valid;
   logic             status_beat;
-  logic [7:0]       split_bit;
   logic [SPLITS-1:0] split_select;        // rx_split, one-hot, none above 9
   logic [SLOTS-1:0] slot_select;          // rx_slot, one-hot
   logic [SLOTS-1:0] header_hit;
@@ -220,12 +236,13 @@ module slot_tracker
   logic             header_admit;
   logic             header_fail;
   logic             header_empty;
+  logic [SPLITS-1:0] header_admitted;     // the slot's admitted splits with this one
+  logic             header_all_data;
 
   assign rx_accept = rx_valid && rx_ready;
   assign first_beat = !in_packet;
   assign split_valid = rx_split <= SPLIT_Q;
   assign status_beat = rx_status != STATUS_DATA;
-  assign split_bit = rx_split[3] ? 8'h00 : (8'h01 << rx_split[2:0]);
   assign split_select = SPLITS'(16'd1 << rx_split);
   assign slot_select = 32'd1 << rx_slot;
 
@@ -252,6 +269,8 @@ module slot_tracker
   assign header_admit = slot_admit != '0;
   assign header_fail = slot_fail != '0;
   assign header_empty = slot_empty != '0;
+  assign header_admitted = admitted[rx_slot] | split_select;
+  assign header_all_data = header_admitted[DATA_SPLITS-1:0] == 8'hff;
 
   // BODY
   logic beyond;                           // beat 16 or later of a long packet
@@ -288,7 +307,7 @@ module slot_tracker
         packet_admitted <= header_admit;
         packet_first <= header_empty;
         packet_closing <= slot_close != '0;
-        packet_all_data <= (admitted[rx_slot][DATA_SPLITS-1:0] | split_bit) == 8'hff;
+        packet_all_data <= header_all_data;
       end else if (!beyond) begin
         packet_beat <= packet_beat + 5'd1;
       end
@@ -310,6 +329,32 @@ module slot_tracker
     end
   end
 
+  // HAND-OFF
+  // The page of a closing packet is offered in the packet's S1, when beat 0 reads its row. Once the
+  // solver has taken it, every beat of the packet skips its write-back and the page is never offered
+  // from the rebuild path.
+  logic handoff_take;
+  logic handoff_now;
+
+  assign handoff_take = handoff_valid && handoff_ready;
+  assign handoff_now = packet_handoff || handoff_take;
+  assign access_handoff = handoff_take || s1_handoff_body;
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      packet_handoff <= 1'b0;
+    end else if (rx_accept && first_beat) begin
+      packet_handoff <= 1'b0;
+    end else if (handoff_take) begin
+      packet_handoff <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    handoff_first <= lowest_clear_data(header_admitted[DATA_SPLITS-1:0]);
+    handoff_second <= highest_clear(header_admitted);
+  end
+
   // S1 AND S2
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
@@ -320,15 +365,30 @@ module slot_tracker
       s2_pass <= 1'b0;
       s2_record <= 1'b0;
       s2_rebuild <= 1'b0;
+      handoff_valid <= 1'b0;
+      s1_handoff_body <= 1'b0;
+      s1_handoff_close <= 1'b0;
+      handoff_row <= 1'b0;
+      handoff_close <= 1'b0;
     end else begin
       access_valid <= rx_accept && (first_beat ? header_admit : (body_access && !body_early_last));
       s1_pass <= rx_accept && (first_beat ? (header_take && !rx_split[3]) : (body_access && !packet_split[3]));
       s1_record <= rx_accept && (first_beat ? header_fail : (body_fail || (complete && packet_all_data)));
-      s1_rebuild <= rx_accept && !first_beat && complete && !packet_all_data;
+      s1_rebuild <= rx_accept && !first_beat && complete && !packet_all_data && !handoff_now;
       s2_pass <= s1_pass;
       s2_record <= s1_record;
       s2_rebuild <= s1_rebuild;
+      handoff_valid <= rx_accept && first_beat && (slot_close != '0) && !header_all_data;
+      s1_handoff_body <= rx_accept && !first_beat && body_access && handoff_now;
+      s1_handoff_close <= rx_accept && !first_beat && handoff_now && (complete || body_fail);
+      handoff_row <= access_valid && access_handoff;
+      handoff_close <= s1_handoff_close;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    s1_handoff_good <= complete;
+    handoff_good <= s1_handoff_good;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -352,6 +412,9 @@ module slot_tracker
   assign return_slot = s2_slot;
   assign return_addr = add_page_offset(packet_addr, {s2_split, s2_beat, 5'd0});
   assign return_tag = tag_load ? meta_read_data[15:0] : packet_tag;
+  assign handoff_slot = s1_slot;
+  assign handoff_beat = s2_beat;
+  assign handoff_addr = packet_addr;
 
   // SLOT UPDATES
   logic        allocate;
@@ -844,6 +907,20 @@ module slot_tracker
   sent_room : assert property (
     @(posedge gated_clk) disable iff (!core_reset_n)
     !((state == OFFER_RECORD) && rcp_ready && !rcp_sent && (sent_count == 2'd2))
+  );
+
+  // A page's record follows every beat that its admitted packets pass to host_rd. Beats after
+  // beat 15 of a long packet are dropped and may still arrive.
+  record_after_pass : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(record_valid && ((in_packet && packet_admitted && !beyond && (packet_slot == record_slot))
+                    || (s1_pass && (s1_slot == record_slot))
+                    || (s2_pass && (s2_slot == record_slot))))
+  );
+
+  handoff_closing_only : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(handoff_valid && (!access_valid || !packet_closing || packet_all_data))
   );
 
 endmodule

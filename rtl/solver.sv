@@ -26,6 +26,17 @@ module solver
   input  logic [63:0]  rebuild_addr,
   input  logic [15:0]  rebuild_tag,
 
+  input  logic         handoff_valid,
+  output logic         handoff_ready,
+  input  logic [4:0]   handoff_slot,
+  input  logic [2:0]   handoff_first,
+  input  logic [3:0]   handoff_second,
+  input  logic         handoff_row,       // syndrome_data holds the folded word of handoff_beat
+  input  logic [3:0]   handoff_beat,
+  input  logic [63:0]  handoff_addr,
+  input  logic         handoff_close,
+  input  logic         handoff_good,      // the closing packet ended with its last on beat 15
+
   output logic [1:0]   syndrome_request,
   output logic [7:0]   syndrome_row0,
   output logic [7:0]   syndrome_row1,
@@ -43,7 +54,9 @@ module solver
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int BUFFER_BEATS = 32;
+  localparam int BUFFER_BEATS = 64;
+  localparam int PAGE_BEATS = 32;       // rebuilt beats of a page with two data splits missing
+  localparam int PAGES = 4;
 
   // COEFFICIENTS
   // Dx = a*S0 ^ b*S1 for the first missing data split x, and Dy = S0 ^ Dx when y is a data split.
@@ -139,20 +152,37 @@ module solver
   logic [3:0]   product_beat;
   logic [255:0] product_first;
   logic [255:0] product_second;
-  logic [5:0]   reserved_next;
+  logic [6:0]   reserved_next;
+  logic         capture_any;              // the syndrome register takes a row in this cycle
+  logic         product_held;
 
   // CONTEXTS
-  // Two pages may share the buffer: one draining while the next is read.
-  logic [4:0]   context_slot [2];
-  logic [51:0]  context_page [2];          // address bits 63:12
-  logic [51:0]  context_page_next [2];     // the same plus one, two cycles after the page is taken
-  logic [51:0]  context_group_next [2];    // each 13-bit group plus one
-  logic [3:0]   context_group_full [2];    // groups of all ones
-  logic [15:0]  context_tag [2];
-  logic [5:0]   context_remaining [2];
-  logic         fill_context;
-  logic         drain_context;
+  // Pages take contexts in turn and drain in the same order.
+  logic [4:0]   context_slot [PAGES];
+  logic [51:0]  context_page [PAGES];          // address bits 63:12
+  logic [51:0]  context_page_next [PAGES];     // the same plus one, two cycles after it is loaded
+  logic [51:0]  context_group_next [PAGES];    // each 13-bit group plus one
+  logic [3:0]   context_group_full [PAGES];    // groups of all ones
+  logic [15:0]  context_tag [PAGES];
+  logic [5:0]   context_remaining [PAGES];
+  logic [1:0]   fill_context;
+  logic [1:0]   drain_context;
+  logic         rebuild_open;
   logic         rebuild_accept;
+  logic         page_take;
+  logic [2:0]   take_first;
+  logic [3:0]   take_second;
+
+  // HAND-OFF
+  logic         handoff_take;
+  logic         handoff_active;           // from the take until the held beats are released or dropped
+  logic         handoff_active_next;
+  logic [1:0]   handoff_context;
+  logic         release_held;
+  logic         drop_held;
+  logic         offer_passed;             // a hand-off was taken ahead of the rebuild offer
+  logic         busy_next;
+  logic         buffer_write;
 
   // BUFFER
   logic         buffer_pop;
@@ -167,8 +197,8 @@ module solver
   logic [12:0]  head_first_low;
   logic [12:0]  head_second_low;
   logic         head_done;                // its second beat is taken in this cycle
-  logic [5:0]   buffer_beats;
-  logic [5:0]   buffer_beats_next;        // without this cycle's pop
+  logic [6:0]   buffer_beats;
+  logic [6:0]   buffer_beats_next;        // without this cycle's pop
   logic         half;                     // second beat of the head entry is next
 
   // CLOCK GATE
@@ -186,7 +216,8 @@ module solver
                     || (queue_count != 3'd0)
                     || stage_valid || stage_marker || rd_valid || out_marker || record_valid
                     || rebuild_valid || active || capture_valid || product_valid || head_valid
-                    || (buffer_beats != 6'd0);
+                    || handoff_valid || handoff_active
+                    || (buffer_beats != 7'd0);
 
   // QUEUE
   assign queue_push = return_beat || return_record;
@@ -367,49 +398,100 @@ module solver
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       half <= 1'b0;
-      drain_context <= 1'b0;
+      drain_context <= 2'd0;
     end else if (buffer_take) begin
       half <= !half;
       if (context_remaining[drain_context] == 6'd1) begin
-        drain_context <= !drain_context;
+        drain_context <= drain_context + 2'd1;
       end
     end
   end
 
-  // PAGE ACCEPT
-  // rebuild_ready is registered. A context that drains in this cycle is seen free one cycle late.
+  // PAGE TAKE
+  // Both readies are registered. A hand-off wins over a rebuild offer in the same cycle, and the
+  // offer then stays in the tracker's register. A context that drains in this cycle is seen free
+  // one cycle late.
+  assign handoff_take = handoff_valid && handoff_ready;
+  assign rebuild_ready = rebuild_open && !handoff_take;
   assign rebuild_accept = rebuild_valid && rebuild_ready;
+  assign page_take = rebuild_accept || handoff_take;
+  assign take_first = handoff_take ? handoff_first : rebuild_first;
+  assign take_second = handoff_take ? handoff_second : rebuild_second;
 
   always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < PAGES; index++) begin
       if (!core_reset_n) begin
         context_remaining[index] <= 6'd0;
-      end else if (rebuild_accept && (fill_context == index[0])) begin
-        context_remaining[index] <= rebuild_second[3] ? 6'd16 : 6'd32;
-      end else if (buffer_take && (drain_context == index[0])) begin
+      end else if (page_take && (fill_context == index[1:0])) begin
+        context_remaining[index] <= take_second[3] ? 6'd16 : 6'd32;
+      end else if (drop_held && (handoff_context == index[1:0])) begin
+        context_remaining[index] <= 6'd0;
+      end else if (buffer_take && (drain_context == index[1:0])) begin
         context_remaining[index] <= context_remaining[index] - 6'd1;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    if (page_take) begin
+      context_slot[fill_context] <= handoff_take ? handoff_slot : rebuild_slot;
+      page_first <= take_first;
+      page_second <= take_second[2:0];
+      page_pair <= !take_second[3];
+      {coefficient_a, coefficient_b} <= COEFFICIENTS[16*{take_first, take_second} +: 16];
+    end
     if (rebuild_accept) begin
-      context_slot[fill_context] <= rebuild_slot;
-      context_page[fill_context] <= rebuild_addr[63:12];
-      page_offset <= rebuild_addr[11:0];
-      context_tag[fill_context] <= rebuild_tag;
       page_slot <= rebuild_slot;
-      page_first <= rebuild_first;
-      page_second <= rebuild_second[2:0];
-      page_pair <= !rebuild_second[3];
-      {coefficient_a, coefficient_b} <= COEFFICIENTS[16*{rebuild_first, rebuild_second} +: 16];
+      page_offset <= rebuild_addr[11:0];
+    end
+  end
+
+  // The address and tag of a handed-off page arrive with its rows, from the closing packet's
+  // metadata reads.
+  always_ff @(posedge gated_clk) begin
+    if (rebuild_accept) begin
+      context_page[fill_context] <= rebuild_addr[63:12];
+      context_tag[fill_context] <= rebuild_tag;
+    end else if (handoff_row) begin
+      context_page[handoff_context] <= handoff_addr[63:12];
+      context_tag[handoff_context] <= return_tag;
+    end
+  end
+
+  // HAND-OFF STATE
+  // The verdict on the closing packet comes with the write-back slot of its deciding beat. It is
+  // applied one cycle later, together with the last row of a good packet, or in place of the row of
+  // beat 15 of a long one.
+  assign handoff_active_next = handoff_take || (handoff_active && !release_held && !drop_held);
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      handoff_active <= 1'b0;
+      release_held <= 1'b0;
+      drop_held <= 1'b0;
+      offer_passed <= 1'b0;
+    end else begin
+      handoff_active <= handoff_active_next;
+      release_held <= handoff_close && handoff_good;
+      drop_held <= handoff_close && !handoff_good;
+      if (rebuild_accept) begin
+        offer_passed <= 1'b0;
+      end else if (handoff_take && rebuild_valid) begin
+        offer_passed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (handoff_take) begin
+      handoff_context <= fill_context;
     end
   end
 
   // The incremented page is needed from the first rebuilt beat on, at least four cycles after
-  // the page is taken, so the groups are incremented in one cycle and chosen in the next.
+  // the page address is loaded, so the groups are incremented in one cycle and chosen in the next.
   always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < PAGES; index++) begin
       for (int group = 0; group < 4; group++) begin
         logic carry;
         carry = (context_group_full[index] & ((4'd1 << group) - 4'd1)) == ((4'd1 << group) - 4'd1);
@@ -436,37 +518,51 @@ module solver
   end
 
   assign active_next = rebuild_accept || (active && (rows_done_next != 2'b11));
+  assign busy_next = active_next || handoff_active_next;
+  assign capture_any = capture_valid || handoff_row;
+  // The row of beat 15 of a long closing packet is still in the product stage when its page is
+  // dropped, so it is not written.
+  assign buffer_write = product_valid && !drop_held;
   // A pop in this cycle is left out of the count, because rd_ready comes too late for it.
   assign buffer_beats_next = buffer_beats
-                           + {5'd0, product_valid}
-                           + {5'd0, product_valid && product_pair};
+                           + {6'd0, buffer_write}
+                           + {6'd0, buffer_write && product_pair};
   // The grant of this cycle arrives late, so it only picks between two results made without it.
   logic room_granted;
   logic room_idle;
+  logic page_room_granted;
+  logic page_room_idle;
 
-  assign reserved_next = buffer_beats_next + {4'd0, capture_valid, 1'b0};
-  assign room_granted = reserved_next <= 6'(BUFFER_BEATS - 4);
-  assign room_idle = reserved_next <= 6'(BUFFER_BEATS - 2);
+  assign reserved_next = buffer_beats_next + {5'd0, capture_any, 1'b0};
+  assign room_granted = reserved_next <= 7'(BUFFER_BEATS - 4);
+  assign room_idle = reserved_next <= 7'(BUFFER_BEATS - 2);
+  assign page_room_granted = reserved_next <= 7'(BUFFER_BEATS - PAGE_BEATS - 2);
+  assign page_room_idle = reserved_next <= 7'(BUFFER_BEATS - PAGE_BEATS);
 
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       active <= 1'b0;
-      rebuild_ready <= 1'b0;
-      fill_context <= 1'b0;
+      rebuild_open <= 1'b0;
+      handoff_ready <= 1'b0;
+      fill_context <= 2'd0;
       syndrome_request <= 2'b00;
       capture_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       active <= active_next;
-      rebuild_ready <= !active_next && (context_remaining[fill_context] == 6'd0);
-      if (rebuild_accept) begin
-        fill_context <= !fill_context;
+      rebuild_open <= !busy_next && (context_remaining[fill_context] == 6'd0);
+      handoff_ready <= !busy_next && (context_remaining[fill_context] == 6'd0) && !offer_passed
+                    && ((syndrome_grant != 2'b00) ? page_room_granted : page_room_idle);
+      if (drop_held) begin
+        fill_context <= handoff_context;
+      end else if (page_take) begin
+        fill_context <= fill_context + 2'd1;
       end
       for (int bank = 0; bank < 2; bank++) begin
         syndrome_request[bank] <= active_next && !rows_done_next[bank] && ((syndrome_grant != 2'b00) ? room_granted : room_idle);
       end
       capture_valid <= syndrome_grant != 2'b00;
-      product_valid <= capture_valid;
+      product_valid <= capture_any;
     end
   end
 
@@ -479,8 +575,9 @@ module solver
     product_first_split <= page_first;
     product_second_split <= page_second;
     product_pair <= page_pair;
-    product_offset <= page_offset;
-    product_beat <= capture_beat;
+    product_offset <= handoff_row ? handoff_addr[11:0] : page_offset;
+    product_beat <= handoff_row ? handoff_beat : capture_beat;
+    product_held <= handoff_row;
   end
 
   assign syndrome_row0 = {page_slot, rows[0][2:0]};
@@ -522,12 +619,15 @@ module solver
   rebuild_buffer u_rebuild_buffer (
     .clk               (gated_clk),
     .reset_n           (core_reset_n),
-    .write_valid       (product_valid),
+    .write_valid       (buffer_write),
     .write_pair        (product_pair),
+    .write_held        (product_held),
     .write_first       (product_first),
     .write_second      (product_second),
     .write_first_low   (product_first_low),
     .write_second_low  (product_second_low),
+    .release_held      (release_held),
+    .drop_held         (drop_held),
     .read_pop          (buffer_pop),
     .read_first        (buffer_first),
     .read_second       (buffer_second),
@@ -541,6 +641,35 @@ module solver
   queue_overflow : assert property (
     @(posedge gated_clk) disable iff (!core_reset_n)
     !(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH)))
+  );
+
+  // A page is handed off only when no rows of another page are left to read, and its rows have the
+  // syndrome register to themselves. The last row of the page before may still be captured at the take.
+  handoff_alone : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !((handoff_take || handoff_row) && (active || (syndrome_request != 2'b00)))
+  );
+
+  handoff_capture_alone : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(handoff_row && capture_valid)
+  );
+
+  handoff_rows_owned : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !((handoff_row || handoff_close) && !handoff_active)
+  );
+
+  // The drain reaches the held page's context only after its beats are released.
+  held_not_sent : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(buffer_take && handoff_active && (drain_context == handoff_context))
+  );
+
+  // The record goes with the page's last rebuilt beat, which follows every passed beat.
+  record_after_pass : assert property (
+    @(posedge gated_clk) disable iff (!core_reset_n)
+    !(buffer_take && (context_remaining[drain_context] == 6'd1) && (from_queue || (return_beat && (return_slot == context_slot[drain_context]))))
   );
 
 endmodule
