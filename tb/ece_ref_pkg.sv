@@ -414,6 +414,20 @@ package ece_ref_pkg;
       return data.rebuilt_beat(missing_x, missing_y, split, index);
     endfunction
 
+    // rebuilt beats of a complete page not yet on host_rd
+    function int rebuilt_left();
+      int count;
+      count = 0;
+      if (!complete)
+        return 0;
+      for (int s = 0; s < DATA_SPLITS; s++)
+        if (!admitted[s])
+          for (int k = 0; k < PACKET_BEATS; k++)
+            if (!delivered[s][k])
+              count++;
+      return count;
+    endfunction
+
     function int required_missing();
       int count;
       count = 0;

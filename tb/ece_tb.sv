@@ -26,6 +26,7 @@ module ece_tb;
   localparam int PLAN_CLOSE_LONG = 10;    // eighth admission, 17 beats
   localparam int PLAN_CLOSE_SHORT = 11;   // eighth admission, 15 beats
   localparam int PLAN_AFTER_CLOSE = 12;   // sent as soon as the page has closed
+  localparam int PLAN_CLOSE = 13;         // eighth admission, of the length that net_length gives
 
   // CLOCKS AND RESETS
 
@@ -311,6 +312,7 @@ module ece_tb;
     longint ready_at;
     int wait_admitted;   // held until the page has this many admissions
     int plan;
+    int gate;            // held until gate_open[gate], 0 for none
     bit started;
     logic [1:0] status;
     int length;
@@ -319,11 +321,15 @@ module ece_tb;
   logic [255:0] net_store [logic [55:0]];
   bit node_down [256];
   int net_plan [logic [43:0]];
+  int net_gate [logic [43:0]];
+  int net_length [logic [43:0]];
+  bit gate_open [8];
   net_read net_pending [$];
   net_read net_urgent [$];
   net_read rx_current;
   int rx_index;
   longint rx_accepted;
+  longint rx_ready_low;              // net_rx stalls, but for those just after a one-beat status-0 packet
   longint answered_at [logic [15:0]];
   longint rebuilt_first_at [logic [15:0]];
   longint tx_accepted;
@@ -362,6 +368,7 @@ module ece_tb;
     request.wait_admitted = 0;
     plan_key = {page.key, 4'(split)};
     request.plan = net_plan.exists(plan_key) ? net_plan[plan_key] : PLAN_NORMAL;
+    request.gate = net_gate.exists(plan_key) ? net_gate[plan_key] : 0;
     if (node_down[request.node] && request.plan == PLAN_NORMAL)
       request.plan = PLAN_FAIL;
     request.status = STATUS_PACKET;
@@ -377,7 +384,8 @@ module ece_tb;
       end
       default: ;
     endcase
-    if (request.plan == PLAN_FAIL_AFTER_SEVEN || request.plan == PLAN_CLOSE_LONG || request.plan == PLAN_CLOSE_SHORT)
+    if (request.plan == PLAN_FAIL_AFTER_SEVEN || request.plan == PLAN_CLOSE_LONG || request.plan == PLAN_CLOSE_SHORT ||
+        request.plan == PLAN_CLOSE)
       request.wait_admitted = DATA_SPLITS - 1;
     if (request.plan == PLAN_AFTER_CLOSE)
       request.wait_admitted = DATA_SPLITS;
@@ -385,6 +393,8 @@ module ece_tb;
       request.length = PACKET_BEATS + 1;
     if (request.plan == PLAN_CLOSE_SHORT)
       request.length = PACKET_BEATS - 1;
+    if (request.plan == PLAN_CLOSE && net_length.exists(plan_key))
+      request.length = net_length[plan_key];
     if (request.plan == PLAN_HOLD || request.plan == PLAN_HOLD_PACKET)
       request.ready_at = 64'h7fff_ffff_ffff_ffff;
     else if (request.plan == PLAN_LATE || request.plan == PLAN_LATE_FAIL)
@@ -417,6 +427,7 @@ module ece_tb;
     copy.node = first.node;
     copy.key = first.key;
     copy.plan = PLAN_NORMAL;
+    copy.gate = 0;
     copy.started = 0;
     copy.status = ($urandom_range(1, 0) != 0) ? STATUS_FAILED : STATUS_PACKET;
     copy.length = (copy.status == STATUS_PACKET) ? (chance(80) ? PACKET_BEATS : $urandom_range(20, 1)) : 1;
@@ -434,6 +445,7 @@ module ece_tb;
     stray.node = 0;
     stray.key = 0;
     stray.plan = PLAN_NORMAL;
+    stray.gate = 0;
     stray.started = 0;
     stray.status = status;
     stray.length = (status == STATUS_PACKET) ? PACKET_BEATS : 1;
@@ -443,6 +455,8 @@ module ece_tb;
 
   function automatic bit net_eligible(net_read request);
     if (request.ready_at > cycle)
+      return 0;
+    if (request.gate != 0 && !gate_open[request.gate])
       return 0;
     if (request.wait_admitted == 0)
       return 1;
@@ -801,6 +815,30 @@ module ece_tb;
     page.delivered_count++;
     if (!page.admitted[split] && !rebuilt_first_at.exists(page.tag))
       rebuilt_first_at[page.tag] = cycle;
+    if (page.complete && !page.admitted[split])
+      rebuilt_owner = (page.rebuilt_left() == 0) ? null : page;
+  endfunction
+
+  // Once a page's first rebuilt beat has been accepted, no rebuilt beat of another page may be offered
+  // before that page's last one.
+  read_page rebuilt_owner;
+
+  function automatic void check_rebuilt_offer();
+    read_page page;
+    logic [63:0] offset;
+    int split;
+    if (!host_rd_valid || rebuilt_owner == null || !rd_by_tag.exists(host_rd_tag))
+      return;
+    page = rd_by_tag[host_rd_tag];
+    offset = host_rd_addr - page.address;
+    if (page == rebuilt_owner || offset >= 64'd4096)
+      return;
+    split = int'(offset[11:9]);
+    if (!page.complete || page.admitted[split] || rebuilt_owner.rebuilt_left() == 0)
+      return;
+    fail($sformatf("tag %h: rebuilt beat of split %0d offered while %0d rebuilt beats of tag %h are still to come",
+                   host_rd_tag, split, rebuilt_owner.rebuilt_left(), rebuilt_owner.tag));
+    rebuilt_owner = null;
   endfunction
 
   // A completion may only be offered once everything that it follows has been accepted.
@@ -1305,6 +1343,7 @@ module ece_tb;
       slot_released_at[s] = cycle;
     end
     slot_choices.delete();
+    rebuilt_owner = null;
     rd_open = 0;
     net_pending.delete();
     net_urgent.delete();
@@ -1405,11 +1444,14 @@ module ece_tb;
         check_core_reset_outputs();
       end
       check_known_outputs();
+      if (net_rx_valid && !net_rx_ready && cycle - last_one_beat > LOSS_LOOKBACK)
+        rx_ready_low++;
       ev_moved = host_ev_valid && host_ev_ready;
       rq_moved = host_rq_valid && host_rq_ready;
       rx_moved = net_rx_valid && net_rx_ready;
       watch_rx_loss();
       check_cp_offer();
+      check_rebuilt_offer();
       watch_net_cmd_offer();
       watch_slot_choices();
       watch_contexts();
@@ -1717,6 +1759,10 @@ module ece_tb;
     rx_current = null;
     rx_index = 0;
     rx_accepted = 0;
+    rx_ready_low = 0;
+    rebuilt_owner = null;
+    for (int g = 0; g < 8; g++)
+      gate_open[g] = 0;
     tx_accepted = 0;
     tx_interleaved = 0;
     data_latency = -1;

@@ -100,6 +100,74 @@
       load_entry(e);
   endtask
 
+  // HAND-OFF HELPERS
+
+  // A read whose splits x and y are held until their cancel and whose closing packet, of the given
+  // length, waits for its gate.
+  function automatic read_page gated_read(int entry, int x, int y, int closing, int length, int gate);
+    page_data page;
+    page = preloaded_page(entry);
+    plan(page, x, PLAN_HOLD);
+    plan(page, y, PLAN_HOLD);
+    plan(page, closing, PLAN_CLOSE);
+    net_gate[{page.key, 4'(closing)}] = gate;
+    net_length[{page.key, 4'(closing)}] = length;
+    return queue_read(page, entry);
+  endfunction
+
+  function automatic void close_gates();
+    for (int g = 0; g < 8; g++)
+      gate_open[g] = 0;
+  endfunction
+
+  // seven packets admitted and ended, and every beat that they pass on host_rd
+  task automatic wait_seven(read_page page, string what);
+    int waited;
+    waited = 0;
+    while (!(page.admitted_count == DATA_SPLITS - 1 && page.required_missing() == 0 && !(rx_busy && rx_page == page))
+           && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (page.admitted_count != DATA_SPLITS - 1 || page.required_missing() != 0)
+      fail($sformatf("%s: tag %h has %0d admissions and %0d passed beats owed after %0d cycles", what, page.tag,
+                     page.admitted_count, page.required_missing(), waited));
+  endtask
+
+  // The closing packet is let through and has ended, also the beats after beat 15 of a long one.
+  task automatic open_gate(int gate, read_page page, string what);
+    int waited;
+    gate_open[gate] = 1;
+    waited = 0;
+    while (!((page.complete || page.failed) && !(rx_busy && rx_page == page)) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!page.complete && !page.failed)
+      fail($sformatf("%s: the closing packet of tag %h has not ended after %0d cycles", what, page.tag, waited));
+  endtask
+
+  // A page that completed without error and gave all 128 beats.
+  function automatic void check_good(read_page page, string what);
+    if (!page.record_seen || page.record_error || page.delivered_count != PAGE_BEATS)
+      fail($sformatf("%s: tag %h completion seen %b error %b, %0d beats on host_rd", what, page.tag, page.record_seen,
+                     page.record_error, page.delivered_count));
+  endfunction
+
+  // A page that failed: an error completion and no beat on host_rd but the passed ones.
+  function automatic void check_failed(read_page page, string what);
+    int rebuilt;
+    rebuilt = 0;
+    for (int s = 0; s < DATA_SPLITS; s++)
+      for (int k = 0; k < PACKET_BEATS; k++)
+        if (page.delivered[s][k] && !page.required[s][k])
+          rebuilt++;
+    if (!page.failed || !page.record_seen || !page.record_error || rebuilt != 0 || page.required_missing() != 0)
+      fail($sformatf("%s: tag %h failed %b, completion seen %b error %b, %0d beats not passed, %0d passed beats owed",
+                     what, page.tag, page.failed, page.record_seen, page.record_error, rebuilt,
+                     page.required_missing()));
+  endfunction
+
   // READ RETURN WINDOWS
 
   localparam int WARM_COMPLETIONS = 2 * SLOTS;
@@ -458,6 +526,18 @@
       end
     wait_quiet(40000, "reads of every missing pair");
 
+    // every pair with a data split missing, one page at a time, so that each is handed off
+    set_streams(100);
+    for (int x = 0; x < DATA_SPLITS; x++)
+      for (int y = x + 1; y < SPLITS; y++) begin
+        page = preloaded_page(x % 4);
+        plan(page, x, PLAN_HOLD);
+        plan(page, y, PLAN_HOLD);
+        void'(queue_read(page, x % 4));
+        wait_quiet(2000, "a missing pair on an idle solver");
+      end
+    set_streams(90);
+
     // random order with cancels that may or may not take effect, and reads on unloaded entries between them
     set_streams(75);
     cancel_effect_percent = 50;
@@ -743,6 +823,58 @@
 
   // CORE RESET ALONE
 
+  // A core reset after beat `after` of a handed-off page's closing packet has been accepted, or, from
+  // 16 on, after - 16 cycles after its last beat. Nothing of the page may follow, and the pages after
+  // the reset must be rebuilt correctly.
+  task automatic reset_in_handoff(int closing, int after);
+    read_page page;
+    read_page next [$];
+    page_data data;
+    int waited;
+    string what;
+    what = $sformatf("core reset %0d beats into a handed-off closing packet of split %0d", after, closing);
+    load_entries(0, 1);
+    set_streams(100);
+    close_gates();
+    page = gated_read(0, 2, 6, closing, PACKET_BEATS, 1);
+    wait_seven(page, what);
+    gate_open[1] = 1;
+    waited = 0;
+    if (after < PACKET_BEATS - 1)
+      while (!(rx_busy && rx_page == page && rx_split == closing && rx_beat > after) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    else begin
+      while (!page.complete && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(after - PACKET_BEATS);
+    end
+    if (waited >= 2000)
+      fail($sformatf("%s: the closing packet did not reach that point", what));
+    core_reset(CORE_RESET_MIN_NS);
+    repeat (48) begin
+      @(posedge core_clk);
+      if (host_rd_valid !== 1'b0 || host_cp_valid !== 1'b0)
+        fail($sformatf("%s: host_rd_valid %b host_cp_valid %b after the reset with nothing in flight", what,
+                       host_rd_valid, host_cp_valid));
+    end
+
+    // the next pages reuse the slot, the contexts and the buffer
+    load_entries(0, 1);
+    for (int i = 0; i < 3; i++) begin
+      data = preloaded_page(0);
+      plan(data, 2 * i, PLAN_HOLD);
+      plan(data, (i == 1) ? SPLIT_Q : 6, PLAN_HOLD);
+      next.push_back(queue_read(data, 0));
+    end
+    wait_quiet(6000, what);
+    foreach (next[i])
+      check_good(next[i], what);
+  endtask
+
   task automatic test_core_reset();
     page_data page;
     logic [2:0] opcode;
@@ -787,6 +919,18 @@
         fail($sformatf("ENTRY_VALID after a core reset: answered %b opcode %0d value %h", answered, opcode, value));
       check_registers();
     end
+
+    // resets inside a hand-off
+    cancel_effect_percent = 100;
+    net_delay_max = 6;
+    begin
+      int points [8];
+      points = '{0, 1, 7, 14, 16, 18, 21, 40};
+      foreach (points[i])
+        reset_in_handoff((i % 2 == 0) ? SPLIT_P : 3, points[i]);
+    end
+    expected_status = 1;
+    check_registers();
 
     // healthy traffic after the last reset
     load_entries(0, 4);
@@ -1133,6 +1277,47 @@
 
   // BACK-PRESSURE
 
+  // Pages closed by a parity packet while host_rd is held low. The first ones are handed off until
+  // the buffer lacks room for another page, a page is then read back by the rebuild offer, and the
+  // pages after it find all four contexts busy and the buffer full. Pages of one missing data split
+  // give 16 rebuilt beats each, pages of two give 32. net_rx must not stall, since no beat waits for
+  // host_rd.
+  task automatic contexts_busy_case(bit pairs);
+    read_page pages [$];
+    longint ready_low;
+    int count;
+    int x;
+    string what;
+    what = pairs ? "contexts busy, two data splits missing" : "contexts busy, one data split missing";
+    close_gates();
+    set_streams(100);
+    count = pairs ? 4 : 6;
+    for (int i = 0; i < count; i++) begin
+      x = (3 * i) % DATA_SPLITS;
+      if (pairs)
+        pages.push_back(gated_read(i % 4, x, (x + 1 + i) % DATA_SPLITS, SPLIT_Q, PACKET_BEATS, i + 1));
+      else
+        pages.push_back(gated_read(i % 4, x, i[0] ? SPLIT_P : SPLIT_Q, i[0] ? SPLIT_Q : SPLIT_P, PACKET_BEATS, i + 1));
+    end
+    foreach (pages[i])
+      wait_seven(pages[i], what);
+    rd_ready_percent = 0;
+    ready_low = rx_ready_low;
+    foreach (pages[i])
+      open_gate(i + 1, pages[i], what);
+    cycles(200);
+    if (rx_ready_low != ready_low)
+      fail($sformatf("%s: net_rx_ready low in %0d cycles with no beat owed to host_rd", what, rx_ready_low - ready_low));
+    foreach (pages[i])
+      if (pages[i].record_offered || !pages[i].complete)
+        fail($sformatf("%s: tag %h complete %b, completion offered %b while host_rd is held", what, pages[i].tag,
+                       pages[i].complete, pages[i].record_offered));
+    rd_ready_percent = 100;
+    wait_quiet(8000, what);
+    foreach (pages[i])
+      check_good(pages[i], what);
+  endtask
+
   task automatic test_backpressure();
     page_data page;
     load_entries(0, 4);
@@ -1185,6 +1370,10 @@
     end
     wait_quiet(30000, "reads on unloaded entries among others");
     set_streams(100);
+    net_delay_max = 6;
+    cancel_effect_percent = 100;
+    contexts_busy_case(0);
+    contexts_busy_case(1);
     check_registers();
   endtask
 
@@ -1229,8 +1418,56 @@
       $display("note: closing packet case on slot %0d, next page on slot %0d", first.slot, second.slot);
   endtask
 
+  // A page handed off to an idle solver, or behind the rebuilt beats of an earlier page that host_rd
+  // holds back, whose closing packet has the given length. A page after it reuses the buffer.
+  task automatic handoff_case(int x, int y, int closing, int length, bit behind);
+    read_page earlier;
+    read_page tested;
+    read_page follower;
+    longint ready_low;
+    int protocol_before;
+    string what;
+    what = $sformatf("hand-off, missing %0d and %0d, closing split %0d of %0d beats%s", x, y, closing, length,
+                     behind ? " behind another page" : "");
+    close_gates();
+    protocol_before = expected_protocol_errors;
+    if (behind)
+      earlier = gated_read(0, (x + 3) % DATA_SPLITS, SPLIT_Q, SPLIT_P, PACKET_BEATS, 1);
+    tested = gated_read(1, x, y, closing, length, 2);
+    follower = gated_read(0, (x + 1) % DATA_SPLITS, (x + 5) % DATA_SPLITS, SPLIT_Q, PACKET_BEATS, 3);
+    if (behind)
+      wait_seven(earlier, what);
+    wait_seven(tested, what);
+    wait_seven(follower, what);
+
+    // A data closing packet needs host_rd, so host_rd is only slowed down for it.
+    if (behind) begin
+      rd_ready_percent = (closing < DATA_SPLITS) ? 25 : 0;
+      open_gate(1, earlier, what);
+    end
+    ready_low = rx_ready_low;
+    open_gate(2, tested, what);
+    open_gate(3, follower, what);
+    cycles(40);
+    if (behind && closing >= DATA_SPLITS && rx_ready_low != ready_low)
+      fail($sformatf("%s: net_rx_ready low in %0d cycles with no beat owed to host_rd", what, rx_ready_low - ready_low));
+    rd_ready_percent = 100;
+    wait_quiet(4000, what);
+
+    if (length == PACKET_BEATS)
+      check_good(tested, what);
+    else
+      check_failed(tested, what);
+    if (expected_protocol_errors != protocol_before + (length != PACKET_BEATS))
+      fail($sformatf("%s: %0d wrong lengths seen", what, expected_protocol_errors - protocol_before));
+    check_good(follower, what);
+    if (behind)
+      check_good(earlier, what);
+  endtask
+
   task automatic test_protocol_model();
     page_data page;
+    int lengths [7];
     load_entries(0, 2);
 
     // counterexample of the read protocol model, in four variants
@@ -1238,6 +1475,17 @@
     cancel_effect_percent = 100;
     for (int variant = 0; variant < 4; variant++)
       closing_packet_case(variant[0], variant[1]);
+    check_registers();
+
+    // Handed-off pages whose closing packet is good, short or long, parity or data, with each kind of
+    // missing pair, on an idle solver and behind another page.
+    lengths = '{1, 2, 9, PACKET_BEATS - 1, PACKET_BEATS, PACKET_BEATS + 1, PACKET_BEATS + 4};
+    for (int behind = 0; behind < 2; behind++)
+      foreach (lengths[i]) begin
+        handoff_case(2, 5, SPLIT_P, lengths[i], behind[0]);
+        handoff_case(i % DATA_SPLITS, SPLIT_P, SPLIT_Q, lengths[i], behind[0]);
+        handoff_case(6, SPLIT_Q, (i + 1) % 6, lengths[i], behind[0]);
+      end
     check_registers();
 
     // slot reuse under collisions
