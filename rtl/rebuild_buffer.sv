@@ -24,9 +24,8 @@ module rebuild_buffer (
 );
 
   localparam int ENTRIES = 32;
+  localparam int HALF_BITS = 128;
 
-  logic [255:0] first_beats [ENTRIES];
-  logic [255:0] second_beats [ENTRIES];
   logic [12:0]  first_lows [ENTRIES];
   logic [12:0]  second_lows [ENTRIES];
   logic [4:0]   write_pointer;
@@ -49,26 +48,45 @@ module rebuild_buffer (
   assign second_low = write_pair ? write_second_low : write_first_low;
 
   // STORAGE
+  // Lanes 0 to 15 and 16 to 31 are kept in arrays of their own, which sit with their decode slices
+  // and stay within the 4,096 bits that synthesis takes as one array.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [HALF_BITS-1:0] first_beats [ENTRIES];
+    logic [HALF_BITS-1:0] second_beats [ENTRIES];
+
+    always_ff @(posedge clk) begin
+      if (write_first_half) begin
+        first_beats[write_pointer] <= write_first[HALF_BITS*half +: HALF_BITS];
+      end
+      if (write_second_half) begin
+        second_beats[write_pointer] <= write_second[HALF_BITS*half +: HALF_BITS];
+      end
+    end
+
+    // The head is read through a one-hot select, because the read data travels far to host_rd.
+    always_comb begin
+      read_first[HALF_BITS*half +: HALF_BITS] = '0;
+      read_second[HALF_BITS*half +: HALF_BITS] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        read_first[HALF_BITS*half +: HALF_BITS] = read_first[HALF_BITS*half +: HALF_BITS] | (first_beats[entry] & {HALF_BITS{read_select[entry]}});
+        read_second[HALF_BITS*half +: HALF_BITS] = read_second[HALF_BITS*half +: HALF_BITS] | (second_beats[entry] & {HALF_BITS{read_select[entry]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_first_half) begin
-      first_beats[write_pointer] <= write_first;
       first_lows[write_pointer] <= write_first_low;
     end
     if (write_second_half) begin
-      second_beats[write_pointer] <= write_second;
       second_lows[write_pointer] <= second_low;
     end
   end
 
-  // The head is read through a one-hot select, because the read data travels far to host_rd.
   always_comb begin
-    read_first = '0;
-    read_second = '0;
     read_first_low = '0;
     read_second_low = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      read_first = read_first | (first_beats[entry] & {256{read_select[entry]}});
-      read_second = read_second | (second_beats[entry] & {256{read_select[entry]}});
       read_first_low = read_first_low | (first_lows[entry] & {13{read_select[entry]}});
       read_second_low = read_second_low | (second_lows[entry] & {13{read_select[entry]}});
     end
