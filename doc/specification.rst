@@ -11,10 +11,12 @@ up to two missing data splits. The NIC carries two instances, one per 200 Gb/s p
 The block is one flat level, ``ece``, in ASAP7, with no hardened partition inside it, so flat timing
 across a hierarchy does not apply: sign-off times the whole netlist at once. The core clock runs at
 1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000
-cells predates the rebuild buffer, which adds about 8,200 flops and their multiplexers. The planned
-size is about 87,000 cells, as the first synthesis counted (86,745, run P1), under the 100,000 of the
-sign-off limits. Ports, the register map and the
-protocol rules that a testbench checks are given in *Wiarton-ECE interfaces*.
+cells predates the rebuild buffer, which now holds 64 beats in about 17,300 flops. The planned size is
+about 121,000 cells, as synthesis counted with the 64-beat buffer and the hand-off (121,158 cells and
+32,126 registers, run H1 on ae1d19f). Before that change the count was 86,770 cells and 23,093
+registers, so the change adds 34,388 cells and 9,033 registers. The sign-off limits set a ceiling of
+174,000 cells. Ports, the register map and the protocol rules that a testbench checks are given in
+*Wiarton-ECE interfaces*.
 
 
 Code
@@ -107,17 +109,21 @@ With D3 and P lost instead, S1 = 43 and D3 = AD * 43 = E2.
 Units
 =====
 
-================  ================  ======================  ==========================
-unit              module            clock                   place
-================  ================  ======================  ==========================
-host port         ``host_port``     core_clk                west strip
-network port      ``net_port``      core_clk                east strip
-encode            ``enc_acc``       core_clk                north macro row
-decode            ``dec_acc``       core_clk                south macro row
-solver            ``solver``        core_clk                decode slice channels
-slot tracker      ``slot_tracker``  core_clk                centre band, east half
-ring interface    ``ring_if``       ring_clk and core_clk   north-west corner
-================  ================  ======================  ==========================
+================  ================  ======================  ==========================  ==============
+unit              module            clock                   place                       registers (H1)
+================  ================  ======================  ==========================  ==============
+host port         ``host_port``     core_clk                west strip                  1,632
+network port      ``net_port``      core_clk                east strip                  2,547
+encode            ``enc_acc``       core_clk                north macro row             2,317
+decode            ``dec_acc``       core_clk                south macro row             792
+solver            ``solver``        core_clk                decode slice channels       21,366
+slot tracker      ``slot_tracker``  core_clk                centre band, east half      1,755
+ring interface    ``ring_if``       ring_clk and core_clk   north-west corner           1,711
+================  ================  ======================  ==========================  ==============
+
+The register counts are those of the synthesized netlist of run H1, in which registers keep their
+unit's name. Of the solver's, 17,272 are the rebuild buffer. The reset synchronizers and pin reset
+stages hold the other 6.
 
 Every unit has one clock gate of its own, built from the kit's integrated clock gate behind the
 ``clock_gate`` wrapper. Its enable is held high while the unit is in reset, because every flop outside
@@ -619,9 +625,8 @@ Flops are swapped for the kit's SDFH scan flops after the floorplan and stitched
 first global placement, so the RTL ties scan_out to 0 and leaves scan_in unread. The kit's scan flop has
 only an inverted output, so the stored polarity alternates along a chain. A chain with an odd number of
 flops ends in an inverter, and every chain is non-inverting from scan_in to scan_out. The placed chain
-order is written out by the flow with the layout. With about 21,000 core flops, the 13,000 of the
-first estimate and 8,200 for the rebuild buffer, a core chain is about 1,400 flops long, or 14 us of
-shift at 100 MHz.
+order is written out by the flow with the layout. With about 32,000 flops (run H1), nearly all of
+them on core_clk, a core chain is about 2,100 flops long, or 21 us of shift at 100 MHz.
 
 
 Floorplan
@@ -658,6 +663,9 @@ item               size (um)              area (um2)
 core               301.32 x 200.88        60,529
 die                305.64 x 205.20        62,717
 =================  =====================  ============
+
+The netlist of run H1, with the 64-beat rebuild buffer, holds 18,587 um2 of cells, so the same
+outline starts at about 60% utilisation in place of 52%. No layout of that netlist has been made.
 
 The core margin is 2.16 um on every side. These figures are fixed in the floorplan settings, so a later
 netlist keeps the outline, and the floorplan stage prints the utilisation that it reaches in it. The
