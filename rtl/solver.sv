@@ -660,7 +660,7 @@ module solver
     !((handoff_row || handoff_close) && !handoff_active)
   );
 
-  // The drain reaches the held page's context only after its beats are released.
+  // The drain may wait at the held page's context, but takes none of its beats before release.
   held_not_sent : assert property (
     @(posedge gated_clk) disable iff (!core_reset_n)
     !(buffer_take && handoff_active && (drain_context == handoff_context))
