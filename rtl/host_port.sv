@@ -66,7 +66,8 @@ module host_port (
   localparam int EV_WIDTH = 256 + 1 + 40 + 4 + 16;
   localparam int CONTEXTS = ece_pkg::CONTEXTS;
 
-  logic clk;
+  logic evict_clk;
+  logic read_clk;
 
   // Eviction input buffer
   logic                ev_ready_q;
@@ -116,13 +117,24 @@ module host_port (
   logic                take_evict;
   logic                take_read;
 
-  // CLOCK GATE
-  clock_gate u_clock_gate (
+  // CLOCK GATES
+  // The eviction input and the completion output sit in the north half of the west edge, the read
+  // request input and the read data output in the south half, and each half has a gate of its own.
+  // A gate is clocked a whole subtree ahead of its registers while its enable comes from a pin
+  // valid, so the shorter subtree of a half leaves that enable its setup time.
+  clock_gate u_evict_gate (
     .clk       (core_clk),
-    .enable    (!core_reset_n | host_ev_valid | ev_valid | host_rq_valid | rq_valid | !rq_ready_q | rd_valid | rd_out_valid
-                | ecp_valid | evict_record_valid | rcp_valid | read_record_valid | cp_valid_q | rcp_sent),
+    .enable    (!core_reset_n | host_ev_valid | ev_valid | ecp_valid | evict_record_valid | rcp_valid | read_record_valid
+                | cp_valid_q | rcp_sent),
     .scan_en   (scan_en),
-    .gated_clk (clk)
+    .gated_clk (evict_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (!core_reset_n | host_rq_valid | rq_valid | !rq_ready_q | rd_valid | rd_out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
   );
 
   // PIN OUTPUTS
@@ -145,7 +157,7 @@ module host_port (
   assign ev_ready_kept = !(!ev_main_load & ev_spare_valid) & ((ev_beat != 7'd0) | (ev_credits_kept != 4'd0));
   assign ev_ready_taken = ev_main_load & ((ev_beat != 7'd127) | (ev_credits_taken != 4'd0));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (!core_reset_n) begin
       ev_valid <= 1'b0;
       ev_spare_valid <= 1'b0;
@@ -163,7 +175,7 @@ module host_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (ev_main_load) begin
       ev_main <= ev_spare_valid ? ev_spare : ev_pins;
     end
@@ -187,7 +199,7 @@ module host_port (
   assign rq_ready_kept = !(!rq_main_load & rq_spare_valid) & (rq_credit > 6'(rq_held));
   assign rq_ready_taken = rq_main_load & (rq_credit > 6'(rq_held) + 6'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!core_reset_n) begin
       rq_valid <= 1'b0;
       rq_spare_valid <= 1'b0;
@@ -201,7 +213,7 @@ module host_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (rq_main_load) begin
       rq_main <= rq_spare_valid ? rq_spare : rq_pins;
     end
@@ -216,7 +228,7 @@ module host_port (
   skid_buffer #(
     .WIDTH (256 + 64 + 16)
   ) u_read_buffer (
-    .clk       (clk),
+    .clk       (read_clk),
     .reset_n   (core_reset_n),
     .in_valid  (rd_valid),
     .in_ready  (rd_ready),
@@ -234,7 +246,7 @@ module host_port (
   assign ecp_ready = !evict_record_valid;
   assign rcp_ready = !read_record_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (!core_reset_n) begin
       evict_record_valid <= 1'b0;
     end else if (take_evict) begin
@@ -244,7 +256,7 @@ module host_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (ecp_ready) begin
       evict_record_tag <= ecp_tag;
       evict_record_error <= ecp_error;
@@ -252,7 +264,7 @@ module host_port (
   end
 
   // A read record must not pass the beats of its page, which all entered the read buffer before it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (!core_reset_n) begin
       read_record_valid <= 1'b0;
       read_record_ahead <= 2'd0;
@@ -266,7 +278,7 @@ module host_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (rcp_ready) begin
       read_record_tag <= rcp_tag;
       read_record_error <= rcp_error;
@@ -278,7 +290,7 @@ module host_port (
   assign take_evict = cp_load & evict_record_valid;
   assign take_read = cp_load & !evict_record_valid & read_record_valid & (read_record_ahead == 2'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (!core_reset_n) begin
       cp_valid_q <= 1'b0;
       rcp_sent <= 1'b0;
@@ -295,7 +307,7 @@ module host_port (
   end
 
   // The record fields are reset so that no host_cp pin is unknown after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge evict_clk) begin
     if (!core_reset_n) begin
       host_cp_tag <= 16'd0;
       host_cp_read <= 1'b0;

@@ -1,6 +1,8 @@
 // First-in first-out store of rebuilt beats, two to an entry, waiting for free host_rd cycles.
 module rebuild_buffer (
   input  logic         clk,
+  input  logic         storage_clk,      // the ungated core clock, for the gates of the entries
+  input  logic         scan_en,
   input  logic         reset_n,
 
   input  logic         write_valid,
@@ -49,14 +51,47 @@ module rebuild_buffer (
   assign second_low = write_pair ? write_second_low : write_first_low;
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (write_first_half) begin
-      first_beats[write_pointer] <= write_first;
-      first_lows[write_pointer] <= write_first_low;
-    end
-    if (write_second_half) begin
-      second_beats[write_pointer] <= write_second;
-      second_lows[write_pointer] <= second_low;
+  // Every half entry has a clock gate in each decode slice, so that its flops need no load
+  // multiplexer and each gate clocks only the flops beside that slice's solver lanes. The gates
+  // take the ungated clock, because a second gate level would make these flops later than every
+  // other register. A write comes only from a product register, which keeps the solver's own gate
+  // enabled in that cycle.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic first_clk;
+      logic second_clk;
+
+      clock_gate u_first_gate (
+        .clk       (storage_clk),
+        .enable    (write_first_half && (write_pointer == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (first_clk)
+      );
+
+      clock_gate u_second_gate (
+        .clk       (storage_clk),
+        .enable    (write_second_half && (write_pointer == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_beats[entry][64*slice +: 64] <= write_first[64*slice +: 64];
+      end
+
+      always_ff @(posedge second_clk) begin
+        second_beats[entry][64*slice +: 64] <= write_second[64*slice +: 64];
+      end
+
+      if (slice == 0) begin : g_low
+        always_ff @(posedge first_clk) begin
+          first_lows[entry] <= write_first_low;
+        end
+
+        always_ff @(posedge second_clk) begin
+          second_lows[entry] <= second_low;
+        end
+      end
     end
   end
 

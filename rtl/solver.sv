@@ -618,6 +618,8 @@ module solver
 
   rebuild_buffer u_rebuild_buffer (
     .clk               (gated_clk),
+    .storage_clk       (core_clk),
+    .scan_en           (scan_en),
     .reset_n           (core_reset_n),
     .write_valid       (buffer_write),
     .write_pair        (product_pair),
