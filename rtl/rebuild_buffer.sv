@@ -1,6 +1,8 @@
 // First-in first-out store of rebuilt beats, two to an entry, waiting for free host_rd cycles.
 module rebuild_buffer (
   input  logic         clk,
+  input  logic         storage_clk,      // the ungated core clock, for the gates of the entries
+  input  logic         scan_en,
   input  logic         reset_n,
 
   input  logic         write_valid,
@@ -24,8 +26,9 @@ module rebuild_buffer (
 );
 
   localparam int ENTRIES = 32;
-  localparam int HALF_BITS = 128;
 
+  logic [255:0] first_beats [ENTRIES];
+  logic [255:0] second_beats [ENTRIES];
   logic [12:0]  first_lows [ENTRIES];
   logic [12:0]  second_lows [ENTRIES];
   logic [4:0]   write_pointer;
@@ -48,45 +51,59 @@ module rebuild_buffer (
   assign second_low = write_pair ? write_second_low : write_first_low;
 
   // STORAGE
-  // Lanes 0 to 15 and 16 to 31 are kept in arrays of their own, which sit with their decode slices
-  // and stay within the 4,096 bits that synthesis takes as one array.
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [HALF_BITS-1:0] first_beats [ENTRIES];
-    logic [HALF_BITS-1:0] second_beats [ENTRIES];
+  // Every half entry has a clock gate in each decode slice, so that its flops need no load
+  // multiplexer and each gate clocks only the flops beside that slice's solver lanes. The gates
+  // take the ungated clock, because a second gate level would make these flops later than every
+  // other register. A write comes only from a product register, which keeps the solver's own gate
+  // enabled in that cycle.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic first_clk;
+      logic second_clk;
 
-    always_ff @(posedge clk) begin
-      if (write_first_half) begin
-        first_beats[write_pointer] <= write_first[HALF_BITS*half +: HALF_BITS];
-      end
-      if (write_second_half) begin
-        second_beats[write_pointer] <= write_second[HALF_BITS*half +: HALF_BITS];
-      end
-    end
+      clock_gate u_first_gate (
+        .clk       (storage_clk),
+        .enable    (write_first_half && (write_pointer == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (first_clk)
+      );
 
-    // The head is read through a one-hot select, because the read data travels far to host_rd.
-    always_comb begin
-      read_first[HALF_BITS*half +: HALF_BITS] = '0;
-      read_second[HALF_BITS*half +: HALF_BITS] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        read_first[HALF_BITS*half +: HALF_BITS] = read_first[HALF_BITS*half +: HALF_BITS] | (first_beats[entry] & {HALF_BITS{read_select[entry]}});
-        read_second[HALF_BITS*half +: HALF_BITS] = read_second[HALF_BITS*half +: HALF_BITS] | (second_beats[entry] & {HALF_BITS{read_select[entry]}});
+      clock_gate u_second_gate (
+        .clk       (storage_clk),
+        .enable    (write_second_half && (write_pointer == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_beats[entry][64*slice +: 64] <= write_first[64*slice +: 64];
+      end
+
+      always_ff @(posedge second_clk) begin
+        second_beats[entry][64*slice +: 64] <= write_second[64*slice +: 64];
+      end
+
+      if (slice == 0) begin : g_low
+        always_ff @(posedge first_clk) begin
+          first_lows[entry] <= write_first_low;
+        end
+
+        always_ff @(posedge second_clk) begin
+          second_lows[entry] <= second_low;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_first_half) begin
-      first_lows[write_pointer] <= write_first_low;
-    end
-    if (write_second_half) begin
-      second_lows[write_pointer] <= second_low;
-    end
-  end
-
+  // The head is read through a one-hot select, because the read data travels far to host_rd.
   always_comb begin
+    read_first = '0;
+    read_second = '0;
     read_first_low = '0;
     read_second_low = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_first = read_first | (first_beats[entry] & {256{read_select[entry]}});
+      read_second = read_second | (second_beats[entry] & {256{read_select[entry]}});
       read_first_low = read_first_low | (first_lows[entry] & {13{read_select[entry]}});
       read_second_low = read_second_low | (second_lows[entry] & {13{read_select[entry]}});
     end
