@@ -287,6 +287,7 @@ package ece_ref_pkg;
     bit record_error;
     int missing_x;
     int missing_y;
+    longint complete_at;           // cycle of the closing packet's last beat
 
     function new();
       slot = -1;
@@ -302,6 +303,7 @@ package ece_ref_pkg;
       record_error = 0;
       missing_x = -1;
       missing_y = -1;
+      complete_at = -1;
       for (int s = 0; s < SPLITS; s++) begin
         answered[s] = 0;
         admitted[s] = 0;

@@ -323,6 +323,9 @@ module ece_tb;
   int net_plan [logic [43:0]];
   int net_gate [logic [43:0]];
   int net_length [logic [43:0]];
+  logic [43:0] net_after [logic [43:0]];   // response that must have ended first
+  int net_after_gap [logic [43:0]];        // idle cycles after its last beat
+  longint net_ended [logic [43:0]];        // cycle of a response's last beat
   bit gate_open [8];
   net_read net_pending [$];
   net_read net_urgent [$];
@@ -332,6 +335,7 @@ module ece_tb;
   longint rx_ready_low;              // net_rx stalls, but for those just after a one-beat status-0 packet
   longint answered_at [logic [15:0]];
   longint rebuilt_first_at [logic [15:0]];
+  longint rebuilt_last_at [logic [15:0]];
   longint tx_accepted;
   longint tx_interleaved;
   longint data_latency;              // shortest host_ev to net_tx delay of a data beat seen so far
@@ -458,6 +462,12 @@ module ece_tb;
       return 0;
     if (request.gate != 0 && !gate_open[request.gate])
       return 0;
+    if (request.page != null && net_after.exists({request.key, 4'(request.split)})) begin
+      logic [43:0] previous;
+      previous = net_after[{request.key, 4'(request.split)}];
+      if (!net_ended.exists(previous) || cycle < net_ended[previous] + longint'(net_after_gap[{request.key, 4'(request.split)}]))
+        return 0;
+    end
     if (request.wait_admitted == 0)
       return 1;
     if (request.page == null)
@@ -576,8 +586,11 @@ module ece_tb;
       if (rx_beat < PACKET_BEATS && (net_rx_last || rx_beat == PACKET_BEATS - 1)) begin
         if (rx_beat + 1 != PACKET_BEATS || !net_rx_last)
           expected_protocol_errors++;
-        if (rx_verdict == RX_ADMIT)
+        if (rx_verdict == RX_ADMIT) begin
           rx_page.admitted_end(rx_split, net_rx_last ? rx_beat + 1 : PACKET_BEATS + 1);
+          if (rx_page.complete && rx_page.complete_at < 0)
+            rx_page.complete_at = cycle;
+        end
       end
       if (trace && net_rx_last)
         $display("%0t cycle %0d: net_rx packet of slot %0d split %0d ends after %0d beats", $realtime, cycle,
@@ -815,6 +828,8 @@ module ece_tb;
     page.delivered_count++;
     if (!page.admitted[split] && !rebuilt_first_at.exists(page.tag))
       rebuilt_first_at[page.tag] = cycle;
+    if (!page.admitted[split])
+      rebuilt_last_at[page.tag] = cycle;
     if (page.complete && !page.admitted[split])
       rebuilt_owner = (page.rebuilt_left() == 0) ? null : page;
   endfunction
@@ -878,6 +893,11 @@ module ece_tb;
                      host_cp_tag, page.admitted_count, page.answered_count));
   endfunction
 
+  // good close to completion of read pages, for the measuring windows
+  longint close_latency_max;
+  longint close_latency_sum;
+  int close_latency_count;
+
   function automatic void monitor_host_cp();
     evict_page evicted;
     read_page page;
@@ -929,6 +949,11 @@ module ece_tb;
     page.record_seen = 1;
     page.record_error = host_cp_error;
     rd_records++;
+    if (page.complete && page.complete_at >= 0) begin
+      close_latency_max = (cycle - page.complete_at > close_latency_max) ? cycle - page.complete_at : close_latency_max;
+      close_latency_sum += cycle - page.complete_at;
+      close_latency_count++;
+    end
     if (!page.entry_valid) begin
       if (host_cp_error !== 1'b1)
         fail($sformatf("read tag %h on an invalid entry completed without error", host_cp_tag));
@@ -1276,6 +1301,8 @@ module ece_tb;
     if (moved) begin
       rx_index++;
       if (rx_index == rx_current.length) begin
+        if (rx_current.page != null)
+          net_ended[{rx_current.key, 4'(rx_current.split)}] = cycle;
         if (rx_current.plan == PLAN_DUPLICATE)
           if (rx_current.page != null)
             if (slot_owner[rx_current.slot] == rx_current.page && rx_current.page.answered_count < SPLITS)

@@ -120,18 +120,47 @@
       gate_open[g] = 0;
   endfunction
 
-  // seven packets admitted and ended, and every beat that they pass on host_rd
-  task automatic wait_seven(read_page page, string what);
+  // count packets admitted and ended, and every beat that they pass on host_rd
+  task automatic wait_admitted(read_page page, int count, string what);
     int waited;
     waited = 0;
-    while (!(page.admitted_count == DATA_SPLITS - 1 && page.required_missing() == 0 && !(rx_busy && rx_page == page))
+    while (!(page.admitted_count == count && page.required_missing() == 0 && !(rx_busy && rx_page == page))
            && waited < 6000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (page.admitted_count != DATA_SPLITS - 1 || page.required_missing() != 0)
+    if (page.admitted_count != count || page.required_missing() != 0)
       fail($sformatf("%s: tag %h has %0d admissions and %0d passed beats owed after %0d cycles", what, page.tag,
                      page.admitted_count, page.required_missing(), waited));
+  endtask
+
+  task automatic wait_seven(read_page page, string what);
+    wait_admitted(page, DATA_SPLITS - 1, what);
+  endtask
+
+  // The response of a page's split starts gap cycles after the last beat of another's.
+  function automatic void follow(read_page page, int split, read_page other, int other_split, int gap);
+    net_after[{page.key, 4'(split)}] = {other.key, 4'(other_split)};
+    net_after_gap[{page.key, 4'(split)}] = gap;
+  endfunction
+
+  function automatic void gate(read_page page, int split, int number);
+    net_gate[{page.key, 4'(split)}] = number;
+  endfunction
+
+  function automatic longint ended_at(read_page page, int split);
+    return net_ended.exists({page.key, 4'(split)}) ? net_ended[{page.key, 4'(split)}] : -1;
+  endfunction
+
+  task automatic wait_ended(read_page page, int split, string what);
+    int waited;
+    waited = 0;
+    while (ended_at(page, split) < 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ended_at(page, split) < 0)
+      fail($sformatf("%s: split %0d of tag %h has not ended after %0d cycles", what, split, page.tag, waited));
   endtask
 
   // The closing packet is let through and has ended, also the beats after beat 15 of a long one.
@@ -192,6 +221,9 @@
     real value;
     string label;
     label = sustained ? figure : {figure, "_from_idle"};
+    close_latency_max = 0;
+    close_latency_sum = 0;
+    close_latency_count = 0;
     base = rd_records;
     dry_at = -1;
     start_cycle = cycle;
@@ -251,6 +283,13 @@
              label, cycle - start_cycle, rx_accepted - start_beats, stalled, idle);
     report_losses();
   endtask
+
+  // The documents give no bound from a good close to the completion, so this is only reported.
+  function automatic void report_close_latency(string figure);
+    if (close_latency_count > 0)
+      $display("note: %s phase, good close to completion of %0d pages: mean %0d cycles, longest %0d", figure,
+               close_latency_count, close_latency_sum / close_latency_count, close_latency_max);
+  endfunction
 
   // Reads of one kind from an idle block, planned by kind: 0 all ten return, 1 two splits held until
   // their cancel, 2 two data nodes down.
@@ -340,14 +379,17 @@
     queue_read_phase(0, READ_SUPPLY);
     measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat", 1);
     wait_quiet(20000, "sustained reads, all returned");
+    report_close_latency("read_cycles_per_beat");
     queue_read_phase(1, READ_SUPPLY);
     measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat_cancel", 1);
     wait_quiet(20000, "sustained reads, cancels");
+    report_close_latency("read_cycles_per_beat_cancel");
     node_down[240] = 1;
     node_down[241] = 1;
     queue_read_phase(2, READ_SUPPLY);
     measure_reads(WARM_COMPLETIONS, WINDOW_COMPLETIONS, "read_cycles_per_beat_two_down", 1);
     wait_quiet(20000, "sustained reads, two down");
+    report_close_latency("read_cycles_per_beat_two_down");
     node_down[240] = 0;
     node_down[241] = 0;
 
@@ -764,6 +806,110 @@
 
   // PROTOCOL ERRORS AND STRAY RESPONSES
 
+  // Closing packets back to back: A's, which an idle solver takes by hand-off, then B's after gap
+  // status beats of A's missing splits. The parity packets of four more pages follow at once. Their
+  // beats all fold, so the banks have no free cycle for row reads, and B's rebuilt beats can reach
+  // host_rd while they last only if B was handed off. Both ways are allowed, so the run only notes
+  // which one it was.
+  task automatic back_to_back_case(int gap);
+    read_page first;
+    read_page second;
+    read_page traffic [4];
+    longint traffic_end;
+    int statuses [2];
+    string what;
+    what = $sformatf("closing packets with %0d status beats between them", gap);
+    close_gates();
+    statuses = '{1, SPLIT_P};
+    first = gated_read(0, 1, SPLIT_P, SPLIT_Q, PACKET_BEATS, 1);
+    second = gated_read(1, 4, 6, SPLIT_P, PACKET_BEATS, 0);
+    for (int k = 0; k < 2; k++)
+      gate(first, statuses[k], 5);
+    gate(second, 4, 5);
+    gate(second, 6, 5);
+    for (int k = 0; k < gap; k++) begin
+      gate(first, statuses[k], 0);
+      if (k == 0)
+        follow(first, statuses[k], first, SPLIT_Q, 0);
+      else
+        follow(first, statuses[k], first, statuses[k - 1], 0);
+    end
+    if (gap == 0)
+      follow(second, SPLIT_P, first, SPLIT_Q, 0);
+    else
+      follow(second, SPLIT_P, first, statuses[gap - 1], 0);
+    for (int t = 0; t < 4; t++) begin
+      traffic[t] = gated_read(t % 2, 6, 7, SPLIT_Q, PACKET_BEATS, 0);
+      gate(traffic[t], 6, 5);
+      gate(traffic[t], 7, 5);
+      follow(traffic[t], SPLIT_P, second, SPLIT_P, 0);
+      follow(traffic[t], SPLIT_Q, second, SPLIT_P, 0);
+      net_plan[{traffic[t].key, 4'(SPLIT_Q)}] = PLAN_NORMAL;
+    end
+    wait_seven(first, what);
+    wait_seven(second, what);
+    foreach (traffic[t])
+      wait_admitted(traffic[t], DATA_SPLITS - 2, what);
+    gate_open[1] = 1;
+    foreach (traffic[t])
+      while (!traffic[t].complete && !traffic[t].failed && cycle < cycle_limit)
+        @(posedge core_clk);
+    traffic_end = 0;
+    foreach (traffic[t])
+      for (int split = SPLIT_P; split <= SPLIT_Q; split++)
+        if (ended_at(traffic[t], split) > traffic_end)
+          traffic_end = ended_at(traffic[t], split);
+    if (ended_at(second, SPLIT_P) - ended_at(first, SPLIT_Q) != PACKET_BEATS + gap)
+      fail($sformatf("%s: the second closing packet ended %0d cycles after the first", what,
+                     ended_at(second, SPLIT_P) - ended_at(first, SPLIT_Q)));
+    gate_open[5] = 1;
+    wait_quiet(6000, what);
+    check_good(first, what);
+    check_good(second, what);
+    foreach (traffic[t])
+      check_good(traffic[t], what);
+    $display("note: %s: the second page's rebuilt beats ended %0d cycles after its close, the parity traffic %0d, so it was %s",
+             what, rebuilt_last_at[second.tag] - second.complete_at, traffic_end - second.complete_at,
+             (rebuilt_last_at[second.tag] < traffic_end) ? "handed off" : "read back by row reads");
+  endtask
+
+  // A page O whose closing packet follows a handed-off page's at once, so that O is left to the
+  // rebuild offer, and a page H whose closing packet of the given length starts gap cycles after O's.
+  // Over the gaps the offer of O is taken before, with and after the hand-off offer of H.
+  task automatic offer_then_handoff_case(int gap, int length);
+    read_page first;
+    read_page offered;
+    read_page handed;
+    string what;
+    what = $sformatf("offer and hand-off, closing packet of %0d beats %0d cycles behind", length, gap);
+    close_gates();
+    first = gated_read(0, 3, SPLIT_P, SPLIT_Q, PACKET_BEATS, 1);
+    offered = gated_read(1, 0, 5, SPLIT_P, PACKET_BEATS, 0);
+    handed = gated_read(2, 2, 7, (gap % 2 == 0) ? SPLIT_Q : 4, length, 0);
+    follow(offered, SPLIT_P, first, SPLIT_Q, 0);
+    follow(handed, (gap % 2 == 0) ? SPLIT_Q : 4, offered, SPLIT_P, gap);
+    gate(first, 3, 5);
+    gate(first, SPLIT_P, 5);
+    gate(offered, 0, 5);
+    gate(offered, 5, 5);
+    gate(handed, 2, 5);
+    gate(handed, 7, 5);
+    wait_seven(first, what);
+    wait_seven(offered, what);
+    wait_seven(handed, what);
+    gate_open[1] = 1;
+    while (!handed.complete && !handed.failed && cycle < cycle_limit)
+      @(posedge core_clk);
+    gate_open[5] = 1;
+    wait_quiet(6000, what);
+    check_good(first, what);
+    check_good(offered, what);
+    if (length == PACKET_BEATS)
+      check_good(handed, what);
+    else
+      check_failed(handed, what);
+  endtask
+
   task automatic test_protocol();
     page_data page;
     page_data healthy;
@@ -818,6 +964,21 @@
       void'(queue_read(page, i % 4));
     end
     wait_quiet(8000, "reads after protocol errors");
+    check_registers();
+
+    // closing packets in quick succession
+    set_streams(100);
+    net_delay_max = 6;
+    cancel_effect_percent = 100;
+    for (int gap = 0; gap < 3; gap++)
+      back_to_back_case(gap);
+    begin
+      int lengths [3];
+      lengths = '{PACKET_BEATS, 6, PACKET_BEATS + 1};
+      for (int gap = 0; gap < 9; gap++)
+        foreach (lengths[k])
+          offer_then_handoff_case(gap, lengths[k]);
+    end
     check_registers();
   endtask
 
@@ -1418,38 +1579,49 @@
       $display("note: closing packet case on slot %0d, next page on slot %0d", first.slot, second.slot);
   endtask
 
-  // A page handed off to an idle solver, or behind the rebuilt beats of an earlier page that host_rd
-  // holds back, whose closing packet has the given length. A page after it reuses the buffer.
-  task automatic handoff_case(int x, int y, int closing, int length, bit behind);
+  // A page whose closing packet has the given length, in one of three settings: 0 an idle solver,
+  // which takes it by hand-off, 1 the same behind another page's rebuilt beats that host_rd holds
+  // back, 2 a buffer that two pages fill while host_rd is held low, so that no hand-off can be taken.
+  // A page after it reuses the buffer.
+  task automatic handoff_case(int x, int y, int closing, int length, int setting);
     read_page earlier;
+    read_page filler;
     read_page tested;
     read_page follower;
     longint ready_low;
     int protocol_before;
     string what;
-    what = $sformatf("hand-off, missing %0d and %0d, closing split %0d of %0d beats%s", x, y, closing, length,
-                     behind ? " behind another page" : "");
+    what = $sformatf("closing packet of split %0d, %0d beats, missing %0d and %0d, %s", closing, length, x, y,
+                     (setting == 0) ? "idle solver" : (setting == 1) ? "behind another page" : "full buffer");
     close_gates();
     protocol_before = expected_protocol_errors;
-    if (behind)
+    if (setting == 1)
       earlier = gated_read(0, (x + 3) % DATA_SPLITS, SPLIT_Q, SPLIT_P, PACKET_BEATS, 1);
+    if (setting == 2) begin
+      earlier = gated_read(0, 0, 7, SPLIT_Q, PACKET_BEATS, 1);
+      filler = gated_read(1, 1, 6, SPLIT_Q, PACKET_BEATS, 4);
+    end
     tested = gated_read(1, x, y, closing, length, 2);
     follower = gated_read(0, (x + 1) % DATA_SPLITS, (x + 5) % DATA_SPLITS, SPLIT_Q, PACKET_BEATS, 3);
-    if (behind)
+    if (setting != 0)
       wait_seven(earlier, what);
+    if (setting == 2)
+      wait_seven(filler, what);
     wait_seven(tested, what);
     wait_seven(follower, what);
 
     // A data closing packet needs host_rd, so host_rd is only slowed down for it.
-    if (behind) begin
-      rd_ready_percent = (closing < DATA_SPLITS) ? 25 : 0;
+    if (setting != 0) begin
+      rd_ready_percent = (closing < DATA_SPLITS && length > 1) ? 25 : 0;
       open_gate(1, earlier, what);
     end
+    if (setting == 2)
+      open_gate(4, filler, what);
     ready_low = rx_ready_low;
     open_gate(2, tested, what);
     open_gate(3, follower, what);
     cycles(40);
-    if (behind && closing >= DATA_SPLITS && rx_ready_low != ready_low)
+    if (rd_ready_percent == 0 && rx_ready_low != ready_low)
       fail($sformatf("%s: net_rx_ready low in %0d cycles with no beat owed to host_rd", what, rx_ready_low - ready_low));
     rd_ready_percent = 100;
     wait_quiet(4000, what);
@@ -1461,8 +1633,50 @@
     if (expected_protocol_errors != protocol_before + (length != PACKET_BEATS))
       fail($sformatf("%s: %0d wrong lengths seen", what, expected_protocol_errors - protocol_before));
     check_good(follower, what);
-    if (behind)
+    if (setting != 0)
       check_good(earlier, what);
+    if (setting == 2)
+      check_good(filler, what);
+  endtask
+
+  // A P closing packet of the given length, taken by hand-off, followed at once by a data packet of
+  // another page, its first or its seventh. The handed-off page's address and tag must not be taken
+  // from the metadata reads of the packet behind it.
+  task automatic closing_then_data_case(int length, bit first);
+    read_page tested;
+    read_page next;
+    string what;
+    what = $sformatf("P closing packet of %0d beats, then the %s packet of another page", length,
+                     first ? "first" : "seventh");
+    close_gates();
+    tested = gated_read(0, 3, SPLIT_Q, SPLIT_P, length, 1);
+    next = gated_read(1, 2, 5, SPLIT_Q, PACKET_BEATS, 3);
+    gate(tested, 3, 5);
+    gate(tested, SPLIT_Q, 5);
+    gate(next, 0, 0);
+    follow(next, 0, tested, SPLIT_P, 0);
+    if (first)
+      for (int s = 1; s < SPLITS; s++)
+        if (s != 2 && s != 5 && s != SPLIT_Q)
+          gate(next, s, 2);
+    wait_seven(tested, what);
+    if (!first)
+      wait_admitted(next, DATA_SPLITS - 2, what);
+    gate_open[1] = 1;
+    wait_ended(next, 0, what);
+    if (ended_at(next, 0) - ended_at(tested, SPLIT_P) != PACKET_BEATS)
+      fail($sformatf("%s: %0d cycles from the end of the closing packet to the end of the next one",
+                     what, ended_at(next, 0) - ended_at(tested, SPLIT_P)));
+    gate_open[2] = 1;
+    gate_open[5] = 1;
+    wait_seven(next, what);
+    open_gate(3, next, what);
+    wait_quiet(4000, what);
+    if (length == PACKET_BEATS)
+      check_good(tested, what);
+    else
+      check_failed(tested, what);
+    check_good(next, what);
   endtask
 
   task automatic test_protocol_model();
@@ -1477,15 +1691,20 @@
       closing_packet_case(variant[0], variant[1]);
     check_registers();
 
-    // Handed-off pages whose closing packet is good, short or long, parity or data, with each kind of
-    // missing pair, on an idle solver and behind another page.
+    // Closing packets good, short or long, parity or data, with each kind of missing pair, taken by
+    // hand-off or not. Only a parity or one-beat closing packet can arrive while host_rd is held.
     lengths = '{1, 2, 9, PACKET_BEATS - 1, PACKET_BEATS, PACKET_BEATS + 1, PACKET_BEATS + 4};
-    for (int behind = 0; behind < 2; behind++)
+    for (int setting = 0; setting < 3; setting++)
       foreach (lengths[i]) begin
-        handoff_case(2, 5, SPLIT_P, lengths[i], behind[0]);
-        handoff_case(i % DATA_SPLITS, SPLIT_P, SPLIT_Q, lengths[i], behind[0]);
-        handoff_case(6, SPLIT_Q, (i + 1) % 6, lengths[i], behind[0]);
+        handoff_case(2, 5, SPLIT_P, lengths[i], setting);
+        handoff_case(i % DATA_SPLITS, SPLIT_P, SPLIT_Q, lengths[i], setting);
+        if (setting != 2 || lengths[i] == 1)
+          handoff_case(6, SPLIT_Q, (i + 1) % 6, lengths[i], setting);
       end
+    for (int first = 0; first < 2; first++) begin
+      closing_then_data_case(2, first[0]);
+      closing_then_data_case(PACKET_BEATS, first[0]);
+    end
     check_registers();
 
     // slot reuse under collisions
