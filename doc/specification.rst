@@ -758,9 +758,11 @@ The measured figures and the runs that made them are kept in the README and in `
 Protocol models
 ===============
 
-The read protocol and the decode read-modify-write pipeline are model-checked in Murphi (``protocol/``).
-``make model`` runs both outside CI and fails on an error, a time-out of five minutes or a run that does
-not end with the checker's clean summary. The run figures are kept in ``runs/``.
+The read protocol and the decode read-modify-write pipeline with the rebuild path are model-checked in
+Murphi (``protocol/``). ``make model`` runs three checks outside CI: the read protocol model, the decode
+pipeline model, and the decode pipeline model again with a core reset. It fails on an error, a run that
+does not end with the checker's clean summary, or more than five minutes for the three together. The run
+figures are kept in ``runs/``.
 
 Read protocol model
 -------------------
@@ -787,24 +789,52 @@ Decode pipeline model
 ---------------------
 
 One rule firing is one core_clk cycle. The model holds both banks with bank = beat[0], the read and the
-write-back in the next cycle without forwarding, the first admitted packet writing without a read, the
-solver's row reads, the rebuild buffer and the host_rd priority. A syndrome row holds how many admitted
-packets it has folded and whether anything else has reached it since its page took the slot. It checks:
+write-back in the next cycle without forwarding, and the first admitted packet writing without a read.
+On the rebuild side it holds the offer register with the pages that wait for it, the solver's row reads
+in free bank cycles, the hand-off at the closing packet's first beat, the skipped write-backs of a page
+handed off, its held beats with their release or drop at t + 3 of the deciding beat, the offer that waits
+for at most one hand-off, the contexts in take order, the rebuild buffer and the host_rd priority. Rows
+reach the buffer two cycles after their syndromes, from a row read or from a hand-off fold alike. The
+solver's readies are read at the start of each cycle, which amounts to loading them from its next state
+at the edge before. A syndrome row holds how many admitted packets it has folded and whether anything else has
+reached it since its page took the slot. It checks:
 
-- no bank is used twice in a cycle,
-- no row is read while its own write-back is pending,
-- every row of a completed page has folded exactly the needed admitted packets and nothing else, which
-  covers a healthy page that reuses a slot after a short or long packet,
-- the rebuild buffer never overflows and never sends a beat that no page owes,
-- deadlock: from every state, all slots can become free with the pipeline and the buffer empty.
+- no bank is used twice in a cycle, and no row is read while its own write-back is pending,
+- every row of a page that is not handed off has folded exactly the needed admitted packets and nothing
+  else when the page completes, so no write-back of such a page is skipped, and this covers a healthy
+  page that reuses a slot after a short or long packet,
+- every row that the solver takes holds complete syndromes, from its closing packet's fold for a page
+  handed off and from the read row otherwise, and each row of a page is taken exactly once,
+- a page handed off writes back none of its closing packet and is never offered,
+- no rebuilt beat of a page reaches host_rd before the page is complete, so none of a held page and none
+  of a page failed by a short or long closing packet,
+- no host_rd beat of a page follows its completion, and the completion of a rebuilt page goes with its
+  last rebuilt beat, after every row has reached the buffer,
+- the rebuild buffer never overflows, counting rows on their way, never sends a beat that no page owes,
+  and receives no row of another page while a page is held,
+- a hand-off row and a read row never meet at the solver's syndrome register,
+- deadlock: from every state, all slots can become free with the pipeline, the offer register, the
+  contexts and the buffer empty, also after both contexts were busy while host_rd held back.
 
-It is scaled to two slots, four splits, two needed, two-beat packets, one row per bank and slot and a
-buffer of four beats. A one-beat packet puts its early last on bank 0 as a 15-beat packet does, and the
-third beat of a long packet wraps onto bank 0, row 0 as the seventeenth does. Four-beat packets with two
-rows per bank did not finish the liveness pass in ten minutes and are unchecked.
+Two slots carry whole pages. A third page stands for the pages of the other slots: it arrives complete
+with two data splits missing, in a cycle without a net_rx beat, and then takes the offer register, row
+reads, a context and buffer room like any other page. It is never handed off and never fails. With it
+both contexts can be busy while a page closes, and an offer can wait behind a hand-off, which two slots
+alone never reach. The solver has two contexts, and the buffer holds six beats, one and a half pages of
+two missing data splits, so that the buffer can lack room for a hand-off while a context is free. The
+hand-off asks for room for a whole page, as the block asks for 32 beats. Four splits with two needed,
+two-beat packets and one row per bank and slot, as before. A one-beat packet stands for a 15-beat one,
+so it is admitted, can close its page and be handed off, and fails it with its early last on bank 0. Three
+whole slots had not finished after eight million states and fifteen minutes.
 
-Counterexample
---------------
+The reset check is the same model with CORE_RESET set. A core reset may come in any cycle of a hand-off.
+It empties the tracker, the network's reads, the offer register, the solver's pipeline, every context
+and the buffer, and leaves the syndrome rows with the folds they hold, those of a handed-off page
+included. That run leaves out the third page and the liveness property, which a reset would satisfy from
+any state.
+
+Counterexamples
+---------------
 
 The first run of the read model found one fault in the rules as first written. A page closes at its
 eighth admission and cancels its two unanswered splits. The closing packet then turns out 15 or 17
@@ -813,6 +843,16 @@ second cancel for one read. The rule now is that a page that fails after its clo
 cancels. The case belongs in the testbench run ``+test=protocol_model``: seven data splits admitted,
 P as the closing packet at 15 and at 17 beats, with D7 and Q unanswered at the close. That case is
 planned and not yet in the run.
+
+The decode pipeline model with the hand-off found two gaps in the rules as first written, both with a
+rebuild offer and a hand-off close together. If the solver took an offer whenever it had no rows of
+another page to read, or if its readies were copied from its state before a take, an offered page could
+be taken in the cycle after a hand-off or during it. Its rows then reach the buffer behind the held page,
+and a drop of the held page moves the write pointer back over them. The model then fails its check that
+a held page is the newest in the buffer. Rules 16 and 17 close both. The cases belong in the testbench:
+a page waiting in the offer register when a closing packet is handed off ahead of it, with the closing
+packet at 16, 15 and 17 beats, and the offer accepted one cycle before and one cycle after the hand-off
+offer.
 
 Rules decided with the models
 -----------------------------
@@ -842,22 +882,29 @@ Pipeline:
 
 10. The first admitted packet of a page writes each beat without a read, which leaves the read cycle free
     for the solver.
-11. A page is complete at the write-back of the last beat of its eighth admitted packet, and the solver
-    reads none of its rows before the cycle after that write-back.
+11. A page that is not handed off is complete at the write-back of the last beat of its eighth admitted
+    packet, and the solver reads none of its rows before the cycle after that write-back. A page handed
+    off is complete when its closing packet ends with its last on beat 15, and its held beats are
+    released at t + 3 of that beat.
 12. The solver reads a row only in a cycle in which neither a net_rx read nor a write-back uses that bank,
     so net_rx always has priority over the solver.
 13. The solver reads a row only when the rebuild buffer has room for that row's beats, counting a read
     still in flight.
 14. host_rd takes a pass-through beat first and a rebuilt beat only in a cycle without one, and the
-    rebuild buffer sends its beats oldest page first.
+    rebuild buffer sends its beats one page after another, in the order in which the solver took the
+    pages.
 15. The first admitted packet of a new page rewrites every row of its slot in both banks before any of them
     is read, so a write-back of a failed page never reaches a healthy page's data.
+16. The solver takes no rebuild offer from the take of a hand-off until the held beats of that page are
+    released or dropped, so nothing else is written into the buffer while a page is held.
+17. The solver's hand-off and offer readies are loaded from its next state, including a page that it takes
+    at the same edge.
 
 The models differ from the RTL in two points, and neither point is checked. The read model has no
 pass-through buffer and stalls net_rx while host_rd holds a beat that the host has not taken, where the
-RTL has a queue of four beats. The pipeline model stalls net_rx while a page is being rebuilt and the
-rebuild buffer has no room for a row, where the RTL never lets the solver stall net_rx and holds the
-page's completion back instead.
+RTL has a queue of four beats. The pipeline model's engine loads a waiting page into the empty offer
+register in the cycle in which it finds the register empty, where the RTL's engine needs several cycles
+for a rebuild job. The pipeline model no longer stalls net_rx for the solver, as the RTL never does.
 
 What the models leave out
 -------------------------
@@ -873,10 +920,18 @@ Read protocol model:
 
 Decode pipeline model:
 
-- read commands, cancels, strays (they behave as dropped packets), host_cp and the completion record,
-- 16-beat packets and eight rows per bank,
-- data values and the solver coefficients,
-- the write-back fallback with its reservation table, LANES = 16, scan_en, and the packing of two rebuilt
-  beats to a buffer entry,
+- read commands, cancels, strays (they behave as dropped packets), and host_cp, where the model raises a
+  page's completion as an event and frees the slot at any later time,
+- 16-beat packets and eight rows per bank, so a short closing packet of a page handed off fails before any
+  of its rows reaches the buffer, and only a long one drops held beats,
+- four contexts and 64 beats, of which the model has two contexts and six beats,
+- pages of the other slots beyond the one that stands for them, which is never handed off, never fails
+  and has no rows of its own in the model,
+- the one-beat status-0 response, which the block never admits, since the model's one-beat packet stands
+  for a 15-beat one, so the rule that such a response raises no hand-off offer is unchecked,
+- data values, the solver coefficients, the packing of two rebuilt beats to a buffer entry, and the host
+  address and tag of a context,
+- the write-back fallback with its reservation table, LANES = 16 and scan_en,
 - a network that holds valid until ready (the model may withdraw an offered beat),
-- fairness and throughput: the models show that progress is never lost, not the rate.
+- fairness and throughput: the models show that progress is never lost, not the rate, and not that an
+  offer is taken within any bound, although the model keeps the rule of at most one hand-off ahead of it.
