@@ -119,6 +119,11 @@ R1    a6af921                   make signoff with --release on a clean clone, bu
                                 two goals fail (record ``release_pass``)
 RB1   a6af921                   --release on B0 beside R1: SIGNOFF FAIL, 29 pass, only the goals fail
 C7    40765f4                   CI on a clean clone with an empty HOME passes (exit 0, 10 min)
+M0    6fee1d9                   make model before the hand-off: read protocol 79,156 states in 2 s,
+                                decode pipeline 1,507,716 states in 132 s
+M1    972385a                   make model with the hand-off: read protocol 79,156 states in 2 s,
+                                decode pipeline 1,461,816 in 104 s, with reset 165,839 in 3 s
+                                (record ``rebuild_model``)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
@@ -141,3 +146,4 @@ Records
    slot_release
    port_closure
    release_pass
+   rebuild_model
