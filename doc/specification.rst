@@ -824,8 +824,8 @@ alone never reach. The solver has two contexts, and the buffer holds six beats, 
 two missing data splits, so that the buffer can lack room for a hand-off while a context is free. The
 hand-off asks for room for a whole page, as the block asks for 32 beats. Four splits with two needed,
 two-beat packets and one row per bank and slot, as before. A one-beat packet stands for a 15-beat one,
-so it is admitted, can close its page and be handed off, and fails it with its early last on bank 0. Three
-whole slots had not finished after eight million states and fifteen minutes.
+so it is admitted, can close its page and be handed off, and fails it with its early last on bank 0. A first
+draft with three whole slots had not finished after eight million states and fifteen minutes.
 
 The reset check is the same model with CORE_RESET set. A core reset may come in any cycle of a hand-off.
 It empties the tracker, the network's reads, the offer register, the solver's pipeline, every context

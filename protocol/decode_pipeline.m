@@ -5,9 +5,9 @@
 -- takes the offer register, the solver's row reads, a context and buffer room like any other page.
 -- It is never handed off and never fails, and its rows are taken to hold complete folds. With it
 -- both contexts can be busy while a page closes, and an offer can wait behind a hand-off, which two
--- slots alone never reach. Three whole slots had not finished after eight million states and
--- fifteen minutes, and a third page with one or two data splits missing took 2.5 million states
--- and three minutes.
+-- slots alone never reach. A first draft with three whole slots had not finished after eight
+-- million states and fifteen minutes, and a third page with one or two data splits missing took
+-- 2.5 million states and three minutes.
 --
 -- The solver has two contexts against the block's four. The rebuild buffer holds six beats, one
 -- and a half pages of two missing data splits against the block's two pages in 64 beats, so that

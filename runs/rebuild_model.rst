@@ -30,8 +30,9 @@ Scaling
 
 The hand-off and the offer that waits for it only meet when three pages are in the solver's
 reach: one that blocks a hand-off, one in the offer register and one that closes. With two slots
-the model reached neither both contexts busy at a close nor an offer passed by a hand-off. Three
-whole slots had not finished after 7.96 million states and 15 minutes, with 1.1 million states
+the model reached neither both contexts busy at a close nor an offer passed by a hand-off. A first
+draft with three whole slots, with symmetry reduction and a ghost bit per slot that the model no
+longer has, had not finished after 7.96 million states and 15 minutes, with 1.1 million states
 still queued, so we stopped that run. The model therefore keeps two whole slots and a third page
 that stands for the other slots and only takes the offer register, row reads, a context and buffer
 room. With one or two data splits missing on that page the run took 2,501,158 states and 186 s.
