@@ -12,10 +12,11 @@ The block is one flat level, ``ece``, in ASAP7, with no hardened partition insid
 across a hierarchy does not apply: sign-off times the whole netlist at once. The core clock runs at
 1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000
 cells predates the rebuild buffer, which now holds 64 beats in about 17,300 flops. The planned size is
-about 121,000 cells, as synthesis counted with the 64-beat buffer and the hand-off (121,158 cells and
-32,126 registers, run H1 on ae1d19f). Before that change the count was 86,770 cells and 23,093
-registers, so the change adds 34,388 cells and 9,033 registers. The sign-off limits set a ceiling of
-174,000 cells. Ports, the register map and the protocol rules that a testbench checks are given in
+about 89,000 cells, as synthesis counted with the 64-beat buffer and the hand-off (88,865 cells and
+32,126 registers, run S2). Before that change the count was 86,770 cells and 23,093 registers, so
+the change adds 2,095 cells and 9,033 registers. The buffer's entries are written through clock gates
+of their own and need no load multiplexer. With a multiplexer in front of every buffer flop the same
+RTL gave 121,158 cells (run H1). The sign-off limits set a ceiling of 174,000 cells. Ports, the register map and the protocol rules that a testbench checks are given in
 *Wiarton-ECE interfaces*.
 
 
@@ -110,7 +111,7 @@ Units
 =====
 
 ================  ================  ======================  ==========================  ==============
-unit              module            clock                   place                       registers (H1)
+unit              module            clock                   place                       registers (S2)
 ================  ================  ======================  ==========================  ==============
 host port         ``host_port``     core_clk                west strip                  1,632
 network port      ``net_port``      core_clk                east strip                  2,547
@@ -121,12 +122,17 @@ slot tracker      ``slot_tracker``  core_clk                centre band, east ha
 ring interface    ``ring_if``       ring_clk and core_clk   north-west corner           1,711
 ================  ================  ======================  ==========================  ==============
 
-The register counts are those of the synthesized netlist of run H1, in which registers keep their
+The register counts are those of the synthesized netlist of run S2, in which registers keep their
 unit's name. Of the solver's, 17,272 are the rebuild buffer. The reset synchronizers and pin reset
 stages hold the other 6.
 
-Every unit has one clock gate of its own, built from the kit's integrated clock gate behind the
-``clock_gate`` wrapper. Its enable is held high while the unit is in reset, because every flop outside
+Every unit has a clock gate of its own, built from the kit's integrated clock gate behind the
+``clock_gate`` wrapper. ``host_port`` has two, one for the eviction input and the completion output in
+the north half of the west edge and one for the read request input and the read data output in the
+south half. A gate is clocked a whole subtree ahead of its registers, and its enable comes from a pin
+valid, so the shorter subtree of each half leaves that enable its setup time (layout L25). The
+rebuild buffer has a gate for each half entry in each decode slice (256 in all), on the ungated core
+clock, so that its flops need no load multiplexer. Its enable is held high while the unit is in reset, because every flop outside
 the reset synchronizers resets synchronously and needs clock edges to do so. SRAMs sit behind
 ``sram_dec``, ``sram_enc`` and ``sram_meta``, and synchronizers behind ``sync_2ff`` and ``reset_sync``.
 
@@ -209,8 +215,9 @@ The read pipeline counts from the cycle t in which a beat is accepted from ``net
 ======  ==============================================================================================
 cycle   action
 ======  ==============================================================================================
-t       ``slot_tracker`` decides admission from the header. A first data beat reads metadata row
-        {slot, 0} (host address), and row {slot, 1} (tag) is read in the next cycle.
+t       ``slot_tracker`` decides admission from the header. The first beat of a packet, data or
+        parity, reads metadata row {slot, 0} (host address), and row {slot, 1} (tag) is read in the
+        next cycle.
 t + 1   ``dec_acc`` holds the beat and issues the bank read of row {slot, beat[3:1]} in bank beat[0].
 t + 2   The folded word is written back into the same row, or goes to the solver for a page handed
         off. A data beat enters the solver's pass-through queue with its host address and tag.
@@ -274,6 +281,16 @@ including a row still in its pipeline, and frees the context, and the error comp
 pass-through queue as for any other failed page. No held beat is ever popped, so none reaches
 host_rd. A core reset empties every context and the whole buffer, held beats included.
 
+A P or Q packet can close a page and be handed off like a data packet, and none of its beats goes to
+host_rd. A one-beat status-0 response is never admitted, so it closes no page and raises no hand-off
+offer. The context of a handed-off page takes the host address and tag that the closing packet's first
+beat reads from the metadata at t and t + 1, as the first beat of every packet does.
+
+Two rules keep a held page the newest in the buffer. The solver takes no rebuild offer from the take
+of a hand-off until that page's held beats are released or dropped. Both of its readies,
+handoff_ready and rebuild_ready, are loaded from its next state, which counts a page that it takes at
+the same edge.
+
 Rebuild offer
 ^^^^^^^^^^^^^
 
@@ -289,7 +306,9 @@ both find the solver ready in the same cycle. The hand-off is taken, because its
 and rebuild_ready is low in that cycle, so the offer stays in its register until the solver is free
 again. An offer waits for at most one such hand-off. Once a hand-off has been taken ahead of it, the
 solver takes no further hand-off until it has taken the offer, and pages that close meanwhile fall
-back to the offer.
+back to the offer. Pages that wait for the offer register are offered lowest slot first. No bound on
+the time from a page's close to its completion is specified. The workload run reports the mean and the
+longest of these times in each sustained phase.
 
 Rebuild buffer
 ^^^^^^^^^^^^^^
@@ -304,8 +323,12 @@ register and not on the way to host_rd.
 
 Pass-through beats have priority on host_rd, and rebuilt beats take the cycles that they leave free.
 Rebuilt beats leave the buffer one page after another, in the order in which the solver took the
-pages. The solver logic of lanes 8m to 8m+7 sits in the channel of decode slice m, and the rebuild
-buffer runs on the solver's gated clock.
+pages. The solver logic of lanes 8m to 8m+7 sits in the channel of decode slice m. The buffer's
+pointers and counts run on the solver's gated clock, and its entries on gates of their own. A write
+comes only from a product register, which keeps the solver's gate enabled in that cycle. The
+placer puts the entries of each slice's lanes in the band between the decode and encode macros.
+Holding the whole buffer in the west part of that band, next to host_rd, was tried and failed
+(record *Layout of the 64-beat rebuild buffer*).
 
 A read's completion record is raised only after host_rd has accepted the page's last beat on the
 internal stream. ``host_port`` holds a record on host_cp while a read beat it has taken is still
@@ -625,7 +648,7 @@ Flops are swapped for the kit's SDFH scan flops after the floorplan and stitched
 first global placement, so the RTL ties scan_out to 0 and leaves scan_in unread. The kit's scan flop has
 only an inverted output, so the stored polarity alternates along a chain. A chain with an odd number of
 flops ends in an inverter, and every chain is non-inverting from scan_in to scan_out. The placed chain
-order is written out by the flow with the layout. With about 32,000 flops (run H1), nearly all of
+order is written out by the flow with the layout. With about 32,000 flops (run S2), nearly all of
 them on core_clk, a core chain is about 2,100 flops long, or 21 us of shift at 100 MHz.
 
 
@@ -664,8 +687,11 @@ core               301.32 x 200.88        60,529
 die                305.64 x 205.20        62,717
 =================  =====================  ============
 
-The netlist of run H1, with the 64-beat rebuild buffer, holds 18,587 um2 of cells, so the same
-outline starts at about 60% utilisation in place of 52%. No layout of that netlist has been made.
+The netlist of run S2, with the 64-beat rebuild buffer, holds 15,783 um2 of cells, so the same
+outline starts at about 55% utilisation in place of 52%, counting cells and macros over the core.
+The layout program counts the placed cells over the core area that the macros leave free, and reads
+66% on the routed layout L25, above the 65% that the B0 ECO margin aims at. The record *Layout of the
+64-beat rebuild buffer* gives the routed figures by which we keep it.
 
 The core margin is 2.16 um on every side. These figures are fixed in the floorplan settings, so a later
 netlist keeps the outline, and the floorplan stage prints the utilisation that it reaches in it. The
