@@ -13,10 +13,11 @@ across a hierarchy does not apply: sign-off times the whole netlist at once. The
 1.06 GHz (0.943 ns) at SS (0.63 V, 100 C). It has 13 SRAM macros. The first estimate of about 50,000
 cells predates the rebuild buffer, which now holds 64 beats in about 17,300 flops. The planned size is
 about 89,000 cells, as synthesis counted with the 64-beat buffer and the hand-off (88,865 cells and
-32,126 registers, run S2). Before that change the count was 86,770 cells and 23,093 registers, so
+32,126 registers, run S4). Before that change the count was 86,770 cells and 23,093 registers, so
 the change adds 2,095 cells and 9,033 registers. The buffer's entries are written through clock gates
 of their own and need no load multiplexer. With a multiplexer in front of every buffer flop the same
-RTL gave 121,158 cells (run H1). The sign-off limits set a ceiling of 174,000 cells. Ports, the register map and the protocol rules that a testbench checks are given in
+RTL gave 121,158 cells (run S3). The sign-off limits set a ceiling of 174,000 cells. Ports, the
+register map and the protocol rules that a testbench checks are given in
 *Wiarton-ECE interfaces*.
 
 
@@ -111,7 +112,7 @@ Units
 =====
 
 ================  ================  ======================  ==========================  ==============
-unit              module            clock                   place                       registers (S2)
+unit              module            clock                   place                       registers (S4)
 ================  ================  ======================  ==========================  ==============
 host port         ``host_port``     core_clk                west strip                  1,632
 network port      ``net_port``      core_clk                east strip                  2,547
@@ -122,7 +123,7 @@ slot tracker      ``slot_tracker``  core_clk                centre band, east ha
 ring interface    ``ring_if``       ring_clk and core_clk   north-west corner           1,711
 ================  ================  ======================  ==========================  ==============
 
-The register counts are those of the synthesized netlist of run S2, in which registers keep their
+The register counts are those of the synthesized netlist of run S4, in which registers keep their
 unit's name. Of the solver's, 17,272 are the rebuild buffer. The reset synchronizers and pin reset
 stages hold the other 6.
 
@@ -130,7 +131,7 @@ Every unit has a clock gate of its own, built from the kit's integrated clock ga
 ``clock_gate`` wrapper. ``host_port`` has two, one for the eviction input and the completion output in
 the north half of the west edge and one for the read request input and the read data output in the
 south half. A gate is clocked a whole subtree ahead of its registers, and its enable comes from a pin
-valid, so the shorter subtree of each half leaves that enable its setup time (layout L25). The
+valid, so the shorter subtree of each half leaves that enable its setup time (layout L26). The
 rebuild buffer has a gate for each half entry in each decode slice (256 in all), on the ungated core
 clock, so that its flops need no load multiplexer. Its enable is held high while the unit is in reset, because every flop outside
 the reset synchronizers resets synchronously and needs clock edges to do so. SRAMs sit behind
@@ -648,7 +649,7 @@ Flops are swapped for the kit's SDFH scan flops after the floorplan and stitched
 first global placement, so the RTL ties scan_out to 0 and leaves scan_in unread. The kit's scan flop has
 only an inverted output, so the stored polarity alternates along a chain. A chain with an odd number of
 flops ends in an inverter, and every chain is non-inverting from scan_in to scan_out. The placed chain
-order is written out by the flow with the layout. With about 32,000 flops (run S2), nearly all of
+order is written out by the flow with the layout. With about 32,000 flops (run S4), nearly all of
 them on core_clk, a core chain is about 2,100 flops long, or 21 us of shift at 100 MHz.
 
 
@@ -687,10 +688,10 @@ core               301.32 x 200.88        60,529
 die                305.64 x 205.20        62,717
 =================  =====================  ============
 
-The netlist of run S2, with the 64-beat rebuild buffer, holds 15,783 um2 of cells, so the same
+The netlist of run S4, with the 64-beat rebuild buffer, holds 15,783 um2 of cells, so the same
 outline starts at about 55% utilisation in place of 52%, counting cells and macros over the core.
 The layout program counts the placed cells over the core area that the macros leave free, and reads
-66% on the routed layout L25, above the 65% that the B0 ECO margin aims at. The record *Layout of the
+66% on the routed layout L26, above the 65% that the B0 ECO margin aims at. The record *Layout of the
 64-beat rebuild buffer* gives the routed figures by which we keep it.
 
 The core margin is 2.16 um on every side. These figures are fixed in the floorplan settings, so a later
