@@ -146,3 +146,94 @@ marked planned does not exist yet.
 Reset lengths and the reset cases of both domains are covered by ``+test=reset_min``,
 ``+test=core_reset`` and ``+test=ring_reset``. Back-pressure on every stream is covered by
 ``+test=backpressure``.
+
+Third round: the rebuild hand-off
+---------------------------------
+
+The 64-beat rebuild buffer, its four contexts and the hand-off of the closing packet's syndromes
+were reviewed once more, from the requirements and the changed specification only. Each case below
+held against the specification as it then stood. R3-8 and part of R3-9 were not changed and stand
+as listed weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A page is handed off and the next page's closing packet follows at once. The solver's ready is
+       registered and the first page is still held, so the second page falls back to row reads, and
+       a run of such pages keeps the solver on the slow path.
+     - high
+     - The sustained window measures whether the rate holds with this behaviour. It does: 1.000 with
+       cancels and with two data nodes down (run RR5).
+     - ``+test=protocol`` (closing packets 0, 1 and 2 status beats apart, with the outcome printed),
+       ``+test=workload``
+   * - R3-2
+     - 8,600 more flops with a load multiplexer each, and a 32-entry read select, take the cell count
+       and the utilisation of the fixed outline far above the plan.
+     - high
+     - The buffer's entries are written through clock gates of their own. Synthesis gives 88,865
+       cells (run S4) against 121,158 with multiplexers (run S3).
+     - Synthesis S4, layout L26 (record *Layout of the 64-beat rebuild buffer*)
+   * - R3-3
+     - No place is given for the buffer, and a quarter of it does not fit a decode channel.
+     - medium
+     - Holding it in the west band failed (L25). The placer puts each slice's entries in the band
+       above that slice, and the specification says so.
+     - Layouts L25 and L26
+   * - R3-4
+     - A rebuild offer is taken one cycle after a hand-off, or the reverse, because both readies are
+       copies of the solver's state a cycle old. The offered page's rows land behind the held page,
+       and dropping that page loses them.
+     - medium
+     - Both readies are loaded from the solver's next state, and no offer is taken while a handed-off
+       page is held.
+     - ``+test=protocol`` (an offer and a hand-off 0 to 8 cycles apart, closing packets of 16, 6 and
+       17 beats), decode pipeline model (counterexample CE-2 of record *Decode pipeline model with the
+       rebuild hand-off*)
+   * - R3-5
+     - The decode pipeline model has no hand-off, so its rules on completion and order no longer
+       describe the design.
+     - medium
+     - The model takes pages by hand-off with held, released and dropped beats, and its rules were
+       restated.
+     - ``make model`` (record *Decode pipeline model with the rebuild hand-off*)
+   * - R3-6
+     - When P or Q closes the page, host_rd carries none of the closing packet's beats, and nothing
+       says whether a one-beat status-0 response raises a hand-off offer.
+     - low
+     - The specification states both: a parity closing packet is handed off like a data one, and a
+       one-beat status-0 response is never admitted and raises no offer.
+     - ``+test=protocol_model`` (P closing packets of 2 and 16 beats, a one-beat status-0 response as
+       the would-be eighth admission)
+   * - R3-7
+     - A P or Q closing packet seems to read no metadata, so the handed-off page's context would have
+       no host address or tag.
+     - low
+     - The wording was wrong, not the design: the first beat of every packet reads the metadata at t
+       and t + 1, and the context takes address and tag from there.
+     - ``+test=protocol_model`` (a short P closing packet followed at once by a data packet)
+   * - R3-8
+     - A page with one data split missing needs 16 beats of room, but the hand-off asks for 32, so
+       such a page can fall back when it would fit.
+     - low
+     - Not changed. The rate goals are met without it (run RR5).
+     - Listed weakness
+   * - R3-9
+     - Waiting pages are offered lowest slot first, and no bound from a page's close to its
+       completion is given, so a page in a high slot can wait while lower slots keep completing.
+     - low
+     - The order is stated. No bound is specified. The workload run reports the mean and longest
+       close-to-completion time of each sustained phase.
+     - ``+test=workload`` (notes only, no limit)
+   * - R3-10
+     - The hand-off tap adds a load to the fold's write-data nets, which are the B0 transition risk.
+     - low
+     - The tap leads from the write data to a multiplexer in front of the solver's syndrome register,
+       outside the loop. Setup and transitions are judged on the layout.
+     - Layout L26, the predicted-ECO check, B0's transition repair

@@ -37,6 +37,14 @@ L21   d9d5efb                   route, GDS      +1.9       n/m        +5.4      
 B4    abd5f51                   B0 ECO, GDS     +1.5       n/m        +1.0      0            0          36,572      86,770
 L22   17e97b4                   route, GDS      +15.2      n/m        +13.0     0            0          36,426      86,770
 B5    abd5f51, on L22           B0 ECO, GDS     +15.1      n/m        +8.7      0            0          36,519      86,770
+P6    6fee1d9 + 64-beat buffer  placement       -132.6     n/m        n/m       n/m          n/m        n/m         119,759
+P7    6fee1d9 + 64-beat buffer  global route    -10.3      n/m        n/m       0            n/m        41,245      88,096
+S3    ae1d19f                   synthesis       n/m        n/m        n/m       n/m          n/m        n/m         121,158
+L23   a2b9091 .. ba61933        global route    -42.6      n/m        +14.0     0            n/m        40,190      88,936
+L24   a2b9091 .. ba61933        route           -5.6       n/m        +12.0     0            0          40,510      88,936
+L25   a2b9091 .. ba61933        clock tree      -520.2     -113,524   n/m       n/m          n/m        n/m         88,936
+S4    fcc7f2e                   synthesis       n/m        n/m        n/m       n/m          n/m        n/m         88,865
+L26   fcc7f2e                   route           +22.1      n/m        +10.5     0            0          40,233      88,865
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -57,7 +65,11 @@ setup and hold from one-corner sessions; L17 stopped at global route, L18 and L1
 trial of a last sizing repair that changed nothing. B4 is the ECO on L21, with B0's 10 ps hold uncertainty in its hold figure.
 L22 is the layout after the port register and port buffer fixes (record ``port_closure``), and B5
 the ECO on it that is delivered as B0; their setup and hold are from one-corner sessions
-(``make eco-timing``), B5's hold under B0's 10 ps uncertainty. The
+(``make eco-timing``), B5's hold under B0's 10 ps uncertainty. P6 to L26 are the layouts of the 64-beat rebuild buffer
+(record ``rebuild_layout``): P6 and P7 on copies of 6fee1d9 with the buffer alone, L23 to L25 on
+working copies between a2b9091 and ba61933, S3 and S4 the syntheses with and without load
+multiplexers on the buffer; L25's setup and TNS are from its placement. Their setup and hold are the
+layout program's, their area the design area of the last stage reached. The
 overflow of R2 comes from a global-route probe outside the flow (601 tracks over the adjusted
 capacity, every gcell with free tracks).
 
@@ -123,6 +135,12 @@ M0    6fee1d9                   make model before the hand-off: read protocol 79
                                 decode pipeline 1,507,716 states in 132 s
 M1    972385a                   make model with the hand-off: read protocol 79,156 states in 2 s,
                                 decode pipeline 1,461,816 in 104 s, with reset 165,839 in 3 s
+RR4   b013c58                   sustained read window on the released RTL: read 1.000, cancel 1.012,
+                                two down 1.003 (record ``read_return``)
+RR5   93fa037                   the same bench on the changed RTL of 99b953b: 1.000, 1.000, 1.000,
+                                evict 160; bench 16 of 16
+Q1    L24                       slack alone on L24: 44 of 45, setup -6.95 ps at the host port gate's
+                                enable, hold +10.2 ps (record ``rebuild_layout``)
                                 (record ``rebuild_model``)
 ====  ========================  =======================================================================
 
@@ -147,3 +165,4 @@ Records
    port_closure
    release_pass
    rebuild_model
+   rebuild_layout
