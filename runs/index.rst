@@ -139,7 +139,7 @@ RR4   b013c58                   sustained read window on the released RTL: read 
                                 two down 1.003 (record ``read_return``)
 RR5   93fa037                   the same bench on the changed RTL of 99b953b: 1.000, 1.000, 1.000,
                                 evict 160; bench 16 of 16
-Q1    L24                       slack alone on L24: 44 of 45, setup -6.95 ps at the host port gate's
+Q1    a2b9091 .. ba61933        slack alone on L24: 44 of 45, setup -6.95 ps at the host port gate's
                                 enable, hold +10.2 ps (record ``rebuild_layout``)
                                 (record ``rebuild_model``)
 ====  ========================  =======================================================================
