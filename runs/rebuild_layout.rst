@@ -103,8 +103,13 @@ router finished with no violation.
 The layout program counts 66% of the free core after routing, above the 65% that the B0 margin in
 the specification aims at. That margin exists so that the ECO's cells legalise within 2 um. We keep
 the buffer and the outline, because the routed layout has no overflow, no router violation and
-positive slack at every corner, and the own utilisation check reads the placement, as the
-specification says.
+positive slack at every corner. The own utilisation check reads the placement, as the specification
+says, and passes on L26 (``make check-utilisation``)::
+
+    PASS utilisation: 63.1% of the core (cells 20518 um2, macros 17694 um2, core 60529 um2), floorplan target 52%, bound 65%; densest 20 um bin 67.2% at (182, 182) um, bound 80%
+
+The predicted B0 ECO on L26 is 34 cells, against a gate of 1,500 (``make check-eco-size``: 34 signal
+nets over 100 ps at SS, no end under 10 ps of hold at FF).
 
 Not run or not checked
 ----------------------
