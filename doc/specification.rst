@@ -499,6 +499,55 @@ drain of the block. They are printed as notes (``read_cycles_per_beat_from_idle`
 have no goal.
 
 
+Testbench
+=========
+
+The testbench is self-checking and is written from this specification and *Wiarton-ECE interfaces*.
+A reference model holds the code, the page contents, the read protocol of each page and the packets
+that each eviction must send. The testbench drives every port at set or random rates, and it checks:
+
+- every net_tx beat against the page, with its node, split and last,
+- every host_rd beat, passed or rebuilt, by address, tag and data, exactly once and before its
+  page's completion, and that the rebuilt beats of two pages never interleave,
+- every host_cp record, with its error bit, after the beats that it follows,
+- the read commands, cancels and slot choices on net_cmd,
+- the registers and the placement table through the ring.
+
+The network model answers each read command by a plan for its split: a good packet, a failure status,
+a packet of any length, a duplicate, or a response that is held until its cancel. A response can also
+be held behind a gate that the test opens, or until a named response has ended some cycles before.
+With these a test decides when each page closes and what the solver holds at that moment.
+
+=================  ===========================================================================
+run                content
+=================  ===========================================================================
+workload           the four throughput figures, and traffic of every kind for power
+evict              eviction at full rate and with random handshakes, framing errors, a table
+                   entry rewritten under a page, data before parity, eight held completions
+read               every missing pair, at once and one page at a time, cancels, wrapping
+                   addresses, slot choice and release
+failures           failure statuses before and after the close, with held splits
+protocol           wrong lengths, duplicates, strays, closing packets back to back, and a rebuild
+                   offer 0 to 8 cycles ahead of a hand-off
+core_reset         core resets in traffic and at eight points of a handed-off closing packet
+ring_reset         ring resets with a register write in flight
+reset_min          both resets at their minimum length from a random start
+ring               registers, bad addresses, busy answers, the whole table
+table              pages before the table is loaded
+backpressure       random handshakes, receivers that wait for valid, and all four solver contexts
+                   busy with the rebuild buffer full while host_rd is held low
+protocol_model     the read model's counterexample, and closing packets of 1 to 20 beats on an
+                   idle solver, behind another page's rebuilt beats and with a full buffer
+=================  ===========================================================================
+
+The testbench never looks inside the block, so whether a page was handed off is only inferred. The
+protocol run notes it from the time of the page's rebuilt beats, which reach host_rd during parity
+traffic that leaves no free bank cycle only after a hand-off. The documents give no bound from a
+good close to the completion, so the workload run reports the mean and the longest of these times
+without judging them. net_rx_ready is allowed to be low within eight cycles after a one-beat
+status-0 response, because at the pins the stall follows the response by three cycles.
+
+
 Clocks and modes
 ================
 
