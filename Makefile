@@ -265,11 +265,18 @@ ECO_SCRIPTS := eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/
 
 b0: $(B0_BUILD)/final/ece.gds
 
+# The ECO keeps four threads of its own. A THREADS given on make's command line also reaches A0's
+# stamps, which hold the layout command, so A0 would be laid out again: give make -o with A0's final
+# DEF and GDS then.
+$(B0_BUILD)/eco/inputs.sha256 $(B0_BUILD)/final/ece.def: private THREADS := 4
+
 $(B0_BUILD)/eco/inputs.sha256: $(BUILD)/final/ece.def $(ECO_SCRIPTS) FORCE
 	$(call update_stamp,$(call layout,eco/b0.tcl,))
 
+# The stream's stamp goes with the old GDS: make has already seen that GDS, so an ECO that writes
+# the same DEF again would otherwise leave B0 without one.
 $(B0_BUILD)/final/ece.def: $(B0_BUILD)/eco/inputs.sha256 | $(BUILD)/final/ece.gds
-	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds
+	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds $(@D)/gds.sha256
 	sha256sum $(A0_FINAL) > $(B0_BUILD)/eco/a0_final.sha256
 	$(call layout,eco/b0.tcl,$(B0_BUILD)/eco/eco.log)
 	test -s $@

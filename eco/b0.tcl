@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set start_stage final
 set eco_dir [file join $design_root build ece_b0 eco]
 file mkdir $eco_dir
+
+# open.tcl sets the flow's own thread count, so the count that make gave is set again after it.
+set eco_threads [sta::thread_count]
 source [file join $design_root flow open.tcl]
+set_thread_count $eco_threads
 
 # The settings that open.tcl reads name A0's constraints, so B0's are set after it.
 set func_sdc [file join $design_root constraints func_b0.sdc]
@@ -16,12 +20,20 @@ read_constraints
 set block [ord::get_db_block]
 
 # ECO SETTINGS
-set hold_margin_b0 5                    ;# ps over the 10 ps uncertainty, for extraction against sign-off
+set hold_uncertainty_b0 10              ;# ps, as B0's constraints set it
+set hold_margin_b0 5                    ;# ps over that uncertainty, for extraction against sign-off
 set slew_margin_b0 10                   ;# percent of the 100 ps limit kept in hand
 set setup_margin_b0 10                  ;# ps of setup that hold repair leaves, of A0's few at SS
 set max_move 2.0                        ;# um, for any cell of A0, in x plus y
 set max_step 1                          ;# um in each axis for the legaliser, so that x plus y stays within 2
 set max_changed_cells 3000
+
+# Worst setup and hold slack and the pins over their transition limit
+proc report_summary {file} {
+    report_worst_slack -max > $file
+    report_worst_slack -min >> $file
+    report_check_types -max_slew -max_capacitance -violators >> $file
+}
 
 # Master and place of every standard cell, fill left out
 proc cell_states {} {
@@ -109,7 +121,7 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $eco_dir a0.spef]
 read_spef [file join $eco_dir a0.spef]
 report_scenes [file join $eco_dir scenes_before.rpt]
-report_stage_summary [file join $eco_dir summary_before.rpt]
+report_summary [file join $eco_dir summary_before.rpt]
 
 # REPAIR
 # Transitions are repaired by sizing and buffering, then hold by delay cells at the capture pins.
@@ -131,8 +143,23 @@ set transition_cells [dict create]
 foreach inst [$block getInsts] {
     dict set transition_cells [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $hold_margin_b0 -setup_margin $setup_margin_b0 -max_buffer_percent 3 \
-    -skip_last_gasp -skip_cell_moves -skip_placing_again
+
+# Hold is repaired only at ends that miss B0's uncertainty plus hold_margin_b0. With a positive
+# margin the layout program's repair also pads ends that meet hold narrowly, which no check of B0
+# asks for, so the margin goes into the uncertainty for this step and the repair's own margin is set
+# just under 0. The worst hold slack must then fall by exactly the margin, or the constraints do not
+# set the uncertainty that this script assumes.
+set hold_before [sta::worst_slack -min]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$hold_uncertainty_b0 + $hold_margin_b0}] [all_clocks]
+}
+set hold_shift [expr {$hold_before - [sta::worst_slack -min]}]
+if {abs($hold_shift - $hold_margin_b0) > 0.01} {
+    error "a hold uncertainty of [expr {$hold_uncertainty_b0 + $hold_margin_b0}] ps moved the worst hold slack by $hold_shift ps, not $hold_margin_b0"
+}
+repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin_b0 -max_buffer_percent 3 -skip_last_gasp
+read_constraints
 set hold_cells [dict create]
 foreach inst [$block getInsts] {
     dict set hold_cells [$inst getName] [[$inst getMaster] getName]
@@ -219,7 +246,7 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $eco_dir b0.spef]
 read_spef [file join $eco_dir b0.spef]
 report_scenes [file join $eco_dir scenes_after.rpt]
-report_stage_summary [file join $eco_dir summary_after.rpt]
+report_summary [file join $eco_dir summary_after.rpt]
 
 # EQUIVALENCE NETLIST
 # The RTL ties the scan outputs low, so the netlist for the comparison goes without them.

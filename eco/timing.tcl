@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $thread_count
 
 # One routed database (LAYOUT, with its parasitics in SPEF) under one mode's constraints (SDC) at
 # one corner (CORNER), as sign-off times it: one corner and one mode a session, because the port
