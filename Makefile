@@ -214,6 +214,40 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(level),$(mode)))))
 
+# VIEWS READ BACK
+# An aid for the chip's integration, not a sign-off check: the functional views of each level at SS
+# and FF, one corner a session, against flat timing of the same layout with its SPEF. The program
+# exits 0 after a script error, so a step counts only when its file was written.
+READBACK_CORNERS := ss ff
+
+.PHONY: views-readback
+views-readback: build/readback.txt
+
+build/readback.txt: $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(READBACK_CORNERS),build/$(level)/readback/summary_$(corner).txt))
+	cat $^ | awk 'NR == 1 || $$1 != "level"' > $@
+	cat $@
+
+$(foreach level,$(VIEW_LEVELS),build/$(level)/readback/%): private THREADS := 4
+
+# $(1): level
+define view_readback
+build/$(1)/readback/flat_%.tsv: build/$(1)/views/ece_%.spef $($(1)_func_sdc) constraints/func.sdc scripts/views_readback.tcl flow/settings.tcl
+	rm -f $$@
+	mkdir -p $$(@D)
+	READBACK_LEVEL=$(1) READBACK_STEP=flat READBACK_CORNER=$$* READBACK_DIR=$$(@D) READBACK_CONSTRAINTS=$($(1)_func_sdc) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/flat_$$*.log)
+	test -s $$@
+
+build/$(1)/readback/summary_%.txt: build/$(1)/readback/flat_%.tsv build/$(1)/views/ece.lef build/$(1)/views/ece_func_%.lib \
+	build/$(1)/views/ece_func.sdc scripts/views_readback.tcl
+	rm -f $$@
+	READBACK_LEVEL=$(1) READBACK_STEP=views READBACK_CORNER=$$* READBACK_DIR=$$(@D) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/views_$$*.log)
+	test -s $$@
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_readback,$(level))))
+
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 equivalence: $(BUILD)/equivalence/passed
 
