@@ -216,8 +216,9 @@ $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_m
 
 # VIEWS READ BACK
 # An aid for the chip's integration, not a sign-off check: the functional views of each level at SS
-# and FF, one corner a session, against flat timing of the same layout with its SPEF. The program
-# exits 0 after a script error, so a step counts only when its file was written.
+# and FF, one corner a session, against flat timing of the same layout with its SPEF, under the
+# level's own constraints (flat) and under the hand-off SDC that the views are read with (clean).
+# The program exits 0 after a script error, so a step counts only when its file was written.
 READBACK_CORNERS := ss ff
 
 .PHONY: views-readback
@@ -238,8 +239,15 @@ build/$(1)/readback/flat_%.tsv: build/$(1)/views/ece_%.spef $($(1)_func_sdc) con
 		$$(call layout,scripts/views_readback.tcl,$$(@D)/flat_$$*.log)
 	test -s $$@
 
-build/$(1)/readback/summary_%.txt: build/$(1)/readback/flat_%.tsv build/$(1)/views/ece.lef build/$(1)/views/ece_func_%.lib \
-	build/$(1)/views/ece_func.sdc scripts/views_readback.tcl
+build/$(1)/readback/clean_%.tsv: build/$(1)/views/ece_%.spef build/$(1)/views/ece_func.sdc scripts/views_readback.tcl flow/settings.tcl
+	rm -f $$@
+	mkdir -p $$(@D)
+	READBACK_LEVEL=$(1) READBACK_STEP=clean READBACK_CORNER=$$* READBACK_DIR=$$(@D) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/clean_$$*.log)
+	test -s $$@
+
+build/$(1)/readback/summary_%.txt: build/$(1)/readback/flat_%.tsv build/$(1)/readback/clean_%.tsv build/$(1)/views/ece.lef \
+	build/$(1)/views/ece_func_%.lib build/$(1)/views/ece_func.sdc scripts/views_readback.tcl
 	rm -f $$@
 	READBACK_LEVEL=$(1) READBACK_STEP=views READBACK_CORNER=$$* READBACK_DIR=$$(@D) \
 		$$(call layout,scripts/views_readback.tcl,$$(@D)/views_$$*.log)

@@ -5,18 +5,22 @@ proc fail {reason} {
     exit 1
 }
 
-foreach name {READBACK_LEVEL READBACK_STEP READBACK_CORNER READBACK_DIR} {
+proc get_env_or_fail {name} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
+    return $::env($name)
 }
-set level $::env(READBACK_LEVEL)
-set step $::env(READBACK_STEP)
-set corner [string toupper $::env(READBACK_CORNER)]
+
+set level [get_env_or_fail READBACK_LEVEL]
+set step [get_env_or_fail READBACK_STEP]
+set corner [string toupper [get_env_or_fail READBACK_CORNER]]
 set corner_name [string tolower $corner]
-set out_dir $::env(READBACK_DIR)
+set out_dir [get_env_or_fail READBACK_DIR]
 set view_dir [file join $design_root build $level views]
 set flat_table [file join $out_dir flat_$corner_name.tsv]
+set clean_table [file join $out_dir clean_$corner_name.tsv]
+set handoff_sdc [file join $view_dir ece_func.sdc]
 file mkdir $out_dir
 
 # PORT FIGURES
@@ -40,27 +44,81 @@ proc worst_path {direction port delay} {
     return $worst
 }
 
-# {setup hold setup_slack hold_slack late_bound early_bound}, with "-" where the port has no path.
-# The bounds are the start arrivals of an input and the required times of an output.
+# {setup hold setup_slack hold_slack}, with "-" where the port has no path
 proc port_figures {port direction} {
     set figures {}
     foreach delay {max min} {
         set path [worst_path [expr {$direction eq "input" ? "from" : "to"}] $port $delay]
         if {$path eq ""} {
-            lappend figures - - -
+            lappend figures - -
             continue
         }
-        if {$direction eq "input"} {
-            set bound [[[$path path] start_path] arrival]
-            set figure [expr {$delay eq "max" ? [$path slack] + $bound : $bound - [$path slack]}]
-        } else {
-            set bound [$path data_required_time]
+        if {$direction eq "output"} {
             set figure [$path data_arrival_time]
+        } elseif {$delay eq "max"} {
+            set figure [expr {[[[$path path] start_path] arrival] + [$path slack]}]
+        } else {
+            set figure [expr {[[[$path path] start_path] arrival] - [$path slack]}]
         }
-        lappend figures [ps $figure] [ps [$path slack]] [ps $bound]
+        lappend figures [ps $figure] [ps [$path slack]]
     }
-    lassign $figures setup setup_slack late_bound hold hold_slack early_bound
-    list $setup $hold $setup_slack $hold_slack $late_bound $early_bound
+    lassign $figures setup setup_slack hold hold_slack
+    list $setup $hold $setup_slack $hold_slack
+}
+
+proc write_table {path} {
+    set channel [open $path.part w]
+    foreach {name direction} [signal_ports] {
+        puts $channel [join [concat [list $name $direction] [port_figures $name $direction]] "\t"]
+    }
+    close $channel
+    file rename -force $path.part $path
+}
+
+# {port {direction figures...}} from a table of write_table
+proc read_table {path} {
+    set table [dict create]
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        set fields [split $line "\t"]
+        dict set table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $channel
+    return $table
+}
+
+# The hand-off SDC, less what names the block's inside: exceptions on its pins and the reference
+# pins of the port budgets, so that every port delay counts from the clock edge at the block's pin.
+# Its derates are kept, as the chip's own would be, because the view's clock-to-output arcs carry
+# none.
+proc read_handoff_sdc {} {
+    set channel [open $::handoff_sdc]
+    set text [read $channel]
+    close $channel
+    set kept {create_clock set_propagated_clock set_clock_uncertainty set_case_analysis set_driving_cell
+        set_load set_input_transition set_input_delay set_output_delay set_timing_derate}
+    set command ""
+    set taken 0
+    set dropped 0
+    foreach line [split $text "\n"] {
+        append command $line "\n"
+        if {![info complete $command]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)} $command -> name] || [string index $name 0] eq "#"} {
+            set command ""
+            continue
+        }
+        regsub -all {\-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|\S+)\]} $command {} command
+        if {$name in $kept && ![regexp {get_pins|get_cells|get_nets|all_registers} $command]} {
+            eval $command
+            incr taken
+        } else {
+            incr dropped
+        }
+        set command ""
+    }
+    puts "views_readback: $taken commands of [file tail $::handoff_sdc] applied, $dropped left out"
 }
 
 # Interface of a port: its name up to the second underscore, without the bit index
@@ -92,14 +150,14 @@ foreach lib $slow_libs {
 }
 
 # FLAT TIMING
-# The routed layout with its parasitics under the level's own constraints, as sign-off times it.
-if {$step eq "flat"} {
-    if {![info exists ::env(READBACK_CONSTRAINTS)]} {
-        fail "READBACK_CONSTRAINTS is not set"
-    }
+# The routed layout with its parasitics, one corner a session: under the level's own constraints
+# for the slacks that sign-off reads, and under the hand-off SDC for the figures that the views
+# must give.
+if {$step in {flat clean}} {
     set layout [file join $design_root build $level final ece.odb]
     set spef [file join $view_dir ece_${corner_name}.spef]
-    foreach file [list $layout $spef $::env(READBACK_CONSTRAINTS)] {
+    set constraints [expr {$step eq "flat" ? [get_env_or_fail READBACK_CONSTRAINTS] : $handoff_sdc}]
+    foreach file [list $layout $spef $constraints] {
         if {![file readable $file]} {
             fail "cannot read $file"
         }
@@ -108,16 +166,14 @@ if {$step eq "flat"} {
     source [file join $platform_dir setRC.tcl]
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc $::env(READBACK_CONSTRAINTS)
-    read_spef $spef
-
-    set channel [open $flat_table.part w]
-    foreach {name direction} [signal_ports] {
-        puts $channel [join [concat [list $name $direction] [port_figures $name $direction]] "\t"]
+    if {$step eq "flat"} {
+        read_sdc $constraints
+    } else {
+        read_handoff_sdc
     }
-    close $channel
-    file rename -force $flat_table.part $flat_table
-    puts "views_readback: flat timing of $level at $corner written"
+    read_spef $spef
+    write_table [expr {$step eq "flat" ? $flat_table : $clean_table}]
+    puts "views_readback: $step timing of $level at $corner written"
     exit 0
 }
 
@@ -130,8 +186,7 @@ if {$step ne "views"} {
 # carry the block's names.
 set abstract [file join $view_dir ece.lef]
 set model [file join $view_dir ece_func_${corner_name}.lib]
-set handoff_sdc [file join $view_dir ece_func.sdc]
-foreach file [list $abstract $model $handoff_sdc $flat_table] {
+foreach file [list $abstract $model $handoff_sdc $flat_table $clean_table] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
@@ -183,45 +238,13 @@ read_verilog $wrapper
 link_design ${design_top}_wrapper
 
 # CONSTRAINTS
-# The hand-off SDC, less what names the block's inside: exceptions on its pins and the reference
-# pins of the port budgets, whose place the path's own start arrival takes. Its derates are kept,
-# as the chip's own would be, because the view's clock-to-output arcs carry none.
-set channel [open $handoff_sdc]
-set text [read $channel]
-close $channel
-set kept {create_clock set_propagated_clock set_clock_uncertainty set_case_analysis set_driving_cell
-    set_load set_input_transition set_input_delay set_output_delay set_timing_derate}
-set command ""
-set taken 0
-set dropped 0
-foreach line [split $text "\n"] {
-    append command $line "\n"
-    if {![info complete $command]} {
-        continue
-    }
-    if {![regexp {^\s*(\S+)} $command -> name] || [string index $name 0] eq "#"} {
-        set command ""
-        continue
-    }
-    regsub -all {\-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|\S+)\]} $command {} command
-    if {$name in $kept && ![regexp {get_pins|get_cells|get_nets|all_registers} $command]} {
-        eval $command
-        incr taken
-    } else {
-        incr dropped
-    }
-    set command ""
-}
-puts "views_readback: $taken commands of [file tail $handoff_sdc] applied, $dropped left out"
+read_handoff_sdc
 
 # COMPARISON
-set flat [dict create]
-set channel [open $flat_table]
-foreach line [split [string trim [read $channel]] "\n"] {
-    set fields [split $line "\t"]
-    dict set flat [lindex $fields 0] [lrange $fields 2 end]
-}
-close $channel
+# The views' slacks are the flat ones moved by what the views give differently from the layout
+# under the same constraints, since the budgets count from a clock pin inside the block.
+set flat [read_table $flat_table]
+set clean [read_table $clean_table]
 
 # Keeps the lesser (or with -max the greater) of a figure in the group's row; "-" counts as none.
 proc keep_worst {row_var key value {side -min}} {
@@ -236,6 +259,13 @@ proc keep_worst {row_var key value {side -min}} {
     }
 }
 
+proc moved {slack figure reference sign} {
+    if {"-" in [list $slack $figure $reference]} {
+        return -
+    }
+    format %.1f [expr {$slack + $sign * ($figure - $reference)}]
+}
+
 set listing [file join $out_dir ports_$corner_name.tsv]
 set channel [open $listing.part w]
 puts $channel [join {port direction setup_flat setup_views hold_flat hold_views setup_slack_flat setup_slack_views
@@ -243,25 +273,22 @@ puts $channel [join {port direction setup_flat setup_views hold_flat hold_views 
 set groups [dict create]
 set one_reading {}
 foreach {name direction} [signal_ports] {
-    if {![dict exists $flat $name]} {
+    if {![dict exists $flat $name] || ![dict exists $clean $name]} {
         lappend one_reading $name
         continue
     }
-    lassign [dict get $flat $name] flat_setup flat_hold flat_setup_slack flat_hold_slack late_bound early_bound
+    lassign [lrange [dict get $flat $name] 3 4] flat_setup_slack flat_hold_slack
+    lassign [lrange [dict get $clean $name] 1 2] flat_setup flat_hold
     lassign [port_figures $name $direction] views_setup views_hold
-
-    # The flat session's start arrivals (inputs) and required times (outputs) at the budgets give the
-    # views' slacks under the same port delays.
-    set views_setup_slack -
-    set views_hold_slack -
-    if {$views_setup ne "-" && $late_bound ne "-"} {
-        set views_setup_slack [format %.1f [expr {$direction eq "input" ? $views_setup - $late_bound : $late_bound - $views_setup}]]
-    }
-    if {$views_hold ne "-" && $early_bound ne "-"} {
-        set views_hold_slack [format %.1f [expr {$direction eq "input" ? $early_bound - $views_hold : $views_hold - $early_bound}]]
-    }
     if {($flat_setup eq "-") != ($views_setup eq "-") || ($flat_hold eq "-") != ($views_hold eq "-")} {
         lappend one_reading $name
+    }
+    if {$direction eq "input"} {
+        set views_setup_slack [moved $flat_setup_slack $views_setup $flat_setup 1]
+        set views_hold_slack [moved $flat_hold_slack $views_hold $flat_hold -1]
+    } else {
+        set views_setup_slack [moved $flat_setup_slack $views_setup $flat_setup -1]
+        set views_hold_slack [moved $flat_hold_slack $views_hold $flat_hold 1]
     }
     puts $channel [join [list $name $direction $flat_setup $views_setup $flat_hold $views_hold \
         $flat_setup_slack $views_setup_slack $flat_hold_slack $views_hold_slack] "\t"]
@@ -281,21 +308,27 @@ foreach {name direction} [signal_ports] {
     keep_worst row setup_slack_views $views_setup_slack
     keep_worst row hold_slack_flat $flat_hold_slack
     keep_worst row hold_slack_views $views_hold_slack
+    if {$flat_setup ne "-" && $views_setup ne "-"} {
+        keep_worst row setup_gap [format %.1f [expr {abs($views_setup - $flat_setup)}]] -max
+    }
+    if {$flat_hold ne "-" && $views_hold ne "-"} {
+        keep_worst row hold_gap [format %.1f [expr {abs($views_hold - $flat_hold)}]] -max
+    }
     dict set groups $key $row
 }
 close $channel
 file rename -force $listing.part $listing
 
 set columns {setup_flat setup_views hold_flat hold_views setup_slack_flat setup_slack_views hold_slack_flat
-    hold_slack_views}
+    hold_slack_views setup_gap hold_gap}
 set summary [file join $out_dir summary_$corner_name.txt]
 set channel [open $summary.part w]
-puts $channel [format "%-7s %-6s %-12s %-6s %5s %s" level corner group dir ports \
-    [join [lmap column $columns { format %10s [string map {_flat _f _views _v _slack _sl} $column] }] " "]]
+puts $channel [format "%-7s %-6s %-10s %-6s %5s %s" level corner group dir ports \
+    [join [lmap column $columns { format %9s [string map {_flat _f _views _v _slack _sl} $column] }] " "]]
 dict for {key row} $groups {
     lassign $key group direction
-    set values [lmap column $columns { format %10s [expr {[dict exists $row $column] ? [dict get $row $column] : "-"}] }]
-    puts $channel [format "%-7s %-6s %-12s %-6s %5d %s" $level $corner $group $direction [dict get $row ports] \
+    set values [lmap column $columns { format %9s [expr {[dict exists $row $column] ? [dict get $row $column] : "-"}] }]
+    puts $channel [format "%-7s %-6s %-10s %-6s %5d %s" $level $corner $group $direction [dict get $row ports] \
         [join $values " "]]
 }
 if {[llength $one_reading]} {
