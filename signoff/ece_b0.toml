@@ -1,11 +1,17 @@
-include = ["signoff/ece.limits.toml", "signoff/design.toml"]
+# For each clock the first entry that matches binds, and included files are read in their order,
+# so B0's clock limits come before the locked ones of A0.
+include = ["signoff/ece_b0.limits.toml", "signoff/ece.limits.toml", "signoff/design.toml"]
 name = "ece_b0"
 
 # B0 is the routed A0 database after the hold and transition ECO, from the same RTL and netlist.
+# With -D layout=ece, A0 is timed under B0's constraints.
+[vars]
+layout = "ece_b0"
+
 [files]
 synth = "build/ece/synth/ece.v"
-def = "build/ece_b0/final/ece.def"
-gds = "build/ece_b0/final/ece.gds"
+def = "build/$layout/final/ece.def"
+gds = "build/$layout/final/ece.gds"
 
 # MODES
 # The extended-lifetime qualification: 10 ps of hold uncertainty and 100 ps of transition on
@@ -17,11 +23,6 @@ sdc = ["constraints/func_b0.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift_b0.sdc"]
-
-[[timing.clock]]
-name = ["core_clk", "ring_clk"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.028]
 
 # FROZEN
 # Placement is not kept, because resized cells may move up to 2 um; the ECO's own check measures
