@@ -276,10 +276,90 @@ A step fails and leaves no file when its layout or constraints are missing, or w
 program stops on an error. A0's views follow the final stage, so on a clean checkout
 ``make views-ece`` first builds the level from the RTL, and B0's views follow the ECO. ``make -j2 views``
 wrote every view of A0 (layout L22) and B0 (B5) in the clone of runs W6 and WB6 (exit 0, 2.1
-minutes, 774 MB for A0). On
-layout L14, ``make -j2 views-ece`` wrote about 810 MB in 73 s with two sessions at once: the GDS
+minutes, 774 MB for A0). For run vr1 the views of L22 and B6 were written one session at a
+time at two threads, in 5.8 minutes, and each corner's Liberty came from a session of its own. The
+first entry of host_cp_error's clock-to-output table in the func views of L22 reads 436, 322 and
+257 ps at SS, TT and FF, so the fast view has its own. On layout L14, ``make -j2 views-ece`` wrote about 810 MB in 73 s with two sessions at once: the GDS
 201 MB, each SPEF 179 MB, the netlist 43 MB, each Liberty view 4.5 MB, each SDC 0.8 MB and the
 abstract 0.3 MB.
+
+
+Views read back
+===============
+
+``make views-readback`` reads each level's abstract and functional Liberty views back, at SS and
+FF, and sets them beside flat timing of the same routed layout. It is an aid for the chip's
+integration, not a sign-off check, and no limit depends on it. Each corner is a session of its own:
+
+- flat: the final layout with its SPEF under the level's own constraints, for the slacks that
+  sign-off reads,
+- clean: the same layout under the hand-off SDC as the wrapper reads it,
+- views: the abstract and the Liberty view, one instance of the block in a wrapper netlist whose
+  ports carry the block's names, under the hand-off SDC less what names the block's inside (the
+  exceptions on inner pins and the reference pins of the port budgets). The SDC's derates are kept,
+  as the chip's own would be.
+
+For each port the script gives four figures in ps, counted from the clock edge at the block's
+clock pin. For an input these are the latest arrival that meets setup and the time until which it
+must be held, and for an output its latest and earliest clock-to-output. The views' slacks at the
+specification's budgets are the flat slacks moved by the difference between the views and the
+clean reading. The listings are ``build/LEVEL/readback/ports_CORNER.tsv`` and the summary
+``build/readback.txt``.
+
+Run vr1 read the views of A0 (layout L22) and B0 (B6) that ``make views`` wrote in the worktree of
+the B6 run. Every port that the clean reading timed was timed from the views too, and the reverse,
+and no figure of any port differs by more than 1.4 ps. The worst of each interface for B0, as the
+views give it, with the difference to the clean flat reading in brackets:
+
+==========  ======  =====  ==============  ==============  ==============  ==============
+interface   dir     ports  setup, SS       hold, SS        setup, FF       hold, FF
+==========  ======  =====  ==============  ==============  ==============  ==============
+host_ev     in      318    994.8 (+0.2)    272.5 (+0.6)    978.8 (+0.3)    184.2 (+0.6)
+host_rq     in      125    999.5 (+0.2)    264.6 (+0.4)    978.3 (+0.3)    182.8 (+0.5)
+host_cp     in      1      1004.3 (+0.2)   272.5 (+0.4)    989.1 (+0.3)    176.0 (+0.5)
+host_rd     in      1      999.5 (+0.2)    281.0 (+0.4)    985.8 (+0.3)    182.0 (+0.5)
+net_rx      in      269    875.1 (+0.2)    224.9 (+0.4)    942.4 (+0.3)    167.3 (+0.5)
+net_cmd     in      1      818.3 (+0.2)    237.1 (+0.4)    887.9 (+0.4)    162.9 (+0.5)
+net_tx      in      1      822.0 (+0.2)    210.2 (+0.3)    881.0 (+0.3)    155.3 (+0.5)
+ring_in     in      65     9916.7 (+0.1)   33.9 (+0.1)     9951.3 (+0.1)   32.4 (+0.2)
+ring_id     in      8      9506.6 (+0.2)   32.1 (+0.2)     9752.1 (+0.1)   32.4 (+0.2)
+scan_in     in      16     1000.2 (+0.3)   241.2 (+0.4)    1000.4 (+0.3)   171.8 (+0.5)
+host_rd     out     337    600.3 (+1.1)    432.1 (+0.2)    340.2 (+0.9)    251.7 (+0.1)
+host_cp     out     19     569.8 (+0.8)    430.7 (+0.4)    322.4 (+1.0)    252.7 (+0.3)
+host_ev     out     1      528.6 (+0.8)    435.2 (+0.4)    302.9 (+0.7)    257.3 (+0.2)
+host_rq     out     1      590.2 (+0.7)    440.6 (+0.3)    334.5 (+0.9)    260.7 (+0.2)
+net_tx      out     310    701.4 (+1.0)    448.3 (+0.3)    390.9 (+0.9)    258.1 (+0.2)
+net_cmd     out     59     659.2 (+0.8)    444.3 (+0.4)    359.2 (+1.0)    255.3 (+0.3)
+net_rx      out     1      750.0 (+1.2)    533.3 (-0.1)    434.8 (+1.0)    295.5 (+0.2)
+ring_out    out     65     344.6 (+0.4)    199.4 (+0.2)    172.9 (+0.2)    102.9 (+0.1)
+scan_out    out     16     729.8 (+0.9)    280.4 (+0.2)    415.1 (+0.6)    139.7 (+0.1)
+==========  ======  =====  ==============  ==============  ==============  ==============
+
+The single ports are the ready pins. A0's differences lie in the same range (largest 1.4 ps, on
+net_tx outputs at SS), and its inputs' hold figures are 5 ps lower, since its constraints carry
+5 ps of hold uncertainty against B0's 10. So the views give outputs' latest clock-to-output up to
+1.4 ps later and inputs a hold need up to 0.7 ps longer than the layout, which is pessimistic for
+the chip. They allow inputs up to 0.9 ps more for setup (net_rx, A0 at SS) and give outputs'
+earliest clock-to-output up to 0.4 ps later, which is not. At the budgets the worst slacks of B0's
+ports move accordingly: setup at SS from +15.2 to +15.4 ps on host_ev inputs and from +26.3 to
++25.2 ps on host_rd outputs, hold at FF from +8.7 to +8.1 ps on host_ev inputs and from +8.8 to
++8.6 ps on ring_in and ring_id.
+
+Three things are not carried by the views and must be set at the chip:
+
+- The views' clock-to-output arcs hold no derate. A first reading without the SDC's derates gave
+  outputs' latest clock-to-output up to 34 ps earlier and their earliest up to 28 ps later than the
+  layout at SS, so the chip must apply its own 5% derates, early and late, to the block's instance.
+- core_rst_n and ring_rst_n have setup arcs to both clocks in the views, but no delay in the
+  hand-off SDC, and the block's bound from them to the clear pins is an exception that the views
+  leave out. Neither the views nor the clean reading times them. In the flat reading they meet that
+  bound of one core period with at least 300.8 ps to spare at SS.
+- The port budgets count from a register clock pin inside the block, and flat timing credits the
+  clock path that a launching register shares with that pin. Under the level's own constraints that
+  made one output's earliest clock-to-output in B0 at FF read 5.7 ps later (host_rd_valid), which
+  the views cannot give. The comparison is made against the clean reading for that reason.
+
+test_mode and scan_en are held by case analysis in functional use and have no path in any reading.
 
 
 What is delivered
@@ -298,8 +378,9 @@ Not delivered, or not yet built:
 - LANES = 16, since the block is built for 32 lanes only,
 - the fallback that moves the accumulator write-back two cycles later, with its reservation table.
 
-The hand-off views were written on layouts L14, L21, L22, B4 and B5. No chip-level run has read them, and
-whether the chip's timing with the views matches flat timing of the block has not been checked.
+The hand-off views were written on layouts L14, L21, L22, B4, B5 and B6. No chip-level run has read
+them. Run vr1 read back the functional views of L22 and B6 at SS and FF in a one-instance wrapper,
+under Views read back above, and the scan shift views and the TT views have not been read back.
 
 The README lists the targets against the measured results and the runs that made them, and says
 whether the block is signed off.

@@ -5,11 +5,137 @@ B0 carries the extended-lifetime qualification: 10 ps of hold uncertainty and a 
 limit on signal nets. It is built by ``eco/b0.tcl`` on the routed and filled A0 database, and the
 RTL, the testbench and A0's scripts stay as they are.
 
-The B0 that is delivered is B5: the script of commit abd5f51 (unchanged since) on layout L22, the
-A0 of commit 17e97b4. ``make b0`` built it in 1.7 minutes at 8 threads, and the clone of the
-sign-off runs built the same DEF (sha256 2e9e7880...). Its whole sign-off is run WB6 (record
-``port_closure``). The sections after B5 describe the earlier runs B4, B1 and B3 that shaped the
-script.
+The B0 now built is B6: the script of commit fae3326 on layout L22, the A0 of commit 17e97b4.
+``make b0`` built it in 2.5 minutes at the ECO's own four threads. B6 has had the sign-off's timing
+groups (run qb6) but no whole sign-off yet. B5, the B0 of the whole sign-off run WB6 (record
+``port_closure``), is kept below as history, followed by the earlier runs B4, B1 and B3 that shaped
+the script.
+
+B6 on layout L22
+----------------
+
+B5's hold repair ran with 5 ps of margin over B0's 10 ps uncertainty. It found no end that missed
+that margin, and then padded 1,212 ends that met hold narrowly, which the layout program's repair
+does by default with a positive margin. That padding took 985 buffers and 381 resizes, and no check
+of B0 asked for them: A0 already met B0's hold uncertainty (+7.2 ps at FF in run qa6 below).
+
+The script now puts the 5 ps margin into the hold uncertainty for the hold repair step alone (15 ps
+on both clocks in both modes) and gives the repair a margin of -0.01 ps, which turns the padding
+off. Only an end that misses 10 ps of uncertainty plus the margin is repaired, and the constraints
+are read again afterwards. Before the repair the script checks that the raised uncertainty moves
+the worst hold slack by exactly the margin, so that it stops if B0's constraints ever set another
+uncertainty than it assumes. No padding is kept. The transition repair is unchanged, with its 100 ps
+limit and 10% in hand.
+
+In B6 no end missed the margin, so hold repair changed nothing, and every change is a transition
+fix (``build/ece_b0/eco/changes.txt``):
+
+==========================  ==========  ===============================================
+class                       cells       what
+==========================  ==========  ===============================================
+hold, added                 0
+hold, resized               0
+transition, added           116         100 BUFx2, 3 BUFx2 SLVT, 9 BUFx3, 2 BUFx4f,
+                                        2 BUFx5
+transition, resized         72          sizes and threshold swaps on slow nets
+total added or resized      188         of 3,000 allowed (B5: 1,557)
+A0 cells moved              0           largest move 0.000 um (B5: 265, 1.296 um)
+A0 cells removed            0
+==========================  ==========  ===============================================
+
+The first round changed 185 cells and routed 366 nets again, and the second round, on B0's own
+extracted wires, changed 4 and routed 8 nets. The added buffers all found free sites, so the
+legaliser moved no cell of A0. The own checks on B6 (``make check-eco-change check-hold-area`` and
+``check-slvt-b0``)::
+
+    PASS eco_change: 116 cells added, 72 resized (188 of 3000 allowed), 0 moved, largest move 0.000 um, 0 removed, die and power grid unchanged
+    PASS hold_area: 6874 hold buffers, 595.9 of 18504.6 um2 of cells (3.22%), limit 10%, in ece.def
+    PASS slvt_share: 3941 of 122487 cells SLVT (3.2%), LVT 7138, RVT 111408, limit 25%, in ece.def
+
+Their bad cases failed as they must (``check-eco-change-fails``: largest move 3.000 um;
+``check-hold-area-fails``: 17.86%; ``check-slvt-fails``: 37.5%). The hold buffers counted are A0's
+own.
+
+B6 was built twice, first with the layout program's own switch for the same purpose and then with
+the margin in the uncertainty, which keeps the script to OpenROAD's options. Both builds wrote the
+same DEF (sha256 6ca69815...), and the second one is B6. ``make b0`` compared the checksums of A0's
+final database, DEF, netlist and GDS around the ECO and around B0's stream, and all four read
+``OK`` each time. The stamps and final files of A0 were also unchanged after every make call of
+this run (checksums taken before the first one), so A0 was not laid out again.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+Two runs of the sign-off command, each with its own ``--out`` and ``-j 4``:
+
+- qa6: ``signoff run signoff/ece_b0.toml -D layout=ece --only slack,electrical --out
+  build/signoff/b6_a0_timing``, A0 (L22) under B0's constraints, in 14 minutes;
+- qb6: ``signoff run signoff/ece_b0.toml --only timing --out build/signoff/b6_timing``, B6, all
+  eight timing checks, in 49 minutes.
+
+=============================  ==================  ==========  ==========
+figure, B0's constraints       A0 (L22), qa6       B5, WB6     B6, qb6
+=============================  ==================  ==========  ==========
+setup WNS at SS, func          +13.8 ps            +13.3 ps    +14.2 ps
+setup WNS at SS, shift         +492.4 ps           +492.8 ps   +492.9 ps
+hold WNS at SS                 +25.9 ps                        +25.9 ps
+hold WNS at TT                 +15.4 ps                        +15.4 ps
+hold WNS at FF                 +7.2 ps             +8.3 ps     +7.1 ps
+worst transition, at SS        116.7 ps            92.8 ps     92.8 ps
+pins over 100 ps               21 (FAIL)           0           0
+=============================  ==================  ==========  ==========
+
+Hold is the same in both modes. WB6 recorded no hold figure at SS or TT. In qb6 slack, electrical,
+clocks, corners, parasitics, sdc, constrained and exceptions all pass, with port skew 14.1 ps in func
+at SS; qa6 fails electrical on the 21 pins over B0's 100 ps at SS only (worst ``rebuffer4442/A``,
+116.7 ps), which is what the ECO is for. So the padding of B5 bought 1.2 ps of hold at FF in
+sign-off, and B6's transition fixes cost A0 0.02 ps of hold there.
+
+The layout program's sessions (``make eco-timing``, ``build/ece_b0/eco/timing.txt``) read B6 under
+B0's constraints at setup +15.2 ps at SS, hold +26.7, +16.6 and +8.0 ps at SS, TT and FF, and a worst
+slew of 90.0 ps at SS (``remap52431/B``), against +15.2, +26.8, +16.6, +8.0 ps and 118.5 ps for A0.
+
+Limits as sign-off reads them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0's configuration had one clock entry for both clocks, with a 10 ns period and 10 ps of hold
+uncertainty. In a scratch copy of the worktree whose B0 constraints set 5 ps of hold uncertainty,
+the timing groups (run xs1, on the B5 DEF) passed, sdc included (``uncertainty/func`` and ``uncertainty/shift``
+hold at 3 corners, period 0.943 ns). The locked entries are read first, so that entry never bound,
+and sign-off judged B0 at A0's 5 ps. B0's clock limits now stand in ``signoff/ece_b0.limits.toml``,
+per mode with the locked periods and 10 ps of hold uncertainty, and the configuration includes that
+file ahead of the locked one. The same scratch constraints then failed (run xs2, an early run on the
+B5 DEF)::
+
+    FAIL  sdc          21 of 23 items passed, 430 s
+            fail uncertainty/func: core_clk hold, ring_clk hold: 0.005 ns (above 0 and at least 0.01)
+            fail uncertainty/shift: core_clk hold, ring_clk hold: 0.005 ns (above 0 and at least 0.01)
+
+The constraints as qb6 read them (``timing/func/FF/effective.sdc``, the same in every mode and
+corner)::
+
+    set_clock_uncertainty -hold 0.010000 core_clk
+    set_clock_uncertainty -hold 0.010000 ring_clk
+    set_max_transition 0.100000 [current_design]
+
+The transition limit cannot be put into the configuration: ``timing.max_slew_ns`` is already set
+to 0.150 by the locked limits, and ``signoff validate`` refuses a second value in any included or
+including file. The electrical check applies the constraints' 100 ps, as qa6 shows, but the sdc
+check holds B0's constraints only to 150 ps. That stays in ``signoff/pending`` as
+``ece_b0:sdc:limits/*``, a row whose reason starts with 'tool:', and qb6 notes that nothing fails
+under it.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+- No whole sign-off of B6: frozen, equiv, rtl, structure, drc, lvs, ir, power, goals and record
+  were not run on it. The README, the run table and ``runs/signoff.csv`` still give B5 (WB6).
+- The equivalence step of B0 (``make equivalence-b0``) was not run on B6, since its job runs at the
+  flow's eight threads and this run had four.
+- The lock check was not run with the new include order, because the worktree has no lock folder.
+- The scratch runs xs1 and xs2 ran in a copy outside the worktree, which was not kept.
+- B6 replaced B5's log, change list and timing table in ``build/ece_b0/eco``, so the files that the
+  B5 section names now hold B6's.
 
 B5 on layout L22
 ----------------
