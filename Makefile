@@ -214,6 +214,48 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(level),$(mode)))))
 
+# VIEWS READ BACK
+# An aid for the chip's integration, not a sign-off check: the functional views of each level at SS
+# and FF, one corner a session, against flat timing of the same layout with its SPEF, under the
+# level's own constraints (flat) and under the hand-off SDC that the views are read with (clean).
+# The program exits 0 after a script error, so a step counts only when its file was written.
+READBACK_CORNERS := ss ff
+
+.PHONY: views-readback
+views-readback: build/readback.txt
+
+build/readback.txt: $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(READBACK_CORNERS),build/$(level)/readback/summary_$(corner).txt))
+	cat $^ | awk 'NR == 1 || $$1 != "level"' > $@
+	cat $@
+
+$(foreach level,$(VIEW_LEVELS),build/$(level)/readback/%): private THREADS := 4
+
+# $(1): level
+define view_readback
+build/$(1)/readback/flat_%.tsv: build/$(1)/views/ece_%.spef $($(1)_func_sdc) constraints/func.sdc scripts/views_readback.tcl flow/settings.tcl
+	rm -f $$@
+	mkdir -p $$(@D)
+	READBACK_LEVEL=$(1) READBACK_STEP=flat READBACK_CORNER=$$* READBACK_DIR=$$(@D) READBACK_CONSTRAINTS=$($(1)_func_sdc) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/flat_$$*.log)
+	test -s $$@
+
+build/$(1)/readback/clean_%.tsv: build/$(1)/views/ece_%.spef build/$(1)/views/ece_func.sdc scripts/views_readback.tcl flow/settings.tcl
+	rm -f $$@
+	mkdir -p $$(@D)
+	READBACK_LEVEL=$(1) READBACK_STEP=clean READBACK_CORNER=$$* READBACK_DIR=$$(@D) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/clean_$$*.log)
+	test -s $$@
+
+build/$(1)/readback/summary_%.txt: build/$(1)/readback/flat_%.tsv build/$(1)/readback/clean_%.tsv build/$(1)/views/ece.lef \
+	build/$(1)/views/ece_func_%.lib build/$(1)/views/ece_func.sdc scripts/views_readback.tcl
+	rm -f $$@
+	READBACK_LEVEL=$(1) READBACK_STEP=views READBACK_CORNER=$$* READBACK_DIR=$$(@D) \
+		$$(call layout,scripts/views_readback.tcl,$$(@D)/views_$$*.log)
+	test -s $$@
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_readback,$(level))))
+
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 equivalence: $(BUILD)/equivalence/passed
 
@@ -265,11 +307,18 @@ ECO_SCRIPTS := eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/
 
 b0: $(B0_BUILD)/final/ece.gds
 
+# The ECO keeps four threads of its own. A THREADS given on make's command line also reaches A0's
+# stamps, which hold the layout command, so A0 would be laid out again: give make -o with A0's final
+# DEF and GDS then.
+$(B0_BUILD)/eco/inputs.sha256 $(B0_BUILD)/final/ece.def: private THREADS := 4
+
 $(B0_BUILD)/eco/inputs.sha256: $(BUILD)/final/ece.def $(ECO_SCRIPTS) FORCE
 	$(call update_stamp,$(call layout,eco/b0.tcl,))
 
+# The stream's stamp goes with the old GDS: make has already seen that GDS, so an ECO that writes
+# the same DEF again would otherwise leave B0 without one.
 $(B0_BUILD)/final/ece.def: $(B0_BUILD)/eco/inputs.sha256 | $(BUILD)/final/ece.gds
-	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds
+	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds $(@D)/gds.sha256
 	sha256sum $(A0_FINAL) > $(B0_BUILD)/eco/a0_final.sha256
 	$(call layout,eco/b0.tcl,$(B0_BUILD)/eco/eco.log)
 	test -s $@
