@@ -402,8 +402,21 @@ check-hold-area-fails: scripts/hold_area.tcl tests/cases/hold_heavy.def
 check-slvt-b0: $(B0_BUILD)/final/ece.def scripts/slvt_share.tcl
 	$(call slvt_share,$(B0_CHECKS)/slvt_share.log,$(B0_BUILD)/final/ece.def)
 
+# B0's transition limit cannot be given to the sign-off command, whose locked limits already hold
+# A0's 150 ps. This check holds B0's constraints, as their last lines set them, to 100 ps and 10 ps.
+check-b0-limits: constraints/func_b0.sdc constraints/shift_b0.sdc constraints/func.sdc constraints/shift.sdc scripts/b0_limits.tcl
+	mkdir -p $(B0_CHECKS)
+	tclsh scripts/b0_limits.tcl constraints/func_b0.sdc constraints/shift_b0.sdc > $(B0_CHECKS)/b0_limits.log 2>&1; \
+		status=$$?; cat $(B0_CHECKS)/b0_limits.log; exit $$status
+
+check-b0-limits-fails: scripts/b0_limits.tcl tests/cases/b0_relaxed.sdc constraints/func_b0.sdc
+	mkdir -p $(B0_CHECKS)
+	if tclsh scripts/b0_limits.tcl tests/cases/b0_relaxed.sdc > $(B0_CHECKS)/b0_limits_case.log 2>&1; then \
+		echo "B0 limits check passed a 150 ps limit"; exit 1; fi
+	grep -q "^FAIL b0_limits: tests/cases/b0_relaxed.sdc: max transition '150' ps" $(B0_CHECKS)/b0_limits_case.log
+
 checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
-	check-slvt-fails equivalence-b0
+	check-slvt-fails check-b0-limits check-b0-limits-fails equivalence-b0
 
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own

@@ -923,7 +923,7 @@ frozen against A0's final DEF. No RTL or test change is needed for B0, so ``eco/
 
 B0's two limits are set in its constraints, which every timing run of B0 reads: 10 ps of hold
 uncertainty on both clocks and a 100 ps transition limit on the design. Sign-off holds the
-constraints to the hold uncertainty through B0's own clock limits (``signoff/ece_b0.limits.toml``),
+constraints to the hold uncertainty through B0's own clock limits (``signoff/ece_b0_clocks.toml``),
 which B0's configuration includes ahead of A0's locked limits, so that they are the ones that bind.
 The transition limit cannot be stated there, because A0's locked limits already set it to 150 ps.
 Sign-off therefore applies the 100 ps of the constraints to the layout but would accept B0

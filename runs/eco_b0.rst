@@ -102,7 +102,7 @@ B0's configuration had one clock entry for both clocks, with a 10 ns period and 
 uncertainty. In a scratch copy of the worktree whose B0 constraints set 5 ps of hold uncertainty,
 the timing groups (run xs1, on the B5 DEF) passed, sdc included (``uncertainty/func`` and ``uncertainty/shift``
 hold at 3 corners, period 0.943 ns). The locked entries are read first, so that entry never bound,
-and sign-off judged B0 at A0's 5 ps. B0's clock limits now stand in ``signoff/ece_b0.limits.toml``,
+and sign-off judged B0 at A0's 5 ps. B0's clock limits now stand in ``signoff/ece_b0_clocks.toml``,
 per mode with the locked periods and 10 ps of hold uncertainty, and the configuration includes that
 file ahead of the locked one. The same scratch constraints then failed (run xs2, an early run on the
 B5 DEF)::

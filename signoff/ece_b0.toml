@@ -1,6 +1,6 @@
 # For each clock the first entry that matches binds, and included files are read in their order,
 # so B0's clock limits come before the locked ones of A0.
-include = ["signoff/ece_b0.limits.toml", "signoff/ece.limits.toml", "signoff/design.toml"]
+include = ["signoff/ece_b0_clocks.toml", "signoff/ece.limits.toml", "signoff/design.toml"]
 name = "ece_b0"
 
 # B0 is the routed A0 database after the hold and transition ECO, from the same RTL and netlist.
