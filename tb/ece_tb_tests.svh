@@ -152,6 +152,74 @@
     return net_ended.exists({page.key, 4'(split)}) ? net_ended[{page.key, 4'(split)}] : -1;
   endfunction
 
+  // Parity packets of four pages that start as soon as a given response has ended. Every beat of them
+  // folds, so neither bank has a free cycle for row reads until they end, and host_rd stays free.
+  read_page traffic [$];
+
+  function automatic void queue_traffic(read_page page, int split);
+    read_page other;
+    traffic.delete();
+    for (int t = 0; t < 4; t++) begin
+      other = gated_read(t % 2, 6, 7, SPLIT_Q, PACKET_BEATS, 0);
+      gate(other, 6, 5);
+      gate(other, 7, 5);
+      follow(other, SPLIT_P, page, split, 0);
+      follow(other, SPLIT_Q, page, split, 0);
+      net_plan[{other.key, 4'(SPLIT_Q)}] = PLAN_NORMAL;
+      traffic.push_back(other);
+    end
+  endfunction
+
+  task automatic wait_traffic_ready(string what);
+    foreach (traffic[t])
+      wait_admitted(traffic[t], DATA_SPLITS - 2, what);
+  endtask
+
+  // Waits for the end of the traffic and gives the cycle of its last beat.
+  task automatic wait_traffic_end(string what, output longint last);
+    int waited;
+    last = 0;
+    foreach (traffic[t]) begin
+      waited = 0;
+      while (!traffic[t].complete && !traffic[t].failed && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      for (int split = SPLIT_P; split <= SPLIT_Q; split++)
+        if (ended_at(traffic[t], split) > last)
+          last = ended_at(traffic[t], split);
+    end
+  endtask
+
+  // The page's rebuilt beats all reached host_rd while the traffic ran, which only a hand-off allows.
+  function automatic bit rebuilt_during(read_page page, longint last);
+    return rebuilt_last_at.exists(page.tag) && rebuilt_last_at[page.tag] < last;
+  endfunction
+
+  // A page that closes while the block is idle must be taken by hand-off.
+  task automatic handoff_expected(string what);
+    read_page page;
+    longint last;
+    close_gates();
+    page = gated_read(0, 2, 4, SPLIT_P, PACKET_BEATS, 1);
+    gate(page, 2, 5);
+    gate(page, 4, 5);
+    queue_traffic(page, SPLIT_P);
+    wait_seven(page, what);
+    wait_traffic_ready(what);
+    gate_open[1] = 1;
+    wait_traffic_end(what, last);
+    gate_open[5] = 1;
+    wait_quiet(6000, what);
+    check_good(page, what);
+    foreach (traffic[t])
+      check_good(traffic[t], what);
+    if (!rebuilt_during(page, last))
+      fail($sformatf("%s: a page closing on an idle solver with an empty buffer was not handed off (its rebuilt beats ended %0d cycles after its close, the traffic %0d)",
+                     what, rebuilt_last_at.exists(page.tag) ? rebuilt_last_at[page.tag] - page.complete_at : -1,
+                     last - page.complete_at));
+  endtask
+
   task automatic wait_ended(read_page page, int split, string what);
     int waited;
     waited = 0;
@@ -814,8 +882,7 @@
   task automatic back_to_back_case(int gap);
     read_page first;
     read_page second;
-    read_page traffic [4];
-    longint traffic_end;
+    longint last;
     int statuses [2];
     string what;
     what = $sformatf("closing packets with %0d status beats between them", gap);
@@ -838,27 +905,12 @@
       follow(second, SPLIT_P, first, SPLIT_Q, 0);
     else
       follow(second, SPLIT_P, first, statuses[gap - 1], 0);
-    for (int t = 0; t < 4; t++) begin
-      traffic[t] = gated_read(t % 2, 6, 7, SPLIT_Q, PACKET_BEATS, 0);
-      gate(traffic[t], 6, 5);
-      gate(traffic[t], 7, 5);
-      follow(traffic[t], SPLIT_P, second, SPLIT_P, 0);
-      follow(traffic[t], SPLIT_Q, second, SPLIT_P, 0);
-      net_plan[{traffic[t].key, 4'(SPLIT_Q)}] = PLAN_NORMAL;
-    end
+    queue_traffic(second, SPLIT_P);
     wait_seven(first, what);
     wait_seven(second, what);
-    foreach (traffic[t])
-      wait_admitted(traffic[t], DATA_SPLITS - 2, what);
+    wait_traffic_ready(what);
     gate_open[1] = 1;
-    foreach (traffic[t])
-      while (!traffic[t].complete && !traffic[t].failed && cycle < cycle_limit)
-        @(posedge core_clk);
-    traffic_end = 0;
-    foreach (traffic[t])
-      for (int split = SPLIT_P; split <= SPLIT_Q; split++)
-        if (ended_at(traffic[t], split) > traffic_end)
-          traffic_end = ended_at(traffic[t], split);
+    wait_traffic_end(what, last);
     if (ended_at(second, SPLIT_P) - ended_at(first, SPLIT_Q) != PACKET_BEATS + gap)
       fail($sformatf("%s: the second closing packet ended %0d cycles after the first", what,
                      ended_at(second, SPLIT_P) - ended_at(first, SPLIT_Q)));
@@ -869,8 +921,62 @@
     foreach (traffic[t])
       check_good(traffic[t], what);
     $display("note: %s: the second page's rebuilt beats ended %0d cycles after its close, the parity traffic %0d, so it was %s",
-             what, rebuilt_last_at[second.tag] - second.complete_at, traffic_end - second.complete_at,
-             (rebuilt_last_at[second.tag] < traffic_end) ? "handed off" : "read back by row reads");
+             what, rebuilt_last_at[second.tag] - second.complete_at, last - second.complete_at,
+             rebuilt_during(second, last) ? "handed off" : "read back by row reads");
+  endtask
+
+  // A page O left to the rebuild offer, as below, and then a stream of six closing packets, the first
+  // one cycle and the others two cycles after the one before, so that each meets the solver just as
+  // it is free again. An offer waits for at most one hand-off, and
+  // pages leave the buffer in the order in which the solver took them, so at most two of the six
+  // pages may send rebuilt beats ahead of O: the one that passes the offer, and one that closes
+  // before the tracker has raised the offer.
+  task automatic offer_not_passed_case();
+    read_page first;
+    read_page offered;
+    read_page stream [6];
+    int ahead;
+    string what;
+    what = "rebuild offer among a stream of closing packets";
+    close_gates();
+    first = gated_read(0, 3, SPLIT_P, SPLIT_Q, PACKET_BEATS, 1);
+    offered = gated_read(1, 0, 5, SPLIT_P, PACKET_BEATS, 0);
+    follow(offered, SPLIT_P, first, SPLIT_Q, 0);
+    gate(first, 3, 5);
+    gate(first, SPLIT_P, 5);
+    gate(offered, 0, 5);
+    gate(offered, 5, 5);
+    foreach (stream[k]) begin
+      stream[k] = gated_read(k % 4, (k + 1) % DATA_SPLITS, SPLIT_P, SPLIT_Q, PACKET_BEATS, 0);
+      gate(stream[k], (k + 1) % DATA_SPLITS, 5);
+      gate(stream[k], SPLIT_P, 5);
+      if (k == 0)
+        follow(stream[k], SPLIT_Q, offered, SPLIT_P, 1);
+      else
+        follow(stream[k], SPLIT_Q, stream[k - 1], SPLIT_Q, 2);
+    end
+    wait_seven(first, what);
+    wait_seven(offered, what);
+    foreach (stream[k])
+      wait_seven(stream[k], what);
+    gate_open[1] = 1;
+    while (!stream[5].complete && !stream[5].failed && cycle < cycle_limit)
+      @(posedge core_clk);
+    gate_open[5] = 1;
+    wait_quiet(6000, what);
+    check_good(first, what);
+    check_good(offered, what);
+    ahead = 0;
+    foreach (stream[k]) begin
+      check_good(stream[k], what);
+      if (rebuilt_first_at.exists(stream[k].tag) && rebuilt_first_at.exists(offered.tag))
+        if (rebuilt_first_at[stream[k].tag] < rebuilt_first_at[offered.tag])
+          ahead++;
+    end
+    if (ahead > 2)
+      fail($sformatf("%s: %0d of six later pages sent rebuilt beats ahead of the offered page", what, ahead));
+    else
+      $display("note: %s: %0d of six later pages sent rebuilt beats ahead of the offered page", what, ahead);
   endtask
 
   // A page O whose closing packet follows a handed-off page's at once, so that O is left to the
@@ -970,8 +1076,10 @@
     set_streams(100);
     net_delay_max = 6;
     cancel_effect_percent = 100;
+    handoff_expected("idle block");
     for (int gap = 0; gap < 3; gap++)
       back_to_back_case(gap);
+    offer_not_passed_case();
     begin
       int lengths [3];
       lengths = '{PACKET_BEATS, 6, PACKET_BEATS + 1};
@@ -1731,6 +1839,24 @@
     end
     wait_quiet(40000, "slot reuse under collisions");
     cp_ready_percent = 100;
+    check_registers();
+
+    // Seventy drops of a held page with one data split missing and a long closing packet, which
+    // leaves 15 rows, an odd number, in the buffer. Room that a drop failed to give back would add
+    // up, and a hand-off on the idle block would then be refused. The pages after them need the
+    // whole buffer.
+    set_streams(100);
+    net_delay_min = 0;
+    net_delay_max = 6;
+    cancel_effect_percent = 100;
+    scramble_rx_header = 0;
+    for (int i = 0; i < 70; i++) begin
+      void'(gated_read(i % 2, i % DATA_SPLITS, SPLIT_P, SPLIT_Q, PACKET_BEATS + 1, 0));
+      wait_quiet(2000, "drops of held pages");
+    end
+    handoff_expected("after seventy drops");
+    load_entries(2, 2);
+    contexts_busy_case(1);
     check_registers();
   endtask
 
