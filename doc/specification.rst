@@ -533,8 +533,9 @@ evict              eviction at full rate and with random handshakes, framing err
 read               every missing pair, at once and one page at a time, cancels, wrapping
                    addresses, slot choice and release
 failures           failure statuses before and after the close, with held splits
-protocol           wrong lengths, duplicates, strays, closing packets back to back, and a rebuild
-                   offer 0 to 8 cycles ahead of a hand-off
+protocol           wrong lengths, duplicates, strays, a hand-off on an idle block, closing packets
+                   back to back, a rebuild offer 0 to 8 cycles ahead of a hand-off and among a
+                   stream of closing packets
 core_reset         core resets in traffic and at eight points of a handed-off closing packet
 ring_reset         ring resets with a register write in flight
 reset_min          both resets at their minimum length from a random start
@@ -542,13 +543,16 @@ ring               registers, bad addresses, busy answers, the whole table
 table              pages before the table is loaded
 backpressure       random handshakes, receivers that wait for valid, and all four solver contexts
                    busy with the rebuild buffer full while host_rd is held low
-protocol_model     the read model's counterexample, and closing packets of 1 to 20 beats on an
-                   idle solver, behind another page's rebuilt beats and with a full buffer
+protocol_model     the read model's counterexample, closing packets of 1 to 20 beats on an idle
+                   solver, behind another page's rebuilt beats and with a full buffer, and
+                   seventy drops of a held page before pages that need the whole buffer
 =================  ===========================================================================
 
-The testbench never looks inside the block, so whether a page was handed off is only inferred. The
-protocol run notes it from the time of the page's rebuilt beats, which reach host_rd during parity
-traffic that leaves no free bank cycle only after a hand-off. The documents give no bound from a
+The testbench never looks inside the block, so whether a page was handed off is inferred from the
+time of its rebuilt beats. These reach host_rd during parity traffic that leaves no free bank cycle
+only after a hand-off. The protocol runs fail a page that closes on an idle block with an empty
+buffer and is not handed off, and a rebuild offer that more than two later pages pass, since an
+offer waits for at most one hand-off. Elsewhere they only note which way a page took. The documents give no bound from a
 good close to the completion, so the workload run reports the mean and the longest of these times
 without judging them. net_rx_ready is allowed to be low within eight cycles after a one-beat
 status-0 response, because at the pins the stall follows the response by three cycles.
