@@ -910,9 +910,10 @@ The steps are:
 1. Extract A0's wires and record every cell's master and place.
 2. Remove the fillers and repair transitions by sizing and buffering, to 90 ps (10% of the limit in
    hand), in both modes with scan_en and test_mode free. Clock nets are not touched.
-3. Repair hold to 15 ps at FF, 5 ps over B0's uncertainty because the layout's extraction read hold
-   up to 4 ps better than sign-off's on A0 (run W3). The repair adds delay buffers at the capture
-   pins and moves no cell.
+3. Repair hold only at ends that miss 15 ps at FF, 5 ps over B0's uncertainty because the layout's
+   extraction read hold up to 4 ps better than sign-off's on A0 (run W3). The margin is put into the
+   hold uncertainty for this step alone, and the repair pads no end that meets it. The repair adds
+   delay buffers at the capture pins and moves no cell.
 4. Return every cell of A0 to its place and legalise the added and resized cells, letting neighbours
    give way by at most 1 um in each axis. Clock tree cells, taps and macros are held.
 5. Remove the wires of every net that meets a changed or moved cell and route those nets again.
