@@ -45,6 +45,7 @@ L24   a2b9091 .. ba61933        route           -5.6       n/m        +12.0     
 L25   a2b9091 .. ba61933        clock tree      -520.2     -113,524   n/m       n/m          n/m        n/m         88,936
 S4    fcc7f2e                   synthesis       n/m        n/m        n/m       n/m          n/m        n/m         88,865
 L26   fcc7f2e                   route           +22.1      n/m        +10.5     0            0          40,233      88,865
+B6    fae3326, on L22           B0 ECO, GDS     +15.2      n/m        +8.0      0            0          n/m         86,770
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -65,7 +66,9 @@ setup and hold from one-corner sessions; L17 stopped at global route, L18 and L1
 trial of a last sizing repair that changed nothing. B4 is the ECO on L21, with B0's 10 ps hold uncertainty in its hold figure.
 L22 is the layout after the port register and port buffer fixes (record ``port_closure``), and B5
 the ECO on it that is delivered as B0; their setup and hold are from one-corner sessions
-(``make eco-timing``), B5's hold under B0's 10 ps uncertainty. P6 to L26 are the layouts of the 64-beat rebuild buffer
+(``make eco-timing``), B5's hold under B0's 10 ps uncertainty. B6 is the ECO of fae3326 on L22, which repairs hold only at
+ends that miss B0's uncertainty plus the margin (record ``eco_b0``); its setup and hold are from
+``make eco-timing``, hold under B0's 10 ps. P6 to L26 are the layouts of the 64-beat rebuild buffer
 (record ``rebuild_layout``): P6 and P7 on copies of 6fee1d9 with the buffer alone, L23 to L25 on
 working copies between a2b9091 and ba61933, S3 and S4 the syntheses with and without load
 multiplexers on the buffer; L25's setup and TNS are from its placement. Their setup and hold are the
@@ -141,6 +144,21 @@ RR5   93fa037                   the same bench on the changed RTL of 99b953b: 1.
                                 evict 160; bench 16 of 16
 Q1    a2b9091 .. ba61933        slack alone on L24: 44 of 45, setup -6.95 ps at the host port gate's
                                 enable, hold +10.2 ps (record ``rebuild_layout``)
+Q2    fcc7f2e                   slack, electrical and clocks on L26: slack 45 of 45 and electrical 13 of
+                                13 pass; clocks stopped unfinished after 64 minutes to free memory for
+                                the release run
+C8    b233006                   CI on a clean clone with an empty HOME passes (exit 0, 19 min 40 s,
+                                beside other runs): mutants 29 of 30 (one survivor, an equivalent
+                                term), coverage 100%
+xs1   a scratch copy of 6fee1d9 timing groups on B5 with 5 ps hold uncertainty in B0's constraints:
+                                pass, so B0's old clock entry never bound (record ``eco_b0``)
+xs2   a scratch copy of 3aa678a early run with B0's clock limits first: sdc fails at 5 ps, so they bind
+qa6   fae3326                   slack and electrical of A0 (L22) under B0's constraints: setup +13.8 ps,
+                                hold +7.2 ps at FF, 21 pins over 100 ps (fails, as the ECO expects)
+qb6   fae3326                   the eight timing checks of B0 on B6: all pass, setup +14.2 ps, hold
+                                +7.1 ps at FF with 10 ps, worst slew 92.8 ps
+vr1   e976c28                   views of L22 and B5 read back at SS and FF: within 1.4 ps of flat timing
+                                (``doc/integration.rst``)
                                 (record ``rebuild_model``)
 ====  ========================  =======================================================================
 
