@@ -150,9 +150,9 @@ Q2    fcc7f2e                   slack, electrical and clocks on L26: slack 45 of
 C8    b233006                   CI on a clean clone with an empty HOME passes (exit 0, 19 min 40 s,
                                 beside other runs): mutants 29 of 30 (one survivor, an equivalent
                                 term), coverage 100%
-xs1   a scratch copy of 6fee1d9 timing groups on B5 with 5 ps hold uncertainty in B0's constraints:
+xs1   6fee1d9, scratch copy     timing groups on B5 with 5 ps hold uncertainty in B0's constraints:
                                 pass, so B0's old clock entry never bound (record ``eco_b0``)
-xs2   a scratch copy of 3aa678a early run with B0's clock limits first: sdc fails at 5 ps, so they bind
+xs2   3aa678a, scratch copy     early run with B0's clock limits first: sdc fails at 5 ps, so they bind
 qa6   fae3326                   slack and electrical of A0 (L22) under B0's constraints: setup +13.8 ps,
                                 hold +7.2 ps at FF, 21 pins over 100 ps (fails, as the ECO expects)
 qb6   fae3326                   the eight timing checks of B0 on B6: all pass, setup +14.2 ps, hold
