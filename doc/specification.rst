@@ -327,7 +327,8 @@ Rebuilt beats leave the buffer one page after another, in the order in which the
 pages. The solver logic of lanes 8m to 8m+7 sits in the channel of decode slice m. The buffer's
 pointers and counts run on the solver's gated clock, and its entries on gates of their own. A write
 comes only from a product register, which keeps the solver's gate enabled in that cycle. The
-placer puts the entries of each slice's lanes in the band between the decode and encode macros.
+placer spreads the entries over the band between the decode and encode macros and the area east of
+the last decode slice, near the solver lanes.
 Holding the whole buffer in the west part of that band, next to host_rd, was tried and failed
 (record *Layout of the 64-beat rebuild buffer*).
 

@@ -76,9 +76,10 @@ held the buffer's flops and gates in the west 60% of the band between the decode
 (an inclusive region over 10,956 um2 for 6,367 um2 of flops and gates). The band then held the
 buffer alone: the ring interface was pushed east, away from its pins in the north-west corner, and
 the tracker to the south-east. Placement missed by 520.2 ps and the tree's skew reached 166.8 ps, so
-the run was stopped. In L24 and L26 the placer puts each slice's entries in the band above that
-slice, where the products are made, and the 32-entry read select of each slice ends in the head
-register. We keep that placement.
+the run was stopped. In L24 and L26 the placer spreads the buffer over the band between the decode
+and encode macros and the area east of the last decode slice, near the solver lanes where the
+products are made, and the 32-entry read select of each slice ends in the head register. We keep that
+placement (``doc/layout.png``).
 
 L26
 ---
