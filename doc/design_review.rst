@@ -183,8 +183,8 @@ as listed weaknesses.
    * - R3-3
      - No place is given for the buffer, and a quarter of it does not fit a decode channel.
      - medium
-     - Holding it in the west band failed (L25). The placer puts each slice's entries in the band
-       above that slice, and the specification says so.
+     - Holding it in the west band failed (L25). The placer spreads it over the band between the
+       decode and encode macros and east of the last decode slice, and the specification says so.
      - Layouts L25 and L26
    * - R3-4
      - A rebuild offer is taken one cycle after a hand-off, or the reverse, because both readies are
