@@ -27,6 +27,9 @@ set setup_margin_b0 10                  ;# ps of setup that hold repair leaves, 
 set max_move 2.0                        ;# um, for any cell of A0, in x plus y
 set max_step 1                          ;# um in each axis for the legaliser, so that x plus y stays within 2
 set max_changed_cells 3000
+set hold_rounds_b0 4                     ;# delay buffers that one capture pin may get
+set hold_buffer_b0 BUFx2_ASAP7_75t_R
+set route_calls_b0 3                     ;# detailed routing calls a round may take
 
 # Worst setup and hold slack and the pins over their transition limit
 proc report_summary {file} {
@@ -109,7 +112,21 @@ proc place_and_route_changes {before round} {
     }
     puts "eco: round $round, $returned cells returned to their places, [llength $held] clock tree cells and taps held, $changed cells changed or moved, [dict size $nets] nets to route again"
     global_route -end_incremental -congestion_report_file [file join $::eco_dir congestion_$round.rpt]
-    detailed_route -output_drc [file join $::eco_dir drc_$round.rpt] -or_seed 1 -verbose 1
+
+    # A call that stops with violations left, mostly on M6 over the encode macros, goes on from its
+    # own wires in a further call.
+    set report [file join $::eco_dir drc_$round.rpt]
+    for {set call 1} {$call <= $::route_calls_b0} {incr call} {
+        detailed_route -output_drc $report -or_seed 1 -verbose 1
+        set channel [open $report]
+        set violations [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        puts "eco: round $round, routing call $call leaves $violations violations"
+        if {!$violations} {
+            return
+        }
+    }
+    error "routing of round $round left $violations violations after $::route_calls_b0 calls"
 }
 
 # STATE OF A0
@@ -144,11 +161,11 @@ foreach inst [$block getInsts] {
     dict set transition_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold is repaired only at ends that miss B0's uncertainty plus hold_margin_b0. With a positive
-# margin the layout program's repair also pads ends that meet hold narrowly, which no check of B0
-# asks for, so the margin goes into the uncertainty for this step and the repair's own margin is set
-# just under 0. The worst hold slack must then fall by exactly the margin, or the constraints do not
-# set the uncertainty that this script assumes.
+# Hold is repaired only at ends that miss B0's uncertainty plus hold_margin_b0, by one delay buffer
+# ahead of each such capture pin and round. The layout program's hold repair, once any end misses,
+# also pads ends that meet hold narrowly (3,974 buffers for 5 missed ends on L26), which no check of
+# B0 asks for. The margin goes into the uncertainty for this step, and the worst hold slack must then
+# fall by exactly the margin, or the constraints do not set the uncertainty that this script assumes.
 set hold_before [sta::worst_slack -min]
 foreach mode {func shift} {
     set_mode $mode
@@ -158,7 +175,34 @@ set hold_shift [expr {$hold_before - [sta::worst_slack -min]}]
 if {abs($hold_shift - $hold_margin_b0) > 0.01} {
     error "a hold uncertainty of [expr {$hold_uncertainty_b0 + $hold_margin_b0}] ps moved the worst hold slack by $hold_shift ps, not $hold_margin_b0"
 }
-repair_timing -hold -hold_margin -0.01 -setup_margin $setup_margin_b0 -max_buffer_percent 3 -skip_last_gasp
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set hold_added 0
+for {set round 1} {1} {incr round} {
+    set missed [dict create]
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count $max_changed_cells -endpoint_path_count 1] {
+            dict set missed [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+    }
+    puts "eco: hold round $round, [dict size $missed] ends under [expr {$hold_uncertainty_b0 + $hold_margin_b0}] ps of uncertainty"
+    if {![dict size $missed]} {
+        break
+    }
+    if {$round > $hold_rounds_b0} {
+        error "hold still missed at [dict size $missed] ends after $hold_rounds_b0 rounds of delay buffers"
+    }
+    dict for {name slack} $missed {
+        set pin [get_pins $name]
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] x y
+        insert_buffer -buffer_cell $hold_buffer_b0 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold -net_name hold_net
+        incr hold_added
+    }
+    estimate_parasitics -global_routing
+}
+puts "eco: $hold_added hold buffers added"
 read_constraints
 set hold_cells [dict create]
 foreach inst [$block getInsts] {
