@@ -773,6 +773,65 @@
       wait_quiet(20000, "every slot taken");
     end
 
+    // Every slot held, then each one in turn freed alone: the request waiting behind must take
+    // exactly that slot, within RELEASE_TO_REQUEST cycles of the release.
+    set_streams(100);
+    begin
+      read_page held;
+      read_page next;
+      int slot;
+      int waited;
+      for (int i = 0; i < SLOTS; i++) begin
+        page = preloaded_page(i % 4);
+        for (int s = 0; s < 3; s++)
+          plan(page, 3 + s, PLAN_HOLD);
+        void'(queue_read(page, i % 4));
+      end
+      waited = 0;
+      while (!(held_slots() == SLOTS && rq_queue.size() == 0 && rq_current == null && only_held_owed()) && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      for (int j = 0; j < SLOTS; j++) begin
+        slot = (7 * j + 3) % SLOTS;
+        held = slot_owner[slot];
+        page = preloaded_page(j % 4);
+        for (int s = 0; s < 3; s++)
+          plan(page, 3 + s, PLAN_HOLD);
+        next = queue_read(page, j % 4);
+        if (held == null) begin
+          fail($sformatf("each slot freed alone: slot %0d is not held", slot));
+          break;
+        end
+        foreach (net_pending[i])
+          if (net_pending[i].page == held && net_pending[i].plan == PLAN_HOLD)
+            net_pending[i].ready_at = cycle;
+        waited = 0;
+        while (slot_owner[slot] == held && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        waited = 0;
+        while (!rd_by_tag.exists(next.tag) && waited < RELEASE_TO_REQUEST) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!rd_by_tag.exists(next.tag)) begin
+          fail($sformatf("each slot freed alone: slot %0d was freed, but host_rq_ready stayed low for %0d cycles",
+                         slot, RELEASE_TO_REQUEST));
+          break;
+        end
+        wait_commands(next, 400, "each slot freed alone");
+        if (next.slot != slot)
+          fail($sformatf("each slot freed alone: slot %0d was the only free one, and tag %h took slot %0d", slot,
+                         next.tag, next.slot));
+      end
+      foreach (net_pending[i])
+        if (net_pending[i].plan == PLAN_HOLD)
+          net_pending[i].ready_at = cycle;
+      wait_quiet(20000, "each slot freed alone");
+    end
+
     // pages evicted through the block
     set_streams(100);
     evict_and_read(4, 0, 4);
@@ -1504,13 +1563,15 @@
     evict_and_read(3, 5, 1);
     check_registers();
 
-    // every node register of every entry, with a page on each entry
-    for (int e = 0; e < ENTRIES; e++)
-      for (int n = 0; n < NODE_NUMBERS; n++)
-        write_node(e, n, 8'(e * NODE_NUMBERS + n + 17));
-    for (int e = 0; e < ENTRIES; e++)
-      for (int n = 0; n < NODE_NUMBERS; n++)
-        read_node_check(e, n);
+    // every node register of every entry, with a value and then its complement, and a page on each entry
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        for (int n = 0; n < NODE_NUMBERS; n++)
+          write_node(e, n, 8'(e * NODE_NUMBERS + n + 17) ^ {8{pass[0]}});
+      for (int e = 0; e < ENTRIES; e++)
+        for (int n = 0; n < NODE_NUMBERS; n++)
+          read_node_check(e, n);
+    end
     check_registers();
     for (int e = 0; e < ENTRIES; e++)
       void'(queue_evict(new_page(), e));
@@ -1747,22 +1808,22 @@
       check_good(filler, what);
   endtask
 
-  // A P closing packet of the given length, taken by hand-off, followed at once by a data packet of
-  // another page, its first or its seventh. The handed-off page's address and tag must not be taken
-  // from the metadata reads of the packet behind it.
-  task automatic closing_then_data_case(int length, bit first);
+  // A closing packet of the given length, followed at once by a data packet of another page, its
+  // first or its seventh. A handed-off page's address and tag must not be taken from the metadata
+  // reads of the packet behind it, and a one-beat data response keeps the metadata port for its tag.
+  task automatic closing_then_data_case(int closing, int length, bit first);
     read_page tested;
     read_page next;
     string what;
-    what = $sformatf("P closing packet of %0d beats, then the %s packet of another page", length,
+    what = $sformatf("closing packet of split %0d, %0d beats, then the %s packet of another page", closing, length,
                      first ? "first" : "seventh");
     close_gates();
-    tested = gated_read(0, 3, SPLIT_Q, SPLIT_P, length, 1);
+    tested = gated_read(0, 3, SPLIT_Q, closing, length, 1);
     next = gated_read(1, 2, 5, SPLIT_Q, PACKET_BEATS, 3);
     gate(tested, 3, 5);
     gate(tested, SPLIT_Q, 5);
     gate(next, 0, 0);
-    follow(next, 0, tested, SPLIT_P, 0);
+    follow(next, 0, tested, closing, 0);
     if (first)
       for (int s = 1; s < SPLITS; s++)
         if (s != 2 && s != 5 && s != SPLIT_Q)
@@ -1772,9 +1833,9 @@
       wait_admitted(next, DATA_SPLITS - 2, what);
     gate_open[1] = 1;
     wait_ended(next, 0, what);
-    if (ended_at(next, 0) - ended_at(tested, SPLIT_P) != PACKET_BEATS)
+    if (ended_at(next, 0) - ended_at(tested, closing) != PACKET_BEATS + (length == 1 && closing < DATA_SPLITS))
       fail($sformatf("%s: %0d cycles from the end of the closing packet to the end of the next one",
-                     what, ended_at(next, 0) - ended_at(tested, SPLIT_P)));
+                     what, ended_at(next, 0) - ended_at(tested, closing)));
     gate_open[2] = 1;
     gate_open[5] = 1;
     wait_seven(next, what);
@@ -1810,8 +1871,9 @@
           handoff_case(6, SPLIT_Q, (i + 1) % 6, lengths[i], setting);
       end
     for (int first = 0; first < 2; first++) begin
-      closing_then_data_case(2, first[0]);
-      closing_then_data_case(PACKET_BEATS, first[0]);
+      closing_then_data_case(SPLIT_P, 2, first[0]);
+      closing_then_data_case(SPLIT_P, PACKET_BEATS, first[0]);
+      closing_then_data_case(0, 1, first[0]);
     end
     check_registers();
 
