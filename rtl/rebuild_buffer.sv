@@ -27,10 +27,10 @@ module rebuild_buffer (
 
   localparam int ENTRIES = 32;
 
-  logic [255:0] first_beats [ENTRIES];
-  logic [255:0] second_beats [ENTRIES];
-  logic [12:0]  first_lows [ENTRIES];
-  logic [12:0]  second_lows [ENTRIES];
+  logic [ENTRIES-1:0][255:0] first_beats;   // packed, so that no memory is made of it
+  logic [ENTRIES-1:0][255:0] second_beats;
+  logic [ENTRIES-1:0][12:0]  first_lows;
+  logic [ENTRIES-1:0][12:0]  second_lows;
   logic [4:0]   write_pointer;
   logic [ENTRIES-1:0] read_select;        // one-hot head entry
   logic [5:0]   released;                 // whole entries free to leave
