@@ -30,6 +30,8 @@ set max_changed_cells 3000
 set hold_rounds_b0 4                     ;# delay buffers that one capture pin may get
 set hold_buffer_b0 BUFx2_ASAP7_75t_R
 set route_calls_b0 3                     ;# detailed routing calls a round may take
+set eco_rounds_b0 8                      ;# repair and routing rounds
+set split_buffer_b0 BUFx4f_ASAP7_75t_R
 
 # Worst setup and hold slack and the pins over their transition limit
 proc report_summary {file} {
@@ -211,21 +213,78 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 place_and_route_changes $start_cells 1
 
-# SECOND ROUND ON B0'S OWN WIRES
+# LATER ROUNDS ON B0'S OWN WIRES
 # New nets are only estimated in the first round, so transitions are read again on B0's extracted
-# wires and repaired once more where they still miss.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $eco_dir round1.spef]
-read_spef [file join $eco_dir round1.spef]
-set round1_cells [cell_states]
-global_route -start_incremental
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
+# wires and repaired where they still miss. Rerouting in a crowded area can send a net the long way
+# round (a 169 ps slew on L26 after the second round), so the rounds go on until no pin misses B0's
+# transition limit on the extracted wires. The repair sizes nets by its own wire estimate, which
+# misses such a detour and read 30 pins over 100 ps as met on L26, so the nets of the pins that
+# still miss are split as well.
+proc slew_violators {} {
+    set pins [dict create]
+    foreach mode {func shift} {
+        set_mode $mode
+        set report [file join $::eco_dir slew_check.rpt]
+        report_check_types -max_slew -violators > $report
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+                dict set pins $name 1
+            }
+        }
+        close $channel
+    }
+    return [dict keys $pins]
 }
-repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
-read_constraints
-place_and_route_changes $round1_cells 2
+
+# A load pin over the limit gets a buffer halfway along its net, which the repair's own wire
+# estimate would not ask for.
+proc split_slow_nets {pins} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set split 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $driver]]]] driver_x driver_y
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] load_x load_y
+        insert_buffer -buffer_cell $::split_buffer_b0 -load_pins $pin \
+            -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+            -buffer_name split -net_name split_net
+        incr split
+    }
+    return $split
+}
+
+for {set round 2} {1} {incr round} {
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef [file join $eco_dir round[expr {$round - 1}].spef]
+    read_spef [file join $eco_dir round[expr {$round - 1}].spef]
+    set violators [slew_violators]
+    puts "eco: round [expr {$round - 1}] leaves [llength $violators] pins over the transition limit on extracted wires"
+    if {![llength $violators]} {
+        break
+    }
+    if {$round > $eco_rounds_b0} {
+        error "[llength $violators] pins still over the transition limit after round $eco_rounds_b0, the last that the ECO may take"
+    }
+    set round_cells [cell_states]
+    global_route -start_incremental
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
+    read_constraints
+    puts "eco: round $round, [split_slow_nets $violators] slow nets split"
+    place_and_route_changes $round_cells $round
+}
 
 # CHANGE LIST
 # Every added, resized or moved cell against A0, with its class: a cell that hold repair named or
