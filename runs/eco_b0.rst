@@ -5,7 +5,10 @@ B0 carries the extended-lifetime qualification: 10 ps of hold uncertainty and a 
 limit on signal nets. It is built by ``eco/b0.tcl`` on the routed and filled A0 database, and the
 RTL, the testbench and A0's scripts stay as they are.
 
-The B0 now built is B6: the script of commit fae3326 on layout L22, the A0 of commit 17e97b4.
+The script has changed again for the A0 of release 1.1 (layouts L26 and L27): hold is repaired by one
+delay buffer at each end that misses, and the transition rounds go on until no pin is over 100 ps on
+extracted wires. Those runs, B7a to B8, are in the record *Sign-off of A0 and B0 for release 1.1*.
+The section below describes B6: the script of commit fae3326 on layout L22, the A0 of commit 17e97b4.
 ``make b0`` built it in 2.5 minutes at the ECO's own four threads. B6 has had the sign-off's timing
 groups (run qb6) but no whole sign-off yet. B5, the B0 of the whole sign-off run WB6 (record
 ``port_closure``), is kept below as history, followed by the earlier runs B4, B1 and B3 that shaped
@@ -132,7 +135,8 @@ Not run or open
   were not run on it. The README, the run table and ``runs/signoff.csv`` still give B5 (WB6).
 - The equivalence step of B0 (``make equivalence-b0``) was not run on B6, since its job runs at the
   flow's eight threads and this run had four.
-- The lock check was not run with the new include order, because the worktree has no lock folder.
+- The lock check with the new include order ran later in the repository's own checkout: it passes
+  (1 of 1 items for ece_b0).
 - The scratch runs xs1 and xs2 ran in a copy outside the worktree, which was not kept.
 - B6 replaced B5's log, change list and timing table in ``build/ece_b0/eco``, so the files that the
   B5 section names now hold B6's.

@@ -46,6 +46,10 @@ L25   a2b9091 .. ba61933        clock tree      -520.2     -113,524   n/m       
 S4    fcc7f2e                   synthesis       n/m        n/m        n/m       n/m          n/m        n/m         88,865
 L26   fcc7f2e                   route           +22.1      n/m        +10.5     0            0          40,233      88,865
 B6    fae3326, on L22           B0 ECO, GDS     +15.2      n/m        +8.0      0            0          n/m         86,770
+B7a   2973c0e, on L26           B0 ECO          n/m        n/m        n/m       n/m          48         n/m         88,865
+B7b   00bb0f8, on L26           B0 ECO, GDS     +22.1      n/m        +5.2      0            0          n/m         88,865
+L27   227ed71                   route, GDS      +14.8      n/m        +9.0      0            0          40,467      88,865
+B8    8908d21, on L27           B0 ECO          n/m        n/m        n/m       n/m          0          n/m         88,865
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -68,7 +72,10 @@ L22 is the layout after the port register and port buffer fixes (record ``port_c
 the ECO on it that is delivered as B0; their setup and hold are from one-corner sessions
 (``make eco-timing``), B5's hold under B0's 10 ps uncertainty. B6 is the ECO of fae3326 on L22, which repairs hold only at
 ends that miss B0's uncertainty plus the margin (record ``eco_b0``); its setup and hold are from
-``make eco-timing``, hold under B0's 10 ps. P6 to L26 are the layouts of the 64-beat rebuild buffer
+``make eco-timing``, hold under B0's 10 ps. B7a, B7b and B8 are the ECO runs of release 1.1 (record ``release_1_1``): B7a stopped on 48 router
+violations, B7b's hold is from ``make eco-timing`` under B0's 10 ps and its worst transition was
+169.3 ps, and B8's result is in the record. L27 is the layout of the packed buffer storage, with
+the layout program's setup and hold. P6 to L26 are the layouts of the 64-beat rebuild buffer
 (record ``rebuild_layout``): P6 and P7 on copies of 6fee1d9 with the buffer alone, L23 to L25 on
 working copies between a2b9091 and ba61933, S3 and S4 the syntheses with and without load
 multiplexers on the buffer; L25's setup and TNS are from its placement. Their setup and hold are the
@@ -159,6 +166,12 @@ qb6   fae3326                   the eight timing checks of B0 on B6: all pass, s
                                 +7.1 ps at FF with 10 ps, worst slew 92.8 ps
 vr1   e976c28                   views of L22 and B5 read back at SS and FF: within 1.4 ps of flat timing
                                 (``doc/integration.rst``)
+R11   2973c0e                   release call on a clean clone: A0 rebuilt as L26 byte for byte, B0 ECO
+                                stopped (B7a), no sign-off ran (record ``release_1_1``)
+R12   0b3b8d9                   release call on a clean clone: A0 as L26, whole sign-off of A0 with
+                                the rtl check unable to read the buffer's storage; B0 stopped by hand
+Q3    227ed71                   rtl, equiv, slack and electrical on L27: all pass, setup +14.1 ps, hold
+                                +10.3 ps, worst slew 141.2 ps
                                 (record ``rebuild_model``)
 ====  ========================  =======================================================================
 
@@ -184,3 +197,4 @@ Records
    release_pass
    rebuild_model
    rebuild_layout
+   release_1_1

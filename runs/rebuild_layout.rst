@@ -3,9 +3,10 @@ Layout of the 64-beat rebuild buffer
 
 The 64-beat rebuild buffer adds 8,632 flops to the same outline, macros and pin plan. We first laid
 out the buffer as the RTL of the change wrote it, with a load multiplexer in front of every flop, and
-then with clock gates on its entries. Layout L26 is the one that we keep: it routes clean, meets
-setup and hold in the layout program's timing, and holds the port registers within 15 ps of their
-mean arrival.
+then with clock gates on its entries. Layout L26 routes clean, meets setup and hold in the layout
+program's timing, and holds the port registers within 15 ps of their mean arrival. L27 is the same
+flow on the packed storage of commit 227ed71 (record *Sign-off of A0 and B0 for release 1.1*), and
+it is the A0 of this release.
 
 Runs
 ----
@@ -25,6 +26,7 @@ L23   a gate for each half entry in each decode slice  88,936     global      -4
 L24   the 256 gates on the ungated clock               88,936     route       -5.6      sign-off slack -6.95 ps (run Q1)
 L25   L24 with the buffer held in the west band        88,936     clock tree  -520.2    skew 166.8 ps, stopped
 L26   L24 with two host port gates                     88,865     route       +22.1     hold +10.5 ps, DRC 0 (run Q2)
+L27   L26 with the buffer's storage as a packed array  88,865     route       +14.8     hold +9.0 ps, DRC 0 (run Q3)
 ====  ===============================================  =========  ==========  ========  ==========================================
 
 Load multiplexers

@@ -1,0 +1,117 @@
+Sign-off of A0 and B0 for release 1.1
+=====================================
+
+Release 1.1 is not signed off. Its one ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release``
+on a clean clone with an empty ``build/`` found two faults, which are fixed in the final commit, but
+no whole sign-off of that commit has run yet:
+
+- the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage,
+- the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps.
+
+A0 of the final commit (layout L27) passes the comparison with the RTL, equivalence, slack and the
+electrical checks (run Q3). Its B0 (ECO run B8) is described below.
+
+Runs R11 and R12
+----------------
+
+R11 was the release call on a clean clone of 2973c0e. A0 was rebuilt in 11 minutes and came out
+byte for byte as layout L26 (DEF sha256 13e67e85..., netlist 9de13ef4...). The B0 ECO then stopped
+before any sign-off ran (B7a below).
+
+R12 was the same call on a clean clone of 0b3b8d9, with the first ECO fix. A0 again came out as L26.
+Its B0 ECO finished, but with a 169.3 ps transition (B7b below), so B0's sign-off was stopped when it
+had begun, and A0's whole sign-off ran on. It gave:
+
+R12_SUMMARY
+
+The comparison of netlist and RTL failed to run::
+
+    ERROR rtl          0 of 1 items passed, 946 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/rebuild_buffer.sv:166: ERROR: syntax error, unexpected '@'
+
+The rebuild buffer's storage was an unpacked array written from 256 gated clocks, one process for
+each half entry in each slice. The sign-off's reader made that a memory with 256 write ports, which
+it cannot model, and its second reader does not take the buffer's assertions. Commit 227ed71 makes
+the storage a packed array, written by the same processes. Synthesis gives the same 88,865 cells,
+with the registers numbered through the whole array, and the netlist and layout change with the
+names. The bench passes on it (16 of 16, figures 160, 1.000, 1.000, 1.000).
+
+Layout L27 and run Q3
+---------------------
+
+L27 is the layout of 227ed71 (``make THREADS=6 gds`` in a worktree, 11 minutes). The layout program
+reads setup +14.8 ps at SS and hold +9.0 ps at FF after routing, with no router violation, port
+registers within 7.7 ps of their mean arrival, 137,520 cells and 67% of the free core. Run Q3,
+``signoff run signoff/ece.toml --only rtl,equiv,slack,electrical -j 4`` on L27::
+
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  rtl          6 of 6 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 848 s
+    PASS  slack        45 of 45 items passed, 851 s
+    figures: period_ns=0.943 setup_slack_ns=0.014059 hold_slack_ns=0.010348
+
+=============================  ==============  ==============  ==============
+figure (Q3, L27)               SS              TT              FF
+=============================  ==============  ==============  ==============
+setup WNS, func                +14.1 ps        +105.0 ps       +149.8 ps
+setup WNS, shift               +476.6 ps       +601.0 ps       +668.8 ps
+hold WNS, both modes           +23.3 ps        +16.2 ps        +10.3 ps
+worst transition               141.2 ps        139.7 ps        139.3 ps
+=============================  ==============  ==============  ==============
+
+The comparison with the RTL proves all 793 outputs, 32,129 registers' next states and 2,316 macro
+inputs equal. The worst setup end is host_ev_data[128] to its port register, and the worst
+transition is ``rebuffer38976/A``, under A0's 150 ps but far over the 90 ps that the A0 flow aims at
+for B0, which is why B0's ECO has so much to do on this layout (record *B0 ECO*).
+
+B0 on the new A0
+----------------
+
+B7a to B7e are ECO runs on L26, B8 the ECO on L27. Each is ``make b0`` with the script of its row.
+
+=====  =============================================================  =================================
+run    script                                                         result
+=====  =============================================================  =================================
+B7a    2973c0e: hold repair by the layout program, the margin in      3,974 hold buffers for 5 ends that
+       the uncertainty                                                missed, 9,366 nets rerouted, 48
+                                                                      router violations, extraction
+                                                                      stopped
+B7b    00bb0f8: one delay buffer at each missed end, up to three      5 hold buffers, routed clean,
+       routing calls a round                                          worst transition 169.3 ps
+B7c    B7b with rounds until a repair changes nothing                 still changing 5 cells in round 5
+B7d    B7b with rounds until no pin is over 100 ps                    44, 56, 38, 30, 30 pins over
+B7e    B7d with a 40% slew margin in the later rounds                 376 router violations in round 2
+B8     B7d, and each pin over the limit gets a buffer halfway along   23, 10, 10, 9, 3 pins over in
+       its net (on L27)                                               five rounds
+=====  =============================================================  =================================
+
+B7a shows why the layout program's hold repair is not used: once any end misses, it pads every end
+that meets hold narrowly. Five ends missed 15 ps at FF (scan inputs of the host port's read buffer,
+by up to 1.7 ps), and the repair added 3,974 buffers, 3% of the instances, its cap. The router then
+left 48 violations over the encode macros, and the extraction refused the shorts::
+
+    [ERROR RCX-0577] 58 faults of the layout; no parasitics are kept.
+
+The script now puts one delay buffer ahead of each capture pin that misses, and repeats that at most
+four times. In B7b five buffers closed hold, and the first routing round was clean. The second
+round, which repairs transitions on B0's own extracted wires, left 40 violations after one routing
+call and none after a second, so a round may now take three calls. In that second call one net was
+sent the long way round the crowded area over the encode macros, from x = 111 um to x = 190 um with
+jogs up to y = 180 um, and its load read 169.3 ps (``rebuffer49628/A``).
+
+The repair sizes nets by its own wire estimate, which does not see such a detour, so more rounds of
+it (B7c, B7d) did not mend the net, and a wider margin (B7e) changed so much in the crowded area
+that the router could not finish. B8 gives every load pin that is still over the limit on extracted
+wires a buffer halfway along its net. On L27 the pins over 100 ps went from 23 to 3 in five rounds.
+
+B8_RESULT
+
+Not run or open
+---------------
+
+- No whole sign-off of the final commit: the release call on a clean clone, with ``--release`` and
+  both levels, is the next run. Until it passes, release 1.1 is not signed off.
+- B0 of the final commit has had no sign-off run. B8_OPEN
+- The own checks of ``make signoff`` ran in R12 on L26 only (``build/checks.log`` of that clone).
+- Run R12's B0 sign-off was stopped by hand at its start, since its B0 had a transition over both
+  limits.

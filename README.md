@@ -5,73 +5,71 @@ host page into eight 512-byte data splits, adds two parity splits of a systemati
 GF(2^8) and sends the ten split packets to ten nodes named by a placement table. On a read it collects
 the returning splits in any order, passes the data splits to the host, closes the page at the eighth
 arrival and rebuilds up to two missing data splits. The block is one flat level, `ece`, in ASAP7 at
-1.06 GHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 87,000 cells at 32 GF byte lanes.
+1.06 GHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 89,000 cells at 32 GF byte lanes.
 
-![Placement of layout L22 by unit](doc/layout.png)
+![Placement of layout L27 by unit](doc/layout.png)
 
-The picture shows layout L22, the A0 layout of commit 17e97b4 (the inputs of run W6), with every
-standard cell coloured by its unit: host_port blue, net_port orange, enc_acc green, dec_acc red,
-solver purple, its rebuild buffer pink, slot_tracker cyan and ring_if olive. The four decode slices
-stand along the south edge, each a bank 0 and a bank 1 macro around a channel of dec_acc and solver
-logic, and the encode macros hang from the north edge. The dashed boxes are the port register
-bands, pin ticks outside the die carry the colour of their group, and the grey lines are the M6 and
-M7 straps. Only flops, clock gates and tie cells keep their unit in the flat netlist, so other cells
-take the unit of most of their neighbours. The routed view is in
-[doc/layout_routed.png](doc/layout_routed.png); both are drawn by `make picture` and copied into
-`doc/` by hand.
+The picture shows layout L27, the A0 layout of commit 227ed71, with every standard cell coloured by
+its unit: host_port blue, net_port orange, enc_acc green, dec_acc red, solver purple, its rebuild
+buffer pink, slot_tracker cyan and ring_if olive. The four decode slices stand along the south edge,
+each a bank 0 and a bank 1 macro around a channel of dec_acc and solver logic, and the encode macros
+hang from the north edge. The 64-beat rebuild buffer fills the band between them and the area east
+of the last slice. The dashed boxes are the port register bands, pin ticks outside the die carry the
+colour of their group, and the grey lines are the M6 and M7 straps. Only flops, clock gates and tie
+cells keep their unit in the flat netlist, so other cells take the unit of most of their neighbours.
+The routed view is in [doc/layout_routed.png](doc/layout_routed.png); both are drawn by
+`make picture` and copied into `doc/` by hand.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off runs of this release, W6 for A0 and WB6 for
-B0, end **SIGNOFF OPEN**: every check of the sign-off command passes except the two read-return
-goals, which the specification adds beyond the locked limits and which stay in `signoff/pending`
-after three attempts (`runs/read_return.rst`):
+This is release 1.1. The previous release, 1.0, is commit a7e4af4, and it still builds from that
+commit. Release 1.1 changes the read rebuild path so that read return holds one net_rx beat per
+cycle also with cancels and with two data nodes down: the rebuild buffer holds 64 beats for four
+pages, and the closing packet's syndromes go straight to the solver where it can take the page
+(`runs/read_return.rst`). The specification now defines the three read figures as sustained rates
+(section Measured figures). In that window the RTL of release 1.0 reads 1.012 and 1.003 cycles a
+beat (run RR4), and this release 1.000 and 1.000.
 
-- read return with effective cancels: 1.053 cycles a beat, against 1.0;
-- read return with two data nodes down: 1.069 cycles a beat, against 1.0.
+The design is **not signed off**. The release call on a clean clone (`make signoff
+SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`, runs R11 and R12) found two faults, both fixed in this
+commit, and no whole sign-off of this commit has run yet (`runs/release_1_1.rst`):
 
-Setup, hold, transition, port skew, port buffers, clock slew, IR drop, DRC, LVS, equivalence, the
-RTL comparison, the bench, coverage and mutants, and for B0 the frozen items, pass, and so does every
-own check. The port skew and port buffer items that failed in W5 and WB4 were closed in the flow by
-layout L22 (`runs/port_closure.rst`). `signoff run --release` cannot pass while the two goals are
-open: one `make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone of a6af921
-with `build/` empty (runs R1 and RB1) rebuilt both revisions byte for byte as in W6 and WB6 and
-failed only on those two goals (`runs/release_pass.rst`).
+- the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage
+  (R12). The storage is now a packed array, and layout L27 of it passes that comparison,
+  equivalence, slack and the electrical checks (run Q3);
+- the B0 ECO stopped on the new A0, first on routing faults after the layout program's hold repair
+  had padded 3,974 ends for 5 misses, then on a routing detour with a 169 ps transition. The ECO now
+  adds one delay buffer at each missed hold end and repeats its transition rounds on extracted wires.
+  B0_STATUS
 
-| Target (specification) | Limit | A0 (W6) | B0 (WB6) |
+B0's 100 ps transition limit cannot be stated to the sign-off command, whose locked limits hold
+A0's 150 ps, so that item stays in `signoff/pending` with a reason that starts with 'tool:'; the
+electrical check applies the 100 ps of B0's constraints, and the own check `check-b0-limits` holds
+both B0 constraint files to 100 ps and 10 ps.
+
+| Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
-| Eviction throughput | at most 160 cycles a page | 160 | 160 |
-| Read return, all ten splits back | at most 1.0 cycle a beat | 1.000 | 1.000 |
-| Read return, cancels take effect | at most 1.0 cycle a beat | 1.053 (pending) | 1.053 (pending) |
-| Read return, two data nodes down | at most 1.0 cycle a beat | 1.069 (pending) | 1.069 (pending) |
-| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% | 100%, 100% |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +13.8 ps func, +492.4 ps shift | +13.3 ps func, +492.8 ps shift |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +12.2 ps | +8.3 ps |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 116.7 ps | 92.8 ps |
-| Port buffers on every switching port | all | all | all |
-| Port registers about the mean clock arrival, func at SS | within 47.15 ps | 14.1 ps | 14.2 ps |
-| Clock-pin slew at TT | 60 ps | 27.4 ps | 27.4 ps |
-| Static IR drop | at most 3% per rail | 1.86% VDD, 1.82% VSS | 1.87% VDD, 1.83% VSS |
-| DRC beyond a stock block, LVS, router | none, clean, none | 0, passed, 0 | 0, passed, 0 |
-| Equivalence with the RTL | proved | proved | proved, and by the own step |
+| Eviction throughput | at most 160 cycles a page | 160 (C8) | same RTL |
+| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
+| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
+| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
+| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 96.7% (C8) | same RTL |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (Q3, L27) | B0_SETUP |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | B0_HOLD |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | B0_SLEW |
+| Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | B0_EQUIV |
+R12_ROWS
 | Die area | at most 62,718 um2 | 62,717 um2 | 62,717 um2 |
-| SLVT share (own check) | at most 25% of cells | 3.2% | 3.2% |
-| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 58.3%, 63.7% | |
-| Predicted B0 ECO (own check) | at most 1,500 cells | 20 | |
-| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 1,557, 1.296 um |
-| Hold buffers (own check) | under 10% of cell area | | 3.66% |
-| Scan shift through 16 chains, reset to known outputs (own checks) | pass | pass | |
-| Power on the workload, at TT | | 135.9 mW | 136.0 mW |
-| Cells | planned 87,000, ceiling 100,000 | 86,770 synthesized, 122,371 placed | 86,770 synthesized, 123,474 placed |
+| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L26) | |
+| Predicted B0 ECO (own check) | at most 1,500 cells | 34 (L26) | |
+| Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
-W6 and WB6 are the whole sign-off runs of A0 (layout L22) and B0 (ECO run B5 on L22), made by one
-`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--record` in a clone of commit 79c3afb, in 93
-minutes; the own checks ran in the same call (`build/checks.log`). The clone's `build/` held a copy
-of the build that made L22 and B5 from the same inputs; the rebuild from the RTL in R1 and RB1
-wrote the same DEF, netlists and GDS. `runs/signoff.csv` holds the figures that W6 and WB6
-recorded. The ECO's record is `runs/eco_b0.rst`. CI run C7, `.ci/run` on a clean clone of 40765f4
-with an empty HOME, passed (exit 0, 10 minutes); the later commits change only the README and the
-run table.
+The figures name their runs: C8 is CI on a clean clone of b233006 (the RTL of L26, the bench of
+that commit); Q3 is the sign-off command's rtl, equiv, slack and electrical checks on layout L27
+of commit 227ed71; R12 is the whole sign-off of A0 on layout L26 (commit 0b3b8d9), which differs from
+L27 only in the names of the buffer's registers and in the placement that follows from them; L26's
+own checks come from `make check-utilisation check-eco-size`. The run table is `runs/index.rst`,
+and `runs/signoff.csv` still holds the figures of release 1.0's runs W6 and WB6.
 
 ## Layout of the repository
 
