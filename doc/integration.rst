@@ -345,6 +345,12 @@ ports move accordingly: setup at SS from +15.2 to +15.4 ps on host_ev inputs and
 +25.2 ps on host_rd outputs, hold at FF from +8.7 to +8.1 ps on host_ev inputs and from +8.8 to
 +8.6 ps on ring_in and ring_id.
 
+Run vr2 read back A0's views of layout L27 (commit 227ed71, the A0 of release 1.1), written by
+``make views-ece`` in a worktree of that commit, at SS and FF. Every port was timed in both readings,
+and no figure differs by more than 1.5 ps for setup (net_tx and net_cmd outputs at SS) or 0.8 ps for
+hold. Release 1.1's B0 has no views yet, because its ECO did not close (record *Sign-off of A0 and B0
+for release 1.1*).
+
 Three things are not carried by the views and must be set at the chip:
 
 - The views' clock-to-output arcs hold no derate. A first reading without the SDC's derates gave

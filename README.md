@@ -106,8 +106,9 @@ and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.to
 with `SIGNOFF_TOGETHER=1`, which needs about 43 GB; `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`), with the project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
 `build/checks.log`). `make eco-timing` writes the ECO's before-and-after timing table, `make views`
-the hand-off views of both revisions (listed in `doc/integration.rst`), and `make model` runs the
-protocol models, outside CI; it needs Rumur.
+the hand-off views of both revisions (listed in `doc/integration.rst`), `make views-readback` reads
+those views back into a one-instance wrapper at SS and FF beside flat timing (an integration aid,
+not a sign-off check), and `make model` runs the protocol models, outside CI; it needs Rumur.
 
 The project needs the installed `signoff` command, which is its sign-off, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. The programs that run each step, and their versions, are
