@@ -15,7 +15,10 @@ window counted cycles in which the bench had nothing left to offer (``rq_ready 1
 trace below). The specification (section Measured figures) now defines every read figure as a
 sustained rate: 240 reads a phase, 64 completions of warm-up (two turns of the 32 slots), a window of
 the next 128 completions, and a bench failure when the request queue empties inside the window. The
-old window is still printed as a note (``..._from_idle``), without a goal.
+old window is still printed as a note (``..._from_idle``), without a goal. The check was seen to
+fail once: a copy of the bench with a supply of 192 reads ended in BENCH FAIL when its queue ran dry
+at completion 174 of 192. The workload run now takes 2.6 s of simulation in place of 0.9 s (143,865
+cycles), and all twelve runs 5.3 s.
 
 Run RR4 is the corrected bench (b013c58) on the released RTL, and RR5 the same bench on the changed
 RTL (99b953b), both with ``signoff run signoff/ece.toml --only lock,design,bench``. Every bench run
