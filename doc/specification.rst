@@ -913,12 +913,16 @@ The steps are:
    hand), in both modes with scan_en and test_mode free. Clock nets are not touched.
 3. Repair hold only at ends that miss 15 ps at FF, 5 ps over B0's uncertainty because the layout's
    extraction read hold up to 4 ps better than sign-off's on A0 (run W3). The margin is put into the
-   hold uncertainty for this step alone, and the repair pads no end that meets it. The repair adds
-   delay buffers at the capture pins and moves no cell.
+   hold uncertainty for this step alone. Each end that misses gets one delay buffer ahead of its
+   capture pin, up to four rounds, and no end that meets the margin is touched.
 4. Return every cell of A0 to its place and legalise the added and resized cells, letting neighbours
    give way by at most 1 um in each axis. Clock tree cells, taps and macros are held.
-5. Remove the wires of every net that meets a changed or moved cell and route those nets again.
-6. Fill, save, extract, and write the change list (``build/ece_b0/eco/changes.txt``) with each cell's
+5. Remove the wires of every net that meets a changed or moved cell and route those nets again, in up
+   to three routing calls.
+6. Extract B0's wires. While a pin is over 100 ps on them, repair transitions again, give each such
+   load pin a buffer halfway along its net, and repeat steps 4 and 5, up to eight rounds. Pins still
+   over after the last round are left to sign-off.
+7. Fill, save, extract, and write the change list (``build/ece_b0/eco/changes.txt``) with each cell's
    class (transition or hold), and a netlist without the scan outputs for the equivalence check.
 
 The script stops when it changes more than 3,000 cells or moves a cell of A0 more than 2 um (x plus

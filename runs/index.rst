@@ -50,6 +50,7 @@ B7a   2973c0e, on L26           B0 ECO          n/m        n/m        n/m       
 B7b   00bb0f8, on L26           B0 ECO, GDS     +22.1      n/m        +5.2      0            0          n/m         88,865
 L27   227ed71                   route, GDS      +14.8      n/m        +9.0      0            0          40,467      88,865
 B8    8908d21, on L27           B0 ECO          n/m        n/m        n/m       n/m          0          n/m         88,865
+B9    8908d21 .. HEAD, on L27   B0 ECO, GDS     -18.1      n/m        +4.7      0            0          n/m         88,865
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -74,7 +75,9 @@ the ECO on it that is delivered as B0; their setup and hold are from one-corner 
 ends that miss B0's uncertainty plus the margin (record ``eco_b0``); its setup and hold are from
 ``make eco-timing``, hold under B0's 10 ps. B7a, B7b and B8 are the ECO runs of release 1.1 (record ``release_1_1``): B7a stopped on 48 router
 violations, B7b's hold is from ``make eco-timing`` under B0's 10 ps and its worst transition was
-169.3 ps, and B8's result is in the record. L27 is the layout of the packed buffer storage, with
+169.3 ps; B8 stopped after five rounds with 3 pins over 100 ps, and B9, the same script with
+eight rounds that leaves the rest to sign-off, has the layout program's setup and hold under B0's
+constraints and 4 pins over 100 ps. L27 is the layout of the packed buffer storage, with
 the layout program's setup and hold. P6 to L26 are the layouts of the 64-beat rebuild buffer
 (record ``rebuild_layout``): P6 and P7 on copies of 6fee1d9 with the buffer alone, L23 to L25 on
 working copies between a2b9091 and ba61933, S3 and S4 the syntheses with and without load
@@ -172,6 +175,9 @@ R12   0b3b8d9                   release call on a clean clone: A0 as L26, whole 
                                 the rtl check unable to read the buffer's storage; B0 stopped by hand
 Q3    227ed71                   rtl, equiv, slack and electrical on L27: all pass, setup +14.1 ps, hold
                                 +10.3 ps, worst slew 141.2 ps
+vr2   227ed71                   views of L27's A0 read back at SS and FF: within 1.5 ps of flat timing
+C9    dca4167                   CI on a clean clone with an empty HOME passes (exit 0, 20 min 50 s,
+                                beside a whole sign-off and an ECO): mutants 30 of 30, coverage 100%
                                 (record ``rebuild_model``)
 ====  ========================  =======================================================================
 

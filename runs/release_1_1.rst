@@ -83,6 +83,8 @@ B7d    B7b with rounds until no pin is over 100 ps                    44, 56, 38
 B7e    B7d with a 40% slew margin in the later rounds                 376 router violations in round 2
 B8     B7d, and each pin over the limit gets a buffer halfway along   23, 10, 10, 9, 3 pins over in
        its net (on L27)                                               five rounds
+B9     8908d21 and later: B8 with eight rounds, the pins still over   23, 10, 10, 9, 3, 2, 3, 4 pins
+       left to sign-off (on L27)                                      over; setup -18.1 ps at SS
 =====  =============================================================  =================================
 
 B7a shows why the layout program's hold repair is not used: once any end misses, it pads every end
@@ -104,14 +106,41 @@ it (B7c, B7d) did not mend the net, and a wider margin (B7e) changed so much in 
 that the router could not finish. B8 gives every load pin that is still over the limit on extracted
 wires a buffer halfway along its net. On L27 the pins over 100 ps went from 23 to 3 in five rounds.
 
-B8_RESULT
+B9, with eight rounds, stopped converging: 3, 2, 3 and 4 pins over 100 ps in rounds 5 to 8. The
+script now leaves the pins that are still over to the sign-off instead of stopping the build, so
+that ``make signoff`` reaches the sign-off of both levels. B9 changed 371 cells of the 3,000 allowed
+and moved none more than 2 um (``make check-eco-change check-hold-area``)::
+
+    PASS eco_change: 239 cells added, 132 resized (371 of 3000 allowed), 183 moved, largest move 1.836 um (_101663_), 0 removed, die and power grid unchanged
+    PASS hold_area: 16648 hold buffers, 1352.4 of 22556.8 um2 of cells (6.00%), limit 10%, in ece.def
+
+Of the added cells 237 are transition buffers and 2 hold buffers. The layout program's sessions
+(``make eco-timing``) read, under B0's constraints:
+
+=============================  ==================  ==================
+figure                         A0 (L27)            B0 (B9)
+=============================  ==================  ==================
+setup WNS at SS, func          +9.9 ps             -18.1 ps
+setup WNS at SS, shift         +477.5 ps           +477.7 ps
+hold WNS at FF                 +5.7 ps             +4.7 ps
+worst transition at SS         151.3 ps            117.2 ps
+=============================  ==================  ==================
+
+So B0 of this commit misses setup and B0's transition limit, both listed in ``signoff/pending``.
+These sessions read A0 of L27 4.2 ps worse for setup and 10.1 ps worse for transitions than the
+sign-off command did in Q3 (+14.1 ps, 141.2 ps).
+The cause lies in A0: L27 ends with 44 nets over 100 ps (worst 141.2 ps in Q3), although the A0
+flow aims at about 90 ps so that B0 has little to repair, and those nets cross the crowded area over
+the encode macros, where every reroute finds a detour. The next step is to close A0's transitions
+on extracted wires in the A0 flow, and to give the band over the encode macros room, rather than to
+add rounds to the ECO.
 
 Not run or open
 ---------------
 
 - No whole sign-off of the final commit: the release call on a clean clone, with ``--release`` and
   both levels, is the next run. Until it passes, release 1.1 is not signed off.
-- B0 of the final commit has had no sign-off run. B8_OPEN
+- B0 of the final commit (B9) has had no sign-off run; its figures are the layout program's.
 - The own checks of ``make signoff`` ran in R12 on L26 only (``build/checks.log`` of that clone).
 - Run R12's B0 sign-off was stopped by hand at its start, since its B0 had a transition over both
   limits.

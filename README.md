@@ -40,7 +40,10 @@ commit, and no whole sign-off of this commit has run yet (`runs/release_1_1.rst`
 - the B0 ECO stopped on the new A0, first on routing faults after the layout program's hold repair
   had padded 3,974 ends for 5 misses, then on a routing detour with a 169 ps transition. The ECO now
   adds one delay buffer at each missed hold end and repeats its transition rounds on extracted wires.
-  B0_STATUS
+  On L27 those rounds do not converge (ECO run B9): 4 pins stay over 100 ps (worst 117.2 ps) and
+  setup reads -18.1 ps at SS in the layout program's sessions, so B0 of this commit does not close.
+  Both misses are in `signoff/pending`. The cause lies in A0, which ends with 44 nets over 100 ps in
+  the crowded area over the encode macros.
 
 B0's 100 ps transition limit cannot be stated to the sign-off command, whose locked limits hold
 A0's 150 ps, so that item stays in `signoff/pending` with a reason that starts with 'tool:'; the
@@ -54,14 +57,16 @@ both B0 constraint files to 100 ps and 10 ps.
 | Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
 | Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
 | Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 96.7% (C8) | same RTL |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (Q3, L27) | B0_SETUP |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | B0_HOLD |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | B0_SLEW |
-| Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | B0_EQUIV |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (Q3, L27) | -18.1 ps func, +477.7 ps shift (B9, layout program) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | +4.7 ps (B9, layout program) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | 117.2 ps, 4 pins over (B9, layout program) |
+| Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | not run on B9 |
 R12_ROWS
 | Die area | at most 62,718 um2 | 62,717 um2 | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L26) | |
 | Predicted B0 ECO (own check) | at most 1,500 cells | 34 (L26) | |
+| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 371, 1.836 um (B9) |
+| Hold buffers (own check) | under 10% of cell area | | 6.00% (B9) |
 | Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
 The figures name their runs: C8 is CI on a clean clone of b233006 (the RTL of L26, the bench of
