@@ -50,7 +50,7 @@ B7a   2973c0e, on L26           B0 ECO          n/m        n/m        n/m       
 B7b   00bb0f8, on L26           B0 ECO, GDS     +22.1      n/m        +5.2      0            0          n/m         88,865
 L27   227ed71                   route, GDS      +14.8      n/m        +9.0      0            0          40,467      88,865
 B8    8908d21, on L27           B0 ECO          n/m        n/m        n/m       n/m          0          n/m         88,865
-B9    8908d21 .. HEAD, on L27   B0 ECO, GDS     -18.1      n/m        +4.7      0            0          n/m         88,865
+B9    6ddba09, on L27           B0 ECO, GDS     -18.1      n/m        +4.7      0            0          n/m         88,865
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
