@@ -90,9 +90,8 @@ B9     8908d21 and later: B8 with eight rounds, the pins still over   23, 10, 10
 B7a shows why the layout program's hold repair is not used: once any end misses, it pads every end
 that meets hold narrowly. Five ends missed 15 ps at FF (scan inputs of the host port's read buffer,
 by up to 1.7 ps), and the repair added 3,974 buffers, 3% of the instances, its cap. The router then
-left 48 violations over the encode macros, and the extraction refused the shorts::
-
-    [ERROR RCX-0577] 58 faults of the layout; no parasitics are kept.
+left 48 violations over the encode macros, and the extraction refused the layout for its 58
+shorts and spacing faults, so the ECO stopped (the message is in ``tools/log_excerpts.rst``).
 
 The script now puts one delay buffer ahead of each capture pin that misses, and repeats that at most
 four times. In B7b five buffers closed hold, and the first routing round was clean. The second

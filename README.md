@@ -31,8 +31,9 @@ pages, and the closing packet's syndromes go straight to the solver where it can
 beat (run RR4), and this release 1.000 and 1.000.
 
 The design is **not signed off**. The release call on a clean clone (`make signoff
-SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`, runs R11 and R12) found two faults, both fixed in this
-commit, and no whole sign-off of this commit has run yet (`runs/release_1_1.rst`):
+SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`, runs R11 and R12) found two faults. The first is fixed
+in this commit, the second is not closed, and no whole sign-off of this commit has run yet
+(`runs/release_1_1.rst`):
 
 - the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage
   (R12). The storage is now a packed array, and layout L27 of it passes that comparison,
@@ -52,25 +53,25 @@ both B0 constraint files to 100 ps and 10 ps.
 
 | Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
-| Eviction throughput | at most 160 cycles a page | 160 (C8) | same RTL |
-| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
-| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
-| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C8) | same RTL |
-| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 96.7% (C8) | same RTL |
+| Eviction throughput | at most 160 cycles a page | 160 (C9) | same RTL |
+| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
+| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
+| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
+| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (C9) | same RTL |
 | Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (Q3, L27) | -18.1 ps func, +477.7 ps shift (B9, layout program) |
 | Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | +4.7 ps (B9, layout program) |
 | Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | 117.2 ps, 4 pins over (B9, layout program) |
 | Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | not run on B9 |
 R12_ROWS
-| Die area | at most 62,718 um2 | 62,717 um2 | 62,717 um2 |
+| Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L26) | |
 | Predicted B0 ECO (own check) | at most 1,500 cells | 34 (L26) | |
 | ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 371, 1.836 um (B9) |
 | Hold buffers (own check) | under 10% of cell area | | 6.00% (B9) |
 | Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
-The figures name their runs: C8 is CI on a clean clone of b233006 (the RTL of L26, the bench of
-that commit); Q3 is the sign-off command's rtl, equiv, slack and electrical checks on layout L27
+The figures name their runs: C9 is CI on a clean clone of dca4167, whose RTL and bench are those of
+this commit; Q3 is the sign-off command's rtl, equiv, slack and electrical checks on layout L27
 of commit 227ed71; R12 is the whole sign-off of A0 on layout L26 (commit 0b3b8d9), which differs from
 L27 only in the names of the buffer's registers and in the placement that follows from them; L26's
 own checks come from `make check-utilisation check-eco-size`. The run table is `runs/index.rst`,
