@@ -2,14 +2,16 @@ Sign-off of A0 and B0 for release 1.1
 =====================================
 
 Release 1.1 is not signed off. Its one ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release``
-on a clean clone with an empty ``build/`` found two faults, which are fixed in the final commit, but
-no whole sign-off of that commit has run yet:
+on a clean clone with an empty ``build/`` found two faults, and no whole sign-off of the final
+commit has run yet:
 
 - the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage,
-- the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps.
+  which is fixed in the final commit,
+- the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps. The
+  ECO was changed for both, but on the final A0 it still leaves 4 pins over 100 ps and misses setup.
 
 A0 of the final commit (layout L27) passes the comparison with the RTL, equivalence, slack and the
-electrical checks (run Q3). Its B0 (ECO run B8) is described below.
+electrical checks (run Q3). Its B0 (ECO run B9) is described below.
 
 Runs R11 and R12
 ----------------
