@@ -22,9 +22,32 @@ before any sign-off ran (B7a below).
 
 R12 was the same call on a clean clone of 0b3b8d9, with the first ECO fix. A0 again came out as L26.
 Its B0 ECO finished, but with a 169.3 ps transition (B7b below), so B0's sign-off was stopped when it
-had begun, and A0's whole sign-off ran on. It gave:
+had begun, and A0's whole sign-off ran on. It gave::
 
-R12_SUMMARY
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 56 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 431 s
+    ERROR rtl          0 of 1 items passed, 946 s
+    PASS  placement    4 of 4 items passed, 949 s
+    PASS  equiv        6 of 6 items passed, 972 s
+    PASS  crossings    7 of 7 items passed, 2613 s
+    PASS  grid         7 of 7 items passed, 3227 s
+    PASS  coverage     3 of 3 items passed, 3236 s
+    PASS  bench        16 of 16 items passed, 4334 s
+    PASS  parasitics   3 of 3 items passed, 4655 s
+    PASS  electrical   13 of 13 items passed, 4655 s
+    PASS  slack        45 of 45 items passed, 4661 s
+    PASS  corners      11 of 11 items passed, 4661 s
+    PASS  power        4 of 4 items passed, 5727 s
+
+When this record was written, 100 minutes into the sign-off, these checks were still running or
+had not started: mutants, gatesim, macros, routing, ir, drc, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record. The run was stopped with them, so their results are not recorded.
 
 The comparison of netlist and RTL failed to run::
 
