@@ -44,10 +44,14 @@ had begun, and A0's whole sign-off ran on. It gave::
     PASS  slack        45 of 45 items passed, 4661 s
     PASS  corners      11 of 11 items passed, 4661 s
     PASS  power        4 of 4 items passed, 5727 s
+    PASS  macros       15 of 15 items passed, 6919 s
+    PASS  ir           2 of 2 items passed, 7398 s
 
-When this record was written, 100 minutes into the sign-off, these checks were still running or
-had not started: mutants, gatesim, macros, routing, ir, drc, clocks, sdc, constrained, exceptions,
-levels, goals, faults and record. The run was stopped with them, so their results are not recorded.
+The static IR drop read 2.70% on VDD (18.9 mV) and 2.41% on VSS (16.8 mV), against 3% (estimates,
+since the macros' power is an estimate), up from 1.86% and 1.82% in release 1.0 (W6). When this
+record was written, 123 minutes into the sign-off, these checks were still running or had not
+started: mutants, gatesim, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults
+and record. The run was stopped with them, so their results are not recorded.
 
 The comparison of netlist and RTL failed to run::
 

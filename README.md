@@ -62,7 +62,9 @@ both B0 constraint files to 100 ps and 10 ps.
 | Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | +4.7 ps (B9, layout program) |
 | Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | 117.2 ps, 4 pins over (B9, layout program) |
 | Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | not run on B9 |
-| LVS, structure, crossings, power grid, parasitics, corners, power | clean, pass | pass (R12, L26) | not run |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power | clean, pass | pass (R12, L26) | not run |
+| Static IR drop | at most 3% per rail | 2.70% VDD, 2.41% VSS (R12, L26, estimate) | not run |
+| DRC, clock slew and port skew, sdc, exceptions, goals | none, pass | not finished in R12 | not run |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L26) | |
 | Predicted B0 ECO (own check) | at most 1,500 cells | 34 (L26) | |
