@@ -3,6 +3,10 @@
 include = ["signoff/ece_b0_clocks.toml", "signoff/ece.limits.toml", "signoff/design.toml"]
 name = "ece_b0"
 
+# The constraint audit of one mode took over an hour on this netlist (137,000 cells, 1,590 ports)
+# and was ended at the default time-out; this triples every tool's time-out.
+patience = 3
+
 # B0 is the routed A0 database after the hold and transition ECO, from the same RTL and netlist.
 # With -D layout=ece, A0 is timed under B0's constraints.
 [vars]
