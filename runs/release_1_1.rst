@@ -48,10 +48,47 @@ had begun, and A0's whole sign-off ran on. It gave::
     PASS  ir           2 of 2 items passed, 7398 s
 
 The static IR drop read 2.70% on VDD (18.9 mV) and 2.41% on VSS (16.8 mV), against 3% (estimates,
-since the macros' power is an estimate), up from 1.86% and 1.82% in release 1.0 (W6). When this
-record was written, 123 minutes into the sign-off, these checks were still running or had not
-started: mutants, gatesim, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record. The run was stopped with them, so their results are not recorded.
+since the macros' power is an estimate), up from 1.86% and 1.82% in release 1.0 (W6).
+
+The first version of this record was written 123 minutes into the run. The run went on and ended
+after 9,032 s (151 minutes) with ``SIGNOFF FAIL``; its log, read in full afterwards, gives for the
+rest::
+
+    PASS  gatesim      24 of 24 items passed, 7820 s
+    PASS  routing      5 of 5 items passed, 8403 s
+    PASS  drc          3 of 3 items passed, 8995 s
+    PASS  mutants      2 of 2 items passed, 8999 s
+    ERROR sdc          0 of 1 items passed, 9032 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 9032 s
+    ERROR constrained  0 of 1 items passed, 9032 s
+    ERROR clocks       0 of 1 items passed, 9032 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       9 of 15 items passed, 0 s
+            fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+            fail bench_read_cycles_per_beat_cancel: 1, recorded as 1.053 (within 0.0211)
+            fail bench_read_cycles_per_beat_two_down: 1, recorded as 1.069 (within 0.0214)
+            fail cell_area_um2: 22304, recorded as 18497 (within 370)
+            fail synth_cells: 88865, recorded as 86770 (within 1.74e+03)
+            fail wire_length_um: 1.3146e+06, recorded as 1.1613e+06 (within 2.32e+04)
+    SIGNOFF FAIL ece (not signed off): 23 passed; failed: rtl, clocks, sdc, constrained, exceptions, record
+
+Three more faults, beside the RTL comparison, stand out:
+
+- The constraint audit of the functional mode at SS timed out after 60 minutes. Its listing held
+  the checks before and after 1,571 of the 1,590 ports when it was ended, so the audit of this
+  larger netlist (137,000 cells, 32,000 registers) needs somewhat over an hour a mode. The four
+  checks that read it (sdc, exceptions, constrained, clocks) had no result. Release 1.0's audit, at
+  about 100,000 cells, finished within the run's 91 minutes. The configuration now sets
+  ``patience = 3`` in both levels, which triples every time-out of the sign-off's tools.
+- The record check failed because ``runs/signoff.csv`` still holds release 1.0's figures: the new
+  RTL has 2,095 more synthesized cells, 21% more cell area and 13% more wire, and the read figures
+  are now 1.000 in the sustained window. The file is renewed only by a whole run with
+  ``--record``, which has not been made for release 1.1.
+- The mutants passed (2 of 2) with one survivor in 30, the equivalent term in the slot tracker's
+  hand-off that the bench record describes.
 
 The comparison of netlist and RTL failed to run::
 
