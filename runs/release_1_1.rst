@@ -200,6 +200,61 @@ the encode macros, where every reroute finds a detour. The next step is to close
 on extracted wires in the A0 flow, and to give the band over the encode macros room, rather than to
 add rounds to the ECO.
 
+Transitions over the encode row (L28 to L30)
+--------------------------------------------
+
+Why L27 ends with 44 nets over 100 ps was read from L27's database and the SS parasitics of run Q3,
+by scripts in the layout program run by hand, not committed:
+
+- The worst 30 nets are all single-load nets between the two encode channels, from x = 110 um to
+  x = 192 um at y = 153 to 178 um, across the two middle encode macros (P bank 1 and Q bank 0), with
+  no place for a repeater between. Their drivers are strong (x10 to x20), but their wires are 150 to
+  180 um long for a span of about 80 um, on M6 and M7, with about 4 kOhm and 30 fF each
+  (``net38975``: 3,993 Ohm, 30.2 fF, 141.2 ps at ``rebuffer38976/A``). The wire, not the driver,
+  sets the transition, and the detour doubles it.
+- 756 nets span the middle of the row (terminals west of x = 135 um and east of x = 170 um, all
+  north of y = 130 um). Over the macros only M6 runs east to west (M1 to M4 are the macros'
+  obstructions), about 730 tracks over their 46.8 um height, so the router sends many round.
+- 582 of the 756 are read and write-back nets of the read-modify-write loops: the placer put the
+  write-back gates beside the fold registers ``u_enc_acc.y_data`` at x = 175 um, between the slices,
+  so that P bank 1's read data runs 57 um east to them and its write data 57 um back (for example
+  ``wd_in[0]`` to ``wd_in[5]`` from gates at x = 175 to 178 um, whose macro pins lie at x = 118 um).
+
+Three layouts tried to mend this in the A0 flow. Each is ``make route THREADS=7`` in a worktree of
+0a9ef3d with the change of its row; the figures are the layout program's after routing and
+extraction (A0's limit 150 ps).
+
+=====  ===========================================================  ===================================
+run    change                                                       result
+=====  ===========================================================  ===================================
+L28    repair with a longest wire of 50 um at placement, tree and   worst transition 214.1 ps, 16 pins
+       global route, and wire estimates from the extraction rules   over 150 ps; setup +18.6 ps;
+                                                                    137,329 cells
+L29    L28, and a 10 um gap between the P and Q slices for the      worst transition 207.4 ps, 51 pins
+       repeaters                                                    over 150 ps; setup +18.3 ps;
+                                                                    136,354 cells
+L30    fences: the 1,280 write-back cells and 256 fold registers    global route estimate up to 230 ps,
+       of each slice held to its channel and a 12 um strip below    140,499 cells (7.7% SLVT);
+                                                                    detailed routing left 8,641
+                                                                    violations
+=====  ===========================================================  ===================================
+
+In L28 the repeaters that the wire length asked for had no room over the macros and were legalized
+beside their drivers in the channels (``max_length63548`` at x = 114 um, its driver at 113 um), so
+the long wires stayed, now driven by small buffers. In L29 the repeaters did land in the gap (x = 148
+to 157 um) and only 53 nets still spanned the middle unbuffered, but the repeaters were small (x2,
+x3) and their wires still went round (``net79459``: 39 um of span, 120 um of wire). In L30 the
+channels, already the densest pin field of the block, could not take the logic. None of the three
+is better than L27, so the A0 flow is unchanged and A0 stays L27.
+
+L27 was also built again at the default eight threads (``make gds`` in a worktree of 0a9ef3d, from
+the stages of an eight-thread run up to global route): its final DEF is byte for byte L27's
+(sha256 7d8ba26a...), so L27 is what ``make`` gives for this commit.
+
+What might mend it, not tried: the write-back logic kept beside its macro by the RTL's hierarchy
+rather than by fences, with wider encode channels; or the tx data select split so that only one
+slice's read data crosses the row.
+
 Not run or open
 ---------------
 
