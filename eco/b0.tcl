@@ -30,8 +30,9 @@ set max_changed_cells 3000
 set hold_rounds_b0 4                     ;# delay buffers that one capture pin may get
 set hold_buffer_b0 BUFx2_ASAP7_75t_R
 set route_calls_b0 3                     ;# detailed routing calls a round may take
-set eco_rounds_b0 8                      ;# repair and routing rounds
+set eco_rounds_b0 10                     ;# repair and routing rounds
 set split_buffer_b0 BUFx4f_ASAP7_75t_R
+set setup_repair_margin_b0 3              ;# ps that setup repair by sizing aims for, on extracted wires
 
 # Worst setup and hold slack and the pins over their transition limit
 proc report_summary {file} {
@@ -237,29 +238,83 @@ proc slew_violators {} {
     return [dict keys $pins]
 }
 
-# A load pin over the limit gets a buffer halfway along its net, which the repair's own wire
-# estimate would not ask for.
-proc split_slow_nets {pins} {
+# A pin over the limit is mended at its net's driver where that is a small buffer or inverter: on
+# the detours of the crowded band a weak driver, which the repair chose for the short wire that it
+# estimated, sets most of the transition (a BUFx2 on 87 um of wire for a 30 um span after B10's
+# rounds). The driver then grows to the x8 cell of its kind and threshold. Other load pins over the
+# limit get a buffer halfway along their net, which the repair's own wire estimate would not ask for.
+proc mend_slow_nets {pins} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set block [ord::get_db_block]
     set split 0
+    set resized 0
+    set drivers [dict create]
     foreach name $pins {
         set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        if {![llength $pin]} {
             continue
         }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
         if {[llength $driver] != 1} {
             continue
         }
-        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $driver]]]] driver_x driver_y
+        set driver_cell [get_full_name [get_cells -of_objects $driver]]
+        set inst [$block findInst $driver_cell]
+        if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt] && $size < 8} {
+            if {![dict exists $drivers $driver_cell]} {
+                replace_cell $driver_cell ${kind}x8_ASAP7_75t_$vt
+                dict set drivers $driver_cell 1
+                incr resized
+            }
+            continue
+        }
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        lassign [inst_centre $inst] driver_x driver_y
         lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] load_x load_y
         insert_buffer -buffer_cell $::split_buffer_b0 -load_pins $pin \
             -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
             -buffer_name split -net_name split_net
         incr split
     }
-    return $split
+    return "$resized drivers grown and $split nets split"
+}
+
+# Growing a driver and rerouting can take hold at an end under B0's limit. Such an end gets a delay
+# buffer ahead of its capture pin, as in the first round, in the same round.
+proc mend_hold {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set missed [dict create]
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count $::max_changed_cells -endpoint_path_count 1] {
+            dict set missed [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    foreach name [dict keys $missed] {
+        set pin [get_pins $name]
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] x y
+        insert_buffer -buffer_cell $::hold_buffer_b0 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold -net_name hold_net
+    }
+    return [dict size $missed]
+}
+
+# Splits and reroutes add delay. A path that they take under B0's setup limit is mended by sizing
+# and threshold swaps alone, with no new buffer and no change to the clock tree, in the same round.
+proc worst_setup {} {
+    sta::worst_slack -max
+}
+
+proc worst_hold {} {
+    sta::worst_slack -min
 }
 
 for {set round 2} {1} {incr round} {
@@ -267,23 +322,35 @@ for {set round 2} {1} {incr round} {
     write_spef [file join $eco_dir round[expr {$round - 1}].spef]
     read_spef [file join $eco_dir round[expr {$round - 1}].spef]
     set violators [slew_violators]
-    puts "eco: round [expr {$round - 1}] leaves [llength $violators] pins over the transition limit on extracted wires"
-    if {![llength $violators]} {
+    set setup [worst_setup]
+    set hold [worst_hold]
+    puts [format "eco: round %d leaves %d pins over the transition limit, worst setup %.1f ps and hold %.1f ps on extracted wires" \
+        [expr {$round - 1}] [llength $violators] $setup $hold]
+    if {![llength $violators] && $setup >= 0 && $hold >= 0} {
         break
     }
     if {$round > $eco_rounds_b0} {
-        puts "eco: [llength $violators] pins still over the transition limit after round $eco_rounds_b0, the last that the ECO may take; sign-off judges them"
+        puts "eco: [llength $violators] pins still over the transition limit, setup at $setup ps and hold at $hold ps after round $eco_rounds_b0, the last that the ECO may take; sign-off judges them"
         break
     }
     set round_cells [cell_states]
     global_route -start_incremental
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[llength $violators]} {
+        foreach mode {func shift} {
+            set_mode $mode
+            unset_case_analysis [get_ports {scan_en test_mode}]
+        }
+        repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
+        read_constraints
+        puts "eco: round $round, [mend_slow_nets $violators]"
     }
-    repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
-    read_constraints
-    puts "eco: round $round, [split_slow_nets $violators] slow nets split"
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $setup_repair_margin_b0 -sequence {size vt_swap} -skip_last_gasp
+        puts [format "eco: round %d, setup repaired by sizing to %.1f ps on the estimates" $round [worst_setup]]
+    }
+    if {$hold < 0} {
+        puts "eco: round $round, [mend_hold] hold ends get a delay buffer"
+    }
     place_and_route_changes $round_cells $round
 }
 
