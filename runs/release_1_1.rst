@@ -151,6 +151,13 @@ B8     B7d, and each pin over the limit gets a buffer halfway along   23, 10, 10
        its net (on L27)                                               five rounds
 B9     8908d21 and later: B8 with eight rounds, the pins still over   23, 10, 10, 9, 3, 2, 3, 4 pins
        left to sign-off (on L27)                                      over; setup -18.1 ps at SS
+B10    0a9ef3d with ten rounds, and setup mended in a round by sizing and  23, 10, 10, 7, 7, 5, 3, 9, 7, 4
+       threshold swaps alone where a round left it under 0 (on L27)   pins over (worst 125.7 ps); setup
+                                                                      +11.3 ps, hold +4.7 ps
+B11    7204cfd: B10, and a slow net's driver, where it is a buffer    23, 11, 9, 12, 5, 6, 6, 11, 5, 5
+       or inverter under x8, grown to x8 before any split; hold       pins over (worst 134.1 ps); setup
+       mended in a round by delay buffers where a round takes it      +8.8 ps, hold +4.7 ps
+       under 0 (on L27)
 =====  =============================================================  =================================
 
 B7a shows why the layout program's hold repair is not used: once any end misses, it pads every end
@@ -199,6 +206,20 @@ flow aims at about 90 ps so that B0 has little to repair, and those nets cross t
 the encode macros, where every reroute finds a detour. The next step is to close A0's transitions
 on extracted wires in the A0 flow, and to give the band over the encode macros room, rather than to
 add rounds to the ECO.
+
+B10 and B11 mend B9's setup miss: a round whose splits and reroutes leave setup under 0 now repairs
+it by sizing and threshold swaps alone (no buffer, no change to the clock tree), and setup ends at
++11.3 ps (B10) and +8.8 ps (B11) in the ECO's own session on extracted wires, where B9 read -18.1 ps
+(the miss was two write-back ends of the P bank 0 macro, ``wd_in[154]`` and ``wd_in[156]``). The
+transitions still do not converge. In round 9 of B10 a split took setup to -63.4 ps for a round
+before sizing brought it back. B11 grows small drivers first, since after B10 the pins over the limit
+were mostly on weak buffers that the repair had chosen for the short wire that it estimated, while
+the router had laid them round detours (``load_slew42572``, a BUFx2, on 87 um of wire for a 30 um
+span). That changed which nets missed, not how many: each round's reroutes in the crowded band
+send other nets round. B11 changed 446 cells of the 3,000 allowed (273 added, 2 of them hold
+buffers, 173 resized) and moved none more than 1.620 um (``make checks-b0``: eco_change, hold_area
+5.99%, SLVT 5.3%, B0 limits, all pass). B11 is the B0 of the final commit; its whole sign-off is run
+WB7.
 
 Transitions over the encode row (L28 to L30)
 --------------------------------------------
