@@ -151,9 +151,9 @@ B8     B7d, and each pin over the limit gets a buffer halfway along   23, 10, 10
        its net (on L27)                                               five rounds
 B9     8908d21 and later: B8 with eight rounds, the pins still over   23, 10, 10, 9, 3, 2, 3, 4 pins
        left to sign-off (on L27)                                      over; setup -18.1 ps at SS
-B10    0a9ef3d with ten rounds, and setup mended in a round by sizing and  23, 10, 10, 7, 7, 5, 3, 9, 7, 4
-       threshold swaps alone where a round left it under 0 (on L27)   pins over (worst 125.7 ps); setup
-                                                                      +11.3 ps, hold +4.7 ps
+B10    0a9ef3d with ten rounds, and setup mended in a round by        23, 10, 10, 7, 7, 5, 3, 9, 7, 4
+       sizing and threshold swaps alone where a round left it under   pins over (worst 125.7 ps); setup
+       0 (on L27)                                                     +11.3 ps, hold +4.7 ps
 B11    7204cfd: B10, and a slow net's driver, where it is a buffer    23, 11, 9, 12, 5, 6, 6, 11, 5, 5
        or inverter under x8, grown to x8 before any split; hold       pins over (worst 134.1 ps); setup
        mended in a round by delay buffers where a round takes it      +8.8 ps, hold +4.7 ps
