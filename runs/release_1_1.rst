@@ -221,6 +221,18 @@ buffers, 173 resized) and moved none more than 1.620 um (``make checks-b0``: eco
 5.99%, SLVT 5.3%, B0 limits, all pass). B11 is the B0 of the final commit; its whole sign-off is run
 WB7.
 
+The layout program's sessions (``make eco-timing`` in a worktree of 7204cfd, one mode and corner
+each) read, under B0's constraints:
+
+=============================  ==================  ==================
+figure                         A0 (L27)            B0 (B11)
+=============================  ==================  ==================
+setup WNS at SS, func          +9.9 ps             +10.5 ps
+setup WNS at SS, shift         +477.5 ps           +478.2 ps
+hold WNS at FF                 +5.7 ps             +4.7 ps
+worst transition at SS         151.3 ps            134.1 ps
+=============================  ==================  ==================
+
 Transitions over the encode row (L28 to L30)
 --------------------------------------------
 
