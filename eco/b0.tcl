@@ -238,16 +238,117 @@ proc slew_violators {} {
     return [dict keys $pins]
 }
 
+# FREE ROOM
+# From the second round on, cells that the ECO adds or grows take free sites of their rows, so that
+# no other cell has to give way: each cell that moves sends its nets to the router again, and in the
+# crowded band over the encode macros each reroute can find a detour (in B11 each round moved some
+# 70 cells and rerouted some 150 nets to mend 5 to 12 pins, and new pins went over).
+proc row_room {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            set grow 0
+            if {[[$inst getMaster] isBlock]} {
+                set grow [expr {round($::macro_keepout * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            }
+            lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set taken [dict create]
+    set row_ys [lsort -integer [dict keys $rows]]
+    set height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    set first [lindex $row_ys 0]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set y [expr {$first + max(0, ($y0 - $first) / $height) * $height}]} {$y < $y1} {incr y $height} {
+            if {[dict exists $rows $y]} {
+                dict lappend taken $y [list $x0 $x1]
+            }
+        }
+    }
+    set ::room_rows $rows
+    set ::room_taken $taken
+    set ::room_height $height
+    set ::room_first $first
+}
+
+# The free interval nearest to {x y} that holds width, as {x y}, or {} beyond reach. A step along the
+# row counts twice, so that a buffer for a wire over a macro goes beside the macro's edge below its
+# midpoint rather than into a channel at one end.
+proc free_spot {x y width {reach_rows 100} {reach_um 60.0}} {
+    set reach [expr {$reach_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set site [expr {round($::site_width * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set base [expr {$::room_first + (($y - $::room_first) / $::room_height) * $::room_height}]
+    set best {}
+    set best_cost 1e18
+    for {set k 0} {$k <= 2 * $reach_rows} {incr k} {
+        set offset [expr {($k % 2 ? 1 : -1) * (($k + 1) / 2) * $::room_height}]
+        set row_y [expr {$base + $offset}]
+        if {![dict exists $::room_rows $row_y]} {
+            continue
+        }
+        set taken [lsort -integer -index 0 [expr {[dict exists $::room_taken $row_y] ? [dict get $::room_taken $row_y] : {}}]]
+        foreach segment [dict get $::room_rows $row_y] {
+            lassign $segment row_x0 row_x1
+            set cursor $row_x0
+            foreach interval [concat $taken [list [list $row_x1 $row_x1]]] {
+                lassign $interval t0 t1
+                set t0 [expr {min($t0, $row_x1)}]
+                if {$t1 <= $row_x0} {
+                    continue
+                }
+                if {$t0 - $cursor >= $width} {
+                    set gap_x [expr {min(max($x - $width / 2, $cursor), $t0 - $width)}]
+                    set gap_x [expr {$row_x0 + (($gap_x - $row_x0 + $site - 1) / $site) * $site}]
+                    if {$gap_x + $width <= $t0} {
+                        set cost [expr {2 * abs($gap_x + $width / 2 - $x) + abs($row_y - $y)}]
+                        if {$cost < $best_cost} {
+                            set best_cost $cost
+                            set best [list $gap_x $row_y]
+                        }
+                    }
+                }
+                set cursor [expr {max($cursor, $t1)}]
+                if {$cursor >= $row_x1} {
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq {} || $best_cost > $reach} {
+        return {}
+    }
+    dict lappend ::room_taken [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}]]
+    return $best
+}
+
+proc master_width {name} {
+    [[ord::get_db] findMaster $name] getWidth
+}
+
 # A pin over the limit is mended at its net's driver where that is a small buffer or inverter: on
 # the detours of the crowded band a weak driver, which the repair chose for the short wire that it
 # estimated, sets most of the transition (a BUFx2 on 87 um of wire for a 30 um span after B10's
-# rounds). The driver then grows to the x8 cell of its kind and threshold. Other load pins over the
-# limit get a buffer halfway along their net, which the repair's own wire estimate would not ask for.
+# rounds). The driver then grows to the x8 cell of its kind and threshold, where its row has the room
+# beside it. Other load pins over the limit get a buffer near the middle of their net, in free room.
 proc mend_slow_nets {pins} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set block [ord::get_db_block]
     set split 0
     set resized 0
+    set skipped 0
     set drivers [dict create]
     foreach name $pins {
         set pin [get_pins -quiet $name]
@@ -264,25 +365,55 @@ proc mend_slow_nets {pins} {
         }
         set driver_cell [get_full_name [get_cells -of_objects $driver]]
         set inst [$block findInst $driver_cell]
-        if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt] && $size < 8} {
-            if {![dict exists $drivers $driver_cell]} {
-                replace_cell $driver_cell ${kind}x8_ASAP7_75t_$vt
-                dict set drivers $driver_cell 1
-                incr resized
-            }
+        if {[dict exists $drivers $driver_cell]} {
             continue
         }
+        if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt] && $size < 8} {
+            set grown ${kind}x8_ASAP7_75t_$vt
+            set box [$inst getBBox]
+            set extra [expr {[master_width $grown] - ([$box xMax] - [$box xMin])}]
+            set row_y [$box yMin]
+            set right_free 0
+            if {[dict exists $::room_rows $row_y]} {
+                foreach segment [dict get $::room_rows $row_y] {
+                    lassign $segment row_x0 row_x1
+                    if {[$box xMin] >= $row_x0 && [$box xMax] + $extra <= $row_x1} {
+                        set right_free 1
+                    }
+                }
+            }
+            foreach interval [expr {[dict exists $::room_taken $row_y] ? [dict get $::room_taken $row_y] : {}}] {
+                lassign $interval t0 t1
+                if {$t0 < [$box xMax] + $extra && $t1 > [$box xMax]} {
+                    set right_free 0
+                }
+            }
+            if {$right_free} {
+                replace_cell $driver_cell $grown
+                dict lappend ::room_taken $row_y [list [$box xMax] [expr {[$box xMax] + $extra}]]
+                dict set drivers $driver_cell 1
+                incr resized
+                continue
+            }
+        }
         if {[get_property $pin direction] ne "input"} {
+            incr skipped
             continue
         }
         lassign [inst_centre $inst] driver_x driver_y
         lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] load_x load_y
+        set spot [free_spot [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}] [master_width $::split_buffer_b0]]
+        if {$spot eq {}} {
+            incr skipped
+            continue
+        }
+        lassign $spot spot_x spot_y
         insert_buffer -buffer_cell $::split_buffer_b0 -load_pins $pin \
-            -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+            -location [list [expr {double($spot_x) / $dbu}] [expr {double($spot_y) / $dbu}]] \
             -buffer_name split -net_name split_net
         incr split
     }
-    return "$resized drivers grown and $split nets split"
+    return "$resized drivers grown, $split nets split in free room, $skipped pins left"
 }
 
 # Growing a driver and rerouting can take hold at an end under B0's limit. Such an end gets a delay
@@ -300,6 +431,10 @@ proc mend_hold {} {
     foreach name [dict keys $missed] {
         set pin [get_pins $name]
         lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] x y
+        set spot [free_spot $x $y [master_width $::hold_buffer_b0]]
+        if {$spot ne {}} {
+            lassign $spot x y
+        }
         insert_buffer -buffer_cell $::hold_buffer_b0 -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name hold -net_name hold_net
@@ -335,13 +470,8 @@ for {set round 2} {1} {incr round} {
     }
     set round_cells [cell_states]
     global_route -start_incremental
+    row_room
     if {[llength $violators]} {
-        foreach mode {func shift} {
-            set_mode $mode
-            unset_case_analysis [get_ports {scan_en test_mode}]
-        }
-        repair_design -slew_margin $slew_margin_b0 -cap_margin $cap_margin
-        read_constraints
         puts "eco: round $round, [mend_slow_nets $violators]"
     }
     if {$setup < 0} {
