@@ -53,6 +53,7 @@ B8    8908d21, on L27           B0 ECO          n/m        n/m        n/m       
 B9    6ddba09, on L27           B0 ECO, GDS     -18.1      n/m        +4.7      0            0          n/m         88,865
 B10   0a9ef3d + sizing, on L27  B0 ECO, GDS     +11.3      n/m        +4.7      0            0          n/m         88,865
 B11   7204cfd, on L27           B0 ECO, GDS     +8.8       n/m        +4.7      0            0          n/m         88,865
+B12   48fc102, on L27           B0 ECO, GDS     +8.7       n/m        +4.7      0            0          n/m         88,865
 L28   0a9ef3d + wire length     route           +18.6      n/m        +10.5     0            0          40,217      88,865
 L29   0a9ef3d + encode gap      route           +18.3      n/m        +11.3     0            0          40,121      88,865
 L30   0a9ef3d + channel fences  route, failed   -8.1 grt   n/m        n/m       0            8,641      40,528      88,865

@@ -158,6 +158,10 @@ B11    7204cfd: B10, and a slow net's driver, where it is a buffer    23, 11, 9,
        or inverter under x8, grown to x8 before any split; hold       pins over (worst 134.1 ps); setup
        mended in a round by delay buffers where a round takes it      +8.8 ps, hold +4.7 ps
        under 0 (on L27)
+B12    48fc102: B11, and the later rounds put their split buffers,    23, 13, 3, 1, 0 pins over; setup
+       grown drivers and hold buffers into free room of their rows,   +8.7 ps, hold +4.7 ps; 220 cells
+       with no repair of their own, so that no other cell moves (on   changed
+       L27)
 =====  =============================================================  =================================
 
 B7a shows why the layout program's hold repair is not used: once any end misses, it pads every end
@@ -218,8 +222,21 @@ the router had laid them round detours (``load_slew42572``, a BUFx2, on 87 um of
 span). That changed which nets missed, not how many: each round's reroutes in the crowded band
 send other nets round. B11 changed 446 cells of the 3,000 allowed (273 added, 2 of them hold
 buffers, 173 resized) and moved none more than 1.620 um (``make checks-b0``: eco_change, hold_area
-5.99%, SLVT 5.3%, B0 limits, all pass). B11 is the B0 of the final commit; its whole sign-off is run
-WB7.
+5.99%, SLVT 5.3%, B0 limits, all pass).
+
+The count of rerouted nets gave the cause: each of B11's later rounds moved some 70 cells out of
+the way of new and grown ones and routed some 150 nets again to mend 5 to 12 pins, and in the
+crowded band some of those 150 went round. B12 finds, for each cell that a later round adds or
+grows, free sites in its row or the rows near it (a step along the row counting twice, so that a
+buffer for a wire over a macro goes beside the macro's lower edge below the wire's middle rather
+than into a channel at one end), and leaves out the later rounds' own repair, which placed cells
+where others had to give way. Its later rounds moved no other cell and routed 45, 20, 4 and 2 nets
+again, and the pins over 100 ps went 23, 13, 3, 1, 0 in five rounds, in 9 minutes. B12 changed 220
+cells of the 3,000 allowed (140 added, 2 of them hold buffers, 80 resized) and moved none more
+than 1.134 um (``make checks-b0``: eco_change, hold_area 6.00%, SLVT 5.2%, B0 limits, all pass).
+The ECO's own session on its extracted wires reads setup +8.7 ps and hold +4.7 ps under B0's
+constraints, and no pin over 100 ps. B12 is the B0 of the final commit; its whole sign-off is run
+WB8 (WB7, on B11, was stopped for it 40 minutes in).
 
 The layout program's sessions (``make eco-timing`` in a worktree of 7204cfd, one mode and corner
 each) read, under B0's constraints:
