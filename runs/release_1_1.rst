@@ -238,17 +238,17 @@ The ECO's own session on its extracted wires reads setup +8.7 ps and hold +4.7 p
 constraints, and no pin over 100 ps. B12 is the B0 of the final commit; its whole sign-off is run
 WB8 (WB7, on B11, was stopped for it 40 minutes in).
 
-The layout program's sessions (``make eco-timing`` in a worktree of 7204cfd, one mode and corner
-each) read, under B0's constraints:
+The layout program's sessions (``make eco-timing``, one mode and corner each, in worktrees of
+7204cfd for B11 and 9a2ca06 for B12) read, under B0's constraints:
 
-=============================  ==================  ==================
-figure                         A0 (L27)            B0 (B11)
-=============================  ==================  ==================
-setup WNS at SS, func          +9.9 ps             +10.5 ps
-setup WNS at SS, shift         +477.5 ps           +478.2 ps
-hold WNS at FF                 +5.7 ps             +4.7 ps
-worst transition at SS         151.3 ps            134.1 ps
-=============================  ==================  ==================
+=============================  ============  ============  ============
+figure                         A0 (L27)      B0 (B11)      B0 (B12)
+=============================  ============  ============  ============
+setup WNS at SS, func          +9.9 ps       +10.5 ps      +10.8 ps
+setup WNS at SS, shift         +477.5 ps     +478.2 ps     +478.4 ps
+hold WNS at FF                 +5.7 ps       +4.7 ps       +4.7 ps
+worst transition at SS         151.3 ps      134.1 ps      95.7 ps
+=============================  ============  ============  ============
 
 Transitions over the encode row (L28 to L30)
 --------------------------------------------
