@@ -185,11 +185,18 @@ vr2   227ed71                   views of L27's A0 read back at SS and FF: within
 C9    dca4167                   CI on a clean clone with an empty HOME passes (exit 0, 20 min 50 s,
                                 beside a whole sign-off and an ECO): mutants 30 of 30, coverage 100%
                                 (record ``rebuild_model``)
+R12   0b3b8d9                   (end) A0's run ended after 151 minutes: SIGNOFF FAIL on rtl, four
+                                audit checks timed out at 60 minutes, record still of release 1.0
+W7    0a9ef3d                   whole sign-off of A0 on L27 with --record, patience 3: SIGNOFF PASS,
+                                28 pass, 171 minutes; setup +14.1 ps, hold +10.3 ps, slew 141.2 ps,
+                                IR 2.41% / 2.39%; runs/signoff.csv renewed for ece
+C10   5c00bf5                   CI on a clean clone with an empty HOME passes (24 min 2 s, beside two
+                                whole sign-offs)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
-now holds the main figures of W6 (ece) and WB6 (ece_b0), and later whole runs are held within 2% of
-them.
+holds the main figures of W7 for ece and of WB6 (release 1.0's B0) for ece_b0 until B0's run of
+this release is recorded; later whole runs are held within 2% of them.
 
 Records
 -------

@@ -305,6 +305,71 @@ What might mend it, not tried: the write-back logic kept beside its macro by the
 rather than by fences, with wider encode channels; or the tx data select split so that only one
 slice's read data crosses the row.
 
+Run W7: whole sign-off of A0
+----------------------------
+
+W7 is ``signoff run signoff/ece.toml -j 4 --record`` in a worktree of 0a9ef3d on layout L27 (the
+A0 of every later commit, whose RTL, constraints and A0 flow are those of 0a9ef3d), with the
+configuration's ``patience = 3``. It took 171 minutes, beside the B0 ECO runs and B0's sign-off,
+and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  crossings    7 of 7 items passed, 279 s
+    PASS  lvs          7 of 7 items passed, 581 s
+    PASS  placement    4 of 4 items passed, 2750 s
+    PASS  equiv        6 of 6 items passed, 2752 s
+    PASS  rtl          6 of 6 items passed, 4481 s
+    PASS  grid         7 of 7 items passed, 4676 s
+    PASS  bench        16 of 16 items passed, 5999 s
+    PASS  coverage     3 of 3 items passed, 6014 s
+    PASS  parasitics   3 of 3 items passed, 6786 s
+    PASS  electrical   13 of 13 items passed, 6786 s
+    PASS  slack        45 of 45 items passed, 6794 s
+    PASS  corners      11 of 11 items passed, 6794 s
+    PASS  power        4 of 4 items passed, 6928 s
+    PASS  macros       15 of 15 items passed, 7629 s
+    PASS  gatesim      24 of 24 items passed, 7780 s
+    PASS  ir           2 of 2 items passed, 8501 s
+    PASS  routing      5 of 5 items passed, 8836 s
+    PASS  drc          3 of 3 items passed, 9794 s
+    PASS  mutants      2 of 2 items passed, 9878 s
+    PASS  exceptions   3 of 3 items passed, 10224 s
+    PASS  constrained  19 of 19 items passed, 10226 s
+    PASS  clocks       16 of 16 items passed, 10226 s
+    PASS  sdc          23 of 23 items passed, 10227 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_evict_cycles_per_page=160 bench_read_cycles_per_beat=1 bench_read_cycles_per_beat_cancel=1 bench_read_cycles_per_beat_two_down=1 synth_cells=88865 die_area_um2=62717 core_area_um2=60529 cell_area_um2=22538 wire_length_um=1.3265e+06 power_mw=135.31 period_ns=0.943 setup_slack_ns=0.014059 hold_slack_ns=0.010348 timed_endpoints=1.3504e+05 exceptions=15 excepted_endpoints=2972 max_delays_ns=7.772
+    SIGNOFF PASS ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(N/A lines for rebuilt, frozen, antenna, levels and faults left out.) So A0 of this release passes
+every check of the sign-off command. It was not a release call: the run wrote the figures to
+``runs/signoff.csv`` instead of holding them to it, so the record check had nothing to compare, and
+the release bars were not applied. From the report:
+
+- setup +14.1 ps at SS (host_ev_data[128] to its port register), hold +10.3 ps at FF, worst
+  transition 141.2 ps at ``rebuffer38976/A`` (A0's limit 150 ps), clock-pin slew 25.0 ps at TT, port
+  registers within 20.8 ps of their mean arrival at SS (limit 47.2 ps);
+- static IR drop 2.41% on VDD (16.9 mV) and 2.39% on VSS (16.7 mV), against 3% (estimates, since
+  the macros' power is an estimate), power 135.3 mW on the workload at TT;
+- coverage 1,083 of 1,083 lines and 488 of 488 branches; mutants 30 of 30 and 20 of 20 caught (one
+  more proved equivalent); the gate-level runs pass on the synthesized and the final netlist from
+  three random starts and all ones;
+- the four audit checks (sdc, exceptions, constrained, clocks), which timed out in R12, finished
+  under the tripled time-out.
+
+The project's own checks ran on the same layout (``make -k checks-placed checks-final`` in that
+worktree, 13 minutes) and pass, each with its failing case refused::
+
+    PASS scan_shift: 16 chains, 32120 flops (203 to 2128 a chain), at least 64 bits each arrive at scan_out after exactly the chain length
+    PASS reset_x: 0 of 26 outputs unknown in 348 samples over 300 ns after a 50 ns reset
+    PASS slvt_share: 7123 of 137520 cells SLVT (5.2%), LVT 10903, RVT 119494, limit 25%, in ece.def
+    PASS utilisation: 63.1% of the core (cells 20511 um2, macros 17694 um2, core 60529 um2), floorplan target 52%, bound 65%; densest 20 um bin 67.2% at (182, 182) um, bound 80%
+    PASS eco_size: 31 predicted cells, budget 1500: 31 signal nets over 100 ps at SS, 0 endpoints under 10 ps of hold at FF
+
 Not run or open
 ---------------
 
