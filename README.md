@@ -9,7 +9,7 @@ arrival and rebuilds up to two missing data splits. The block is one flat level,
 
 ![Placement of layout L27 by unit](doc/layout.png)
 
-The picture shows layout L27, the A0 layout of commit 227ed71, with every standard cell coloured by
+The picture shows layout L27, the A0 layout of commit 227ed71 and of this commit, with every standard cell coloured by
 its unit: host_port blue, net_port orange, enc_acc green, dec_acc red, solver purple, its rebuild
 buffer pink, slot_tracker cyan and ring_if olive. The four decode slices stand along the south edge,
 each a bank 0 and a bank 1 macro around a channel of dec_acc and solver logic, and the encode macros
@@ -30,26 +30,29 @@ pages, and the closing packet's syndromes go straight to the solver where it can
 (section Measured figures). In that window the RTL of release 1.0 reads 1.012 and 1.003 cycles a
 beat (run RR4), and this release 1.000 and 1.000.
 
-The design is **not signed off**. The release call on a clean clone (`make signoff
-SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`, runs R11 and R12) found two faults. The first is fixed
-in this commit, the second is not closed, and no whole sign-off of this commit has run yet
-(`runs/release_1_1.rst`):
+A0 of this release passes a whole run of the sign-off command: run W7, on layout L27 at commit
+0a9ef3d, ends `SIGNOFF PASS ece` with all 28 checks passed, and its figures now stand in
+`runs/signoff.csv` (`runs/release_1_1.rst`). W7 was not a release call: it wrote the figures
+instead of holding them to the file, and the release bars were not applied. The release as a whole
+is **not signed off**: the release call (`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`
+on a clean clone) has not run on this commit, and B0 keeps one open item in `signoff/pending`.
 
-- the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage
-  (R12). The storage is now a packed array, and layout L27 of it passes that comparison,
-  equivalence, slack and the electrical checks (run Q3);
-- the B0 ECO stopped on the new A0, first on routing faults after the layout program's hold repair
-  had padded 3,974 ends for 5 misses, then on a routing detour with a 169 ps transition. The ECO now
-  adds one delay buffer at each missed hold end and repeats its transition rounds on extracted wires.
-  On L27 those rounds do not converge (ECO run B9): 4 pins stay over 100 ps (worst 117.2 ps) and
-  setup reads -18.1 ps at SS in the layout program's sessions, so B0 of this commit does not close.
-  Both misses are in `signoff/pending`. The cause lies in A0, which ends with 44 nets over 100 ps in
-  the crowded area over the encode macros.
+Since the last release call (R12, which found the RTL reader fault fixed in 227ed71, and whose
+four audit checks timed out at the default hour) the configuration triples the sign-off's
+time-outs, and the B0 ECO converges: its later rounds put their buffers and grown drivers into free
+room, so that no other cell moves and only the mended nets are routed again (ECO run B12, commit
+48fc102). On L27 it leaves no pin over 100 ps in five rounds and changes 220 cells; the layout
+program reads setup +10.8 ps at SS and hold +4.7 ps at FF under B0's constraints, and a worst
+transition of 95.7 ps. B0's whole sign-off is run WB8 (see the table).
+
+A0 still ends with 44 nets over 100 ps, wires of about 80 um between the two encode channels over
+two macros, where the router sends them round. Three changes to the A0 flow that tried to mend that
+(layouts L28 to L30) were worse than L27 and were not kept.
 
 B0's 100 ps transition limit cannot be stated to the sign-off command, whose locked limits hold
-A0's 150 ps, so that item stays in `signoff/pending` with a reason that starts with 'tool:'; the
-electrical check applies the 100 ps of B0's constraints, and the own check `check-b0-limits` holds
-both B0 constraint files to 100 ps and 10 ps.
+A0's 150 ps (tried again with signoff 1.6d), so that item stays in `signoff/pending` with a reason
+that starts with 'tool:'; the electrical check applies the 100 ps of B0's constraints, and the own
+check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 
 | Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
@@ -57,27 +60,27 @@ both B0 constraint files to 100 ps and 10 ps.
 | Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
 | Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
 | Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
-| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (C9) | same RTL |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (Q3, L27) | -18.1 ps func, +477.7 ps shift (B9, layout program) |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (Q3, L27) | +4.7 ps (B9, layout program) |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (Q3, L27) | 117.2 ps, 4 pins over (B9, layout program) |
-| Netlist against the RTL, and equivalence | proved | proved (Q3, L27) | not run on B9 |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power | clean, pass | pass (R12, L26) | not run |
-| Static IR drop | at most 3% per rail | 2.70% VDD, 2.41% VSS (R12, L26, estimate) | not run |
-| DRC, clock slew and port skew, sdc, exceptions, goals | none, pass | not finished in R12 | not run |
+| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (W7, C10) | same RTL |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (W7, L27) | +10.8 ps func, +478.4 ps shift (B12, layout program) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (W7, L27) | +4.7 ps (B12, layout program) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (W7, L27) | 95.7 ps (B12, layout program) |
+| Netlist against the RTL, and equivalence | proved | proved (W7) | WB8 |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (W7); 135.3 mW at TT | WB8 |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (W7, estimate) | WB8 |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (W7): clock slew 25.0 ps, port spread 20.8 ps | WB8 |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
-| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L26) | |
-| Predicted B0 ECO (own check) | at most 1,500 cells | 34 (L26) | |
-| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 371, 1.836 um (B9) |
-| Hold buffers (own check) | under 10% of cell area | | 6.00% (B9) |
+| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L27) | |
+| Predicted B0 ECO (own check) | at most 1,500 cells | 31 (L27) | |
+| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 220, 1.134 um (B12) |
+| Hold buffers (own check) | under 10% of cell area | | 6.00% (B12) |
 | Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
 The figures name their runs: C9 is CI on a clean clone of dca4167, whose RTL and bench are those of
-this commit; Q3 is the sign-off command's rtl, equiv, slack and electrical checks on layout L27
-of commit 227ed71; R12 is the whole sign-off of A0 on layout L26 (commit 0b3b8d9), which differs from
-L27 only in the names of the buffer's registers and in the placement that follows from them; L26's
-own checks come from `make check-utilisation check-eco-size`. The run table is `runs/index.rst`,
-and `runs/signoff.csv` still holds the figures of release 1.0's runs W6 and WB6.
+this commit, and C10 CI on a clean clone of 5c00bf5; W7 is the whole sign-off of A0 (layout L27,
+which `make gds` gives for this commit byte for byte); B12 is the B0 ECO on L27 and its figures are
+the layout program's sessions (`make eco-timing`); WB8 is B0's whole sign-off. The own checks come
+from `make checks-placed checks-final` on L27 and `make checks-b0` on B12. The run table is
+`runs/index.rst`; `runs/signoff.csv` holds W7's figures for A0.
 
 ## Layout of the repository
 
