@@ -190,6 +190,7 @@ R12   0b3b8d9                   (end) A0's run ended after 151 minutes: SIGNOFF 
 W7    0a9ef3d                   whole sign-off of A0 on L27 with --record, patience 3: SIGNOFF PASS,
                                 28 pass, 171 minutes; setup +14.1 ps, hold +10.3 ps, slew 141.2 ps,
                                 IR 2.41% / 2.39%; runs/signoff.csv renewed for ece
+vr3   9a2ca06                   views of B12's B0 read back at SS and FF: within 1.5 ps of flat timing
 C10   5c00bf5                   CI on a clean clone with an empty HOME passes (24 min 2 s, beside two
                                 whole sign-offs)
 ====  ========================  =======================================================================
