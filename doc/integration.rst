@@ -351,7 +351,7 @@ and no figure differs by more than 1.5 ps for setup (net_tx and net_cmd outputs 
 hold. Run vr3 read back B0's views of ECO run B12 on L27 (commit 9a2ca06), written by ``make -j 3
 views-ece_b0`` in a worktree of that commit, at SS and FF in the same way: every port was timed in
 both readings, and no figure differs by more than 1.5 ps for setup (net_tx outputs at SS) or 0.8 ps
-for hold. At the ports' budgets B0's worst slacks are, at SS, setup +10.8 ps on host_ev inputs and
+for hold. At the ports' budgets B0's worst slacks are, at SS, setup +11.1 ps on host_ev inputs and
 +54.1 ps on host_rd outputs, and at FF, hold +8.1 ps on host_rq inputs and +8.4 ps on ring_in
 inputs (the views' own readings).
 
