@@ -1,17 +1,18 @@
 Sign-off of A0 and B0 for release 1.1
 =====================================
 
-Release 1.1 is not signed off. Its one ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release``
-on a clean clone with an empty ``build/`` found two faults, and no whole sign-off of the final
-commit has run yet:
+Release 1.1 is not signed off: no release call (``make signoff SIGNOFF_TOGETHER=1
+SIGNOFF_FLAGS=--release`` on a clean clone with an empty ``build/``) has passed. The two release
+calls made, R11 and R12, found two faults, and R12's sign-off of A0 also showed the audit checks
+timing out and the record still holding release 1.0's figures:
 
 - the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage,
-  which is fixed in the final commit,
-- the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps. The
-  ECO was changed for both, but on the final A0 it still leaves 4 pins over 100 ps and misses setup.
+  which is fixed in 227ed71;
+- the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps.
+  Its later rounds now put their cells into free room, and on L27 it converges (ECO run B12).
 
-A0 of the final commit (layout L27) passes the comparison with the RTL, equivalence, slack and the
-electrical checks (run Q3). Its B0 (ECO run B9) is described below.
+Since then A0 of the final commit (layout L27) passed a whole sign-off (run W7, ``SIGNOFF PASS``,
+with ``--record``), and B0 (B12) had its whole sign-off in run WB8, both described below.
 
 Runs R11 and R12
 ----------------
@@ -373,9 +374,15 @@ worktree, 13 minutes) and pass, each with its failing case refused::
 Not run or open
 ---------------
 
-- No whole sign-off of the final commit: the release call on a clean clone, with ``--release`` and
-  both levels, is the next run. Until it passes, release 1.1 is not signed off.
-- B0 of the final commit (B9) has had no sign-off run; its figures are the layout program's.
-- The own checks of ``make signoff`` ran in R12 on L26 only (``build/checks.log`` of that clone).
-- Run R12's B0 sign-off was stopped by hand at its start, since its B0 had a transition over both
-  limits.
+- No release call on the final commit: W7 and WB8 were whole runs in worktrees, with ``--record``
+  and without ``--release``, so the record check compared nothing and the release bars were not
+  applied. The release call on a clean clone is the next run; until it passes, release 1.1 is not
+  signed off.
+- B0's 100 ps transition limit stays a 'tool:' row of ``signoff/pending``, tried again with signoff
+  1.6d. Under the release bars an open item fails; how the bars treat this row, whose item the
+  configuration can only hold to 150 ps, was not tried. The electrical check applies B0's own
+  constraints, with their 100 ps.
+- A0 still ends with 44 nets over 100 ps (worst 141.2 ps, under A0's 150 ps), the crossings of the
+  encode row; L28 to L30 did not mend them, and the ECO does.
+- The testbench branch with four more bench tests is not merged; W7 and WB8 ran the bench of the
+  final commit.
