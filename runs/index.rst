@@ -190,14 +190,16 @@ R12   0b3b8d9                   (end) A0's run ended after 151 minutes: SIGNOFF 
 W7    0a9ef3d                   whole sign-off of A0 on L27 with --record, patience 3: SIGNOFF PASS,
                                 28 pass, 171 minutes; setup +14.1 ps, hold +10.3 ps, slew 141.2 ps,
                                 IR 2.41% / 2.39%; runs/signoff.csv renewed for ece
+WB8   9a2ca06                   whole sign-off of B0 on B12 with --record, patience 3: SIGNOFF PASS,
+                                29 pass, 181 minutes; setup +12.8 ps, hold +4.8 ps, slew 98.95 ps
+                                (limit 100 ps); runs/signoff.csv renewed for ece_b0
 vr3   9a2ca06                   views of B12's B0 read back at SS and FF: within 1.5 ps of flat timing
 C10   5c00bf5                   CI on a clean clone with an empty HOME passes (24 min 2 s, beside two
                                 whole sign-offs)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
-holds the main figures of W7 for ece and of WB6 (release 1.0's B0) for ece_b0 until B0's run of
-this release is recorded; later whole runs are held within 2% of them.
+holds the main figures of W7 (ece) and WB8 (ece_b0); later whole runs are held within 2% of them.
 
 Records
 -------

@@ -11,8 +11,9 @@ timing out and the record still holding release 1.0's figures:
 - the B0 ECO on the new A0 stopped, first on routing faults and then on transitions over 100 ps.
   Its later rounds now put their cells into free room, and on L27 it converges (ECO run B12).
 
-Since then A0 of the final commit (layout L27) passed a whole sign-off (run W7, ``SIGNOFF PASS``,
-with ``--record``), and B0 (B12) had its whole sign-off in run WB8, both described below.
+Since then A0 of the final commit (layout L27) and its B0 (ECO run B12) each passed a whole
+sign-off, with ``--record`` and without ``--release``: runs W7 and WB8, ``SIGNOFF PASS`` for both,
+described below.
 
 Runs R11 and R12
 ----------------
@@ -370,6 +371,63 @@ worktree, 13 minutes) and pass, each with its failing case refused::
     PASS slvt_share: 7123 of 137520 cells SLVT (5.2%), LVT 10903, RVT 119494, limit 25%, in ece.def
     PASS utilisation: 63.1% of the core (cells 20511 um2, macros 17694 um2, core 60529 um2), floorplan target 52%, bound 65%; densest 20 um bin 67.2% at (182, 182) um, bound 80%
     PASS eco_size: 31 predicted cells, budget 1500: 31 signal nets over 100 ps at SS, 0 endpoints under 10 ps of hold at FF
+
+Run WB8: whole sign-off of B0
+-----------------------------
+
+WB8 is ``signoff run signoff/ece_b0.toml -j 4 --record`` in a worktree of 9a2ca06 on ECO run B12
+(layout L27 with the ECO of 48fc102), beside W7 for its first 100 minutes. It took 181 minutes and
+ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 146 s
+    PASS  frozen       6 of 6 items passed, 477 s
+    PASS  lvs          7 of 7 items passed, 620 s
+    PASS  placement    4 of 4 items passed, 1190 s
+    PASS  grid         7 of 7 items passed, 3708 s
+    PASS  crossings    7 of 7 items passed, 4386 s
+    PASS  coverage     3 of 3 items passed, 5686 s
+    PASS  equiv        6 of 6 items passed, 5692 s
+    PASS  bench        16 of 16 items passed, 5783 s
+    PASS  rtl          6 of 6 items passed, 5945 s
+    PASS  power        4 of 4 items passed, 6204 s
+    PASS  electrical   13 of 13 items passed, 6392 s
+    PASS  parasitics   3 of 3 items passed, 6395 s
+    PASS  slack        45 of 45 items passed, 6405 s
+    PASS  corners      11 of 11 items passed, 6405 s
+    PASS  macros       15 of 15 items passed, 6924 s
+    PASS  gatesim      24 of 24 items passed, 7492 s
+    PASS  ir           2 of 2 items passed, 8086 s
+    PASS  routing      5 of 5 items passed, 8630 s
+    PASS  drc          3 of 3 items passed, 10096 s
+    PASS  mutants      2 of 2 items passed, 10251 s
+    PASS  exceptions   3 of 3 items passed, 10798 s
+    PASS  clocks       16 of 16 items passed, 10800 s
+    PASS  constrained  19 of 19 items passed, 10801 s
+    PASS  sdc          23 of 23 items passed, 10803 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_evict_cycles_per_page=160 bench_read_cycles_per_beat=1 bench_read_cycles_per_beat_cancel=1 bench_read_cycles_per_beat_two_down=1 synth_cells=88865 die_area_um2=62717 core_area_um2=60529 cell_area_um2=22550 wire_length_um=1.3276e+06 power_mw=135.31 period_ns=0.943 setup_slack_ns=0.012774 hold_slack_ns=0.004844 timed_endpoints=1.3504e+05 exceptions=15 excepted_endpoints=2972 max_delays_ns=7.772
+    SIGNOFF PASS ece_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So B0 passes every check of the sign-off command, with the same caveat as W7: not a release call,
+so the record compared nothing and the release bars were not applied. From the report, under B0's
+constraints (10 ps of hold uncertainty, 100 ps of transition):
+
+- setup +12.8 ps at SS (host_ev_data[128] to its port register), hold +4.8 ps at FF (between two
+  scan flops of the rebuild buffer), worst transition 98.95 ps at ``load_slew44035/A`` (0 pins over
+  100 ps at SS, TT and FF), port registers within 20.6 ps of their mean arrival at SS;
+- frozen: 0 changes to ports, logic, clock tree, pins, pin order and outline against A0;
+- the netlist proved equal to the synthesized one (793 outputs, 32,129 registers, 2,316 macro
+  inputs), and the gate-level runs pass on it;
+- static IR drop 2.41% on VDD and 2.39% on VSS (estimates), power 135.3 mW at TT, DRC and routing
+  pass.
+
+The 100 ps limit that the electrical check applied is B0's own, from its constraints; the item that
+would hold the constraints to it stays in ``signoff/pending`` as a 'tool:' row (see the top of
+this record). ``runs/signoff.csv`` holds W7's figures for ece and WB8's for ece_b0.
 
 Not run or open
 ---------------
