@@ -30,20 +30,20 @@ pages, and the closing packet's syndromes go straight to the solver where it can
 (section Measured figures). In that window the RTL of release 1.0 reads 1.012 and 1.003 cycles a
 beat (run RR4), and this release 1.000 and 1.000.
 
-A0 of this release passes a whole run of the sign-off command: run W7, on layout L27 at commit
-0a9ef3d, ends `SIGNOFF PASS ece` with all 28 checks passed, and its figures now stand in
-`runs/signoff.csv` (`runs/release_1_1.rst`). W7 was not a release call: it wrote the figures
-instead of holding them to the file, and the release bars were not applied. The release as a whole
-is **not signed off**: the release call (`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`
-on a clean clone) has not run on this commit, and B0 keeps one open item in `signoff/pending`.
+Both revisions of this release pass a whole run of the sign-off command. Run W7, on A0 (layout
+L27 at commit 0a9ef3d), ends `SIGNOFF PASS ece` with 28 checks passed; run WB8, on B0 (ECO run B12
+at commit 9a2ca06), ends `SIGNOFF PASS ece_b0` with 29 passed, B0's 100 ps transitions and 10 ps
+hold uncertainty included. Their figures now stand in `runs/signoff.csv` (`runs/release_1_1.rst`).
+Neither was a release call: both wrote the figures instead of holding them to the file, and the
+release bars were not applied. So the release is **not signed off** until the release call
+(`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone) passes, which has not
+run on this commit; B0 keeps one 'tool:' row in `signoff/pending` (below).
 
 Since the last release call (R12, which found the RTL reader fault fixed in 227ed71, and whose
 four audit checks timed out at the default hour) the configuration triples the sign-off's
 time-outs, and the B0 ECO converges: its later rounds put their buffers and grown drivers into free
 room, so that no other cell moves and only the mended nets are routed again (ECO run B12, commit
-48fc102). On L27 it leaves no pin over 100 ps in five rounds and changes 220 cells; the layout
-program reads setup +10.8 ps at SS and hold +4.7 ps at FF under B0's constraints, and a worst
-transition of 95.7 ps. B0's whole sign-off is run WB8 (see the table).
+48fc102). On L27 it leaves no pin over 100 ps in five rounds and changes 220 cells.
 
 A0 still ends with 44 nets over 100 ps, wires of about 80 um between the two encode channels over
 two macros, where the router sends them round. Three changes to the A0 flow that tried to mend that
@@ -61,13 +61,14 @@ check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 | Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
 | Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
 | Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (W7, C10) | same RTL |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (W7, L27) | +10.8 ps func, +478.4 ps shift (B12, layout program) |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (W7, L27) | +4.7 ps (B12, layout program) |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (W7, L27) | 95.7 ps (B12, layout program) |
-| Netlist against the RTL, and equivalence | proved | proved (W7) | WB8 |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (W7); 135.3 mW at TT | WB8 |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (W7, estimate) | WB8 |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (W7): clock slew 25.0 ps, port spread 20.8 ps | WB8 |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (W7, L27) | +12.8 ps func, +475.3 ps shift (WB8, B12) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (W7, L27) | +4.8 ps (WB8, B12) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (W7, L27) | 98.95 ps (WB8, B12) |
+| Netlist against the RTL, and equivalence | proved | proved (W7) | proved (WB8) |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (W7); 135.3 mW at TT | pass (WB8); 135.3 mW at TT |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (W7, estimate) | 2.41% VDD, 2.39% VSS (WB8, estimate) |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (W7): clock slew 25.0 ps, port spread 20.8 ps | pass (WB8): clock slew 25.0 ps, port spread 20.6 ps |
+| Frozen against A0 | ports, logic, clock tree, pins, outline unchanged | | 0 changes (WB8) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L27) | |
 | Predicted B0 ECO (own check) | at most 1,500 cells | 31 (L27) | |
@@ -77,10 +78,11 @@ check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 
 The figures name their runs: C9 is CI on a clean clone of dca4167, whose RTL and bench are those of
 this commit, and C10 CI on a clean clone of 5c00bf5; W7 is the whole sign-off of A0 (layout L27,
-which `make gds` gives for this commit byte for byte); B12 is the B0 ECO on L27 and its figures are
-the layout program's sessions (`make eco-timing`); WB8 is B0's whole sign-off. The own checks come
+which `make gds` gives for this commit byte for byte); WB8 is the whole sign-off of B0, ECO run B12
+on L27, which the layout program's sessions (`make eco-timing`) read at +10.8 ps setup, +4.7 ps
+hold and 95.7 ps. The own checks come
 from `make checks-placed checks-final` on L27 and `make checks-b0` on B12. The run table is
-`runs/index.rst`; `runs/signoff.csv` holds W7's figures for A0.
+`runs/index.rst`; `runs/signoff.csv` holds the figures of W7 and WB8.
 
 ## Layout of the repository
 
