@@ -389,6 +389,7 @@
     longint start_cycle;
     longint start_beats;
     longint start_interleaved;
+    longint idle;
 
     // nodes 240 and 241 hold data splits at a different position in each entry
     for (int e = 0; e < 4; e++) begin
@@ -414,8 +415,17 @@
     start_cycle = cycle;
     start_beats = tx_accepted;
     start_interleaved = tx_interleaved;
-    while (ev_accepted_pages < base + 26 && cycle - start_cycle < 20000)
+    idle = 0;
+    while (ev_accepted_pages < base + 26 && cycle - start_cycle < 20000) begin
       @(posedge core_clk);
+      if (!net_tx_valid)
+        idle++;
+    end
+
+    // Every context holds a page that is arriving or has parity to send, so data or parity is always
+    // ready, and egress may idle in no cycle.
+    if (idle != 0)
+      fail($sformatf("evict_cycles_per_page: net_tx_valid low in %0d cycles of steady eviction", idle));
     $display("FIGURE evict_cycles_per_page %0.1f", real'(cycle - start_cycle) / 16.0);
     $display("note: evict_cycles_per_page window of %0d cycles, %0d net_tx beats, %0d of them interleaved",
              cycle - start_cycle, tx_accepted - start_beats, tx_interleaved - start_interleaved);
@@ -1563,15 +1573,28 @@
     evict_and_read(3, 5, 1);
     check_registers();
 
-    // every node register of every entry, with a value and then its complement, and a page on each entry
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int e = 0; e < ENTRIES; e++)
-        for (int n = 0; n < NODE_NUMBERS; n++)
-          write_node(e, n, 8'(e * NODE_NUMBERS + n + 17) ^ {8{pass[0]}});
-      for (int e = 0; e < ENTRIES; e++)
-        for (int n = 0; n < NODE_NUMBERS; n++)
-          read_node_check(e, n);
-    end
+    // every node register of every entry, with a page on each entry
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < NODE_NUMBERS; n++)
+        write_node(e, n, 8'(e * NODE_NUMBERS + n + 17));
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < NODE_NUMBERS; n++)
+        read_node_check(e, n);
+
+    // The same on an emptied table with the complement values, from node 9 down. Each write is read
+    // back together with the node whose number differs in bit 3, so that a written bit or a value bit
+    // set by the wrong write shows.
+    core_reset(CORE_RESET_MIN_NS);
+    cycles(200);
+    expected_status = 1;
+    check_registers();
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = NODE_NUMBERS - 1; n >= 0; n--) begin
+        write_node(e, n, ~8'(e * NODE_NUMBERS + n + 17));
+        read_node_check(e, n);
+        if ((n ^ 8) < NODE_NUMBERS)
+          read_node_check(e, n ^ 8);
+      end
     check_registers();
     for (int e = 0; e < ENTRIES; e++)
       void'(queue_evict(new_page(), e));
