@@ -527,11 +527,12 @@ With these a test decides when each page closes and what the solver holds at tha
 =================  ===========================================================================
 run                content
 =================  ===========================================================================
-workload           the four throughput figures, and traffic of every kind for power
+workload           the four throughput figures, with no idle net_tx cycle in steady eviction,
+                   and traffic of every kind for power
 evict              eviction at full rate and with random handshakes, framing errors, a table
                    entry rewritten under a page, data before parity, eight held completions
 read               every missing pair, at once and one page at a time, cancels, wrapping
-                   addresses, slot choice and release
+                   addresses, slot choice and release, and each slot freed alone
 failures           failure statuses before and after the close, with held splits
 protocol           wrong lengths, duplicates, strays, a hand-off on an idle block, closing packets
                    back to back, a rebuild offer 0 to 8 cycles ahead of a hand-off and among a
@@ -539,7 +540,8 @@ protocol           wrong lengths, duplicates, strays, a hand-off on an idle bloc
 core_reset         core resets in traffic and at eight points of a handed-off closing packet
 ring_reset         ring resets with a register write in flight
 reset_min          both resets at their minimum length from a random start
-ring               registers, bad addresses, busy answers, the whole table
+ring               registers, bad addresses, busy answers, and the whole table, once more after
+                   a core reset with complement values
 table              pages before the table is loaded
 backpressure       random handshakes, receivers that wait for valid, and all four solver contexts
                    busy with the rebuild buffer full while host_rd is held low
