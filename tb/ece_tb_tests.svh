@@ -1050,19 +1050,22 @@
 
   // A page O whose closing packet follows a handed-off page's at once, so that O is left to the
   // rebuild offer, and a page H whose closing packet of the given length starts gap cycles after O's.
-  // Over the gaps the offer of O is taken before, with and after the hand-off offer of H.
-  task automatic offer_then_handoff_case(int gap, int length);
+  // Over the gaps the offer of O is taken after, with and before the hand-off offer of H, and from 18
+  // cycles on H meets the solver just after O's last row read, while that row is still on its way to
+  // the buffer.
+  task automatic offer_then_handoff_case(int gap, int length, int closing);
     read_page first;
     read_page offered;
     read_page handed;
     string what;
-    what = $sformatf("offer and hand-off, closing packet of %0d beats %0d cycles behind", length, gap);
+    what = $sformatf("offer and hand-off, closing packet of split %0d and %0d beats %0d cycles behind", closing,
+                     length, gap);
     close_gates();
     first = gated_read(0, 3, SPLIT_P, SPLIT_Q, PACKET_BEATS, 1);
     offered = gated_read(1, 0, 5, SPLIT_P, PACKET_BEATS, 0);
-    handed = gated_read(2, 2, 7, (gap % 2 == 0) ? SPLIT_Q : 4, length, 0);
+    handed = gated_read(2, 2, 7, closing, length, 0);
     follow(offered, SPLIT_P, first, SPLIT_Q, 0);
-    follow(handed, (gap % 2 == 0) ? SPLIT_Q : 4, offered, SPLIT_P, gap);
+    follow(handed, closing, offered, SPLIT_P, gap);
     gate(first, 3, 5);
     gate(first, SPLIT_P, 5);
     gate(offered, 0, 5);
@@ -1150,11 +1153,17 @@
       back_to_back_case(gap);
     offer_not_passed_case();
     begin
-      int lengths [3];
-      lengths = '{PACKET_BEATS, 6, PACKET_BEATS + 1};
-      for (int gap = 0; gap < 9; gap++)
-        foreach (lengths[k])
-          offer_then_handoff_case(gap, lengths[k]);
+      int lengths [4];
+      lengths = '{PACKET_BEATS, PACKET_BEATS - 1, 6, PACKET_BEATS + 1};
+      for (int gap = 0; gap < 5; gap++)
+        foreach (lengths[k]) begin
+          offer_then_handoff_case(gap, lengths[k], SPLIT_Q);
+          offer_then_handoff_case(gap, lengths[k], 4);
+        end
+      for (int gap = 6; gap <= 22; gap += (gap < 16) ? 4 : 1) begin
+        offer_then_handoff_case(gap, PACKET_BEATS, SPLIT_Q);
+        offer_then_handoff_case(gap, PACKET_BEATS + 1, 4);
+      end
     end
     check_registers();
   endtask
@@ -1871,6 +1880,48 @@
     check_good(next, what);
   endtask
 
+  // A page in slot 0 whose two missing splits fail early and whose closing packet, the tenth answer,
+  // is 80 beats long. The page fails at beat 15 and its slot is freed while the rest of the packet
+  // still arrives, and the next read must take slot 0 and complete, with none of the late beats
+  // counted for either page.
+  task automatic long_tail_reuse_case(int closing);
+    read_page tested;
+    read_page next;
+    page_data data;
+    int waited;
+    string what;
+    what = $sformatf("slot reused under the tail of an 80-beat closing packet of split %0d", closing);
+    close_gates();
+    data = preloaded_page(0);
+    plan(data, 1, PLAN_FAIL);
+    plan(data, 6, PLAN_FAIL);
+    plan(data, closing, PLAN_CLOSE);
+    net_gate[{data.key, 4'(closing)}] = 1;
+    net_length[{data.key, 4'(closing)}] = 80;
+    tested = queue_read(data, 0);
+    waited = 0;
+    while (!(tested.answered_count == SPLITS - 1 && tested.required_missing() == 0 && !(rx_busy && rx_page == tested))
+           && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    gate_open[1] = 1;
+    waited = 0;
+    while (!tested.record_seen && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(RELEASE_SEEN_MAX + 2);
+    next = queue_read(preloaded_page(1), 1);
+    wait_commands(next, 400, what);
+    if (tested.slot != 0 || next.slot != 0 || !(rx_busy && rx_page == tested))
+      fail($sformatf("%s: not reached (slots %0d and %0d, old packet still arriving %b)", what, tested.slot,
+                     next.slot, rx_busy && rx_page == tested));
+    wait_quiet(4000, what);
+    check_failed(tested, what);
+    check_good(next, what);
+  endtask
+
   task automatic test_protocol_model();
     page_data page;
     int lengths [7];
@@ -1942,6 +1993,8 @@
     handoff_expected("after seventy drops");
     load_entries(2, 2);
     contexts_busy_case(1);
+    long_tail_reuse_case(SPLIT_P);
+    long_tail_reuse_case(2);
     check_registers();
   endtask
 
