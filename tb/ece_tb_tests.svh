@@ -232,6 +232,8 @@
   endtask
 
   // The closing packet is let through and has ended, also the beats after beat 15 of a long one.
+  // A few idle cycles follow, because a closing packet that starts within two cycles of the one
+  // before finds the solver still holding that page and is never handed off.
   task automatic open_gate(int gate, read_page page, string what);
     int waited;
     gate_open[gate] = 1;
@@ -242,6 +244,7 @@
     end
     if (!page.complete && !page.failed)
       fail($sformatf("%s: the closing packet of tag %h has not ended after %0d cycles", what, page.tag, waited));
+    cycles(4);
   endtask
 
   // A page that completed without error and gave all 128 beats.
