@@ -232,6 +232,8 @@
   endtask
 
   // The closing packet is let through and has ended, also the beats after beat 15 of a long one.
+  // A few idle cycles follow, because a closing packet that starts within two cycles of the one
+  // before finds the solver still holding that page and is never handed off.
   task automatic open_gate(int gate, read_page page, string what);
     int waited;
     gate_open[gate] = 1;
@@ -242,6 +244,7 @@
     end
     if (!page.complete && !page.failed)
       fail($sformatf("%s: the closing packet of tag %h has not ended after %0d cycles", what, page.tag, waited));
+    cycles(4);
   endtask
 
   // A page that completed without error and gave all 128 beats.
@@ -389,6 +392,7 @@
     longint start_cycle;
     longint start_beats;
     longint start_interleaved;
+    longint idle;
 
     // nodes 240 and 241 hold data splits at a different position in each entry
     for (int e = 0; e < 4; e++) begin
@@ -414,8 +418,17 @@
     start_cycle = cycle;
     start_beats = tx_accepted;
     start_interleaved = tx_interleaved;
-    while (ev_accepted_pages < base + 26 && cycle - start_cycle < 20000)
+    idle = 0;
+    while (ev_accepted_pages < base + 26 && cycle - start_cycle < 20000) begin
       @(posedge core_clk);
+      if (!net_tx_valid)
+        idle++;
+    end
+
+    // Every context holds a page that is arriving or has parity to send, so data or parity is always
+    // ready, and egress may idle in no cycle.
+    if (idle != 0)
+      fail($sformatf("evict_cycles_per_page: net_tx_valid low in %0d cycles of steady eviction", idle));
     $display("FIGURE evict_cycles_per_page %0.1f", real'(cycle - start_cycle) / 16.0);
     $display("note: evict_cycles_per_page window of %0d cycles, %0d net_tx beats, %0d of them interleaved",
              cycle - start_cycle, tx_accepted - start_beats, tx_interleaved - start_interleaved);
@@ -1040,19 +1053,22 @@
 
   // A page O whose closing packet follows a handed-off page's at once, so that O is left to the
   // rebuild offer, and a page H whose closing packet of the given length starts gap cycles after O's.
-  // Over the gaps the offer of O is taken before, with and after the hand-off offer of H.
-  task automatic offer_then_handoff_case(int gap, int length);
+  // Over the gaps the offer of O is taken after, with and before the hand-off offer of H, and from 18
+  // cycles on H meets the solver just after O's last row read, while that row is still on its way to
+  // the buffer.
+  task automatic offer_then_handoff_case(int gap, int length, int closing);
     read_page first;
     read_page offered;
     read_page handed;
     string what;
-    what = $sformatf("offer and hand-off, closing packet of %0d beats %0d cycles behind", length, gap);
+    what = $sformatf("offer and hand-off, closing packet of split %0d and %0d beats %0d cycles behind", closing,
+                     length, gap);
     close_gates();
     first = gated_read(0, 3, SPLIT_P, SPLIT_Q, PACKET_BEATS, 1);
     offered = gated_read(1, 0, 5, SPLIT_P, PACKET_BEATS, 0);
-    handed = gated_read(2, 2, 7, (gap % 2 == 0) ? SPLIT_Q : 4, length, 0);
+    handed = gated_read(2, 2, 7, closing, length, 0);
     follow(offered, SPLIT_P, first, SPLIT_Q, 0);
-    follow(handed, (gap % 2 == 0) ? SPLIT_Q : 4, offered, SPLIT_P, gap);
+    follow(handed, closing, offered, SPLIT_P, gap);
     gate(first, 3, 5);
     gate(first, SPLIT_P, 5);
     gate(offered, 0, 5);
@@ -1140,11 +1156,17 @@
       back_to_back_case(gap);
     offer_not_passed_case();
     begin
-      int lengths [3];
-      lengths = '{PACKET_BEATS, 6, PACKET_BEATS + 1};
-      for (int gap = 0; gap < 9; gap++)
-        foreach (lengths[k])
-          offer_then_handoff_case(gap, lengths[k]);
+      int lengths [4];
+      lengths = '{PACKET_BEATS, PACKET_BEATS - 1, 6, PACKET_BEATS + 1};
+      for (int gap = 0; gap < 5; gap++)
+        foreach (lengths[k]) begin
+          offer_then_handoff_case(gap, lengths[k], SPLIT_Q);
+          offer_then_handoff_case(gap, lengths[k], 4);
+        end
+      for (int gap = 6; gap <= 22; gap += (gap < 16) ? 4 : 1) begin
+        offer_then_handoff_case(gap, PACKET_BEATS, SPLIT_Q);
+        offer_then_handoff_case(gap, PACKET_BEATS + 1, 4);
+      end
     end
     check_registers();
   endtask
@@ -1563,15 +1585,28 @@
     evict_and_read(3, 5, 1);
     check_registers();
 
-    // every node register of every entry, with a value and then its complement, and a page on each entry
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int e = 0; e < ENTRIES; e++)
-        for (int n = 0; n < NODE_NUMBERS; n++)
-          write_node(e, n, 8'(e * NODE_NUMBERS + n + 17) ^ {8{pass[0]}});
-      for (int e = 0; e < ENTRIES; e++)
-        for (int n = 0; n < NODE_NUMBERS; n++)
-          read_node_check(e, n);
-    end
+    // every node register of every entry, with a page on each entry
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < NODE_NUMBERS; n++)
+        write_node(e, n, 8'(e * NODE_NUMBERS + n + 17));
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < NODE_NUMBERS; n++)
+        read_node_check(e, n);
+
+    // The same on an emptied table with the complement values, from node 9 down. Each write is read
+    // back together with the node whose number differs in bit 3, so that a written bit or a value bit
+    // set by the wrong write shows.
+    core_reset(CORE_RESET_MIN_NS);
+    cycles(200);
+    expected_status = 1;
+    check_registers();
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = NODE_NUMBERS - 1; n >= 0; n--) begin
+        write_node(e, n, ~8'(e * NODE_NUMBERS + n + 17));
+        read_node_check(e, n);
+        if ((n ^ 8) < NODE_NUMBERS)
+          read_node_check(e, n ^ 8);
+      end
     check_registers();
     for (int e = 0; e < ENTRIES; e++)
       void'(queue_evict(new_page(), e));
@@ -1848,6 +1883,48 @@
     check_good(next, what);
   endtask
 
+  // A page in slot 0 whose two missing splits fail early and whose closing packet, the tenth answer,
+  // is 80 beats long. The page fails at beat 15 and its slot is freed while the rest of the packet
+  // still arrives, and the next read must take slot 0 and complete, with none of the late beats
+  // counted for either page.
+  task automatic long_tail_reuse_case(int closing);
+    read_page tested;
+    read_page next;
+    page_data data;
+    int waited;
+    string what;
+    what = $sformatf("slot reused under the tail of an 80-beat closing packet of split %0d", closing);
+    close_gates();
+    data = preloaded_page(0);
+    plan(data, 1, PLAN_FAIL);
+    plan(data, 6, PLAN_FAIL);
+    plan(data, closing, PLAN_CLOSE);
+    net_gate[{data.key, 4'(closing)}] = 1;
+    net_length[{data.key, 4'(closing)}] = 80;
+    tested = queue_read(data, 0);
+    waited = 0;
+    while (!(tested.answered_count == SPLITS - 1 && tested.required_missing() == 0 && !(rx_busy && rx_page == tested))
+           && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    gate_open[1] = 1;
+    waited = 0;
+    while (!tested.record_seen && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(RELEASE_SEEN_MAX + 2);
+    next = queue_read(preloaded_page(1), 1);
+    wait_commands(next, 400, what);
+    if (tested.slot != 0 || next.slot != 0 || !(rx_busy && rx_page == tested))
+      fail($sformatf("%s: not reached (slots %0d and %0d, old packet still arriving %b)", what, tested.slot,
+                     next.slot, rx_busy && rx_page == tested));
+    wait_quiet(4000, what);
+    check_failed(tested, what);
+    check_good(next, what);
+  endtask
+
   task automatic test_protocol_model();
     page_data page;
     int lengths [7];
@@ -1919,6 +1996,8 @@
     handoff_expected("after seventy drops");
     load_entries(2, 2);
     contexts_busy_case(1);
+    long_tail_reuse_case(SPLIT_P);
+    long_tail_reuse_case(2);
     check_registers();
   endtask
 
