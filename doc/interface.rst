@@ -313,7 +313,9 @@ once in RX_PROTOCOL_ERRORS. A one-beat status-0 response (first beat with last) 
   length fails a page that is already closed.
 - A one-beat status-0 response on an open page is handled like a short admitted packet for host_rd. Its
   beat goes to host_rd if the split is a data split, but it does not count toward the eight admissions.
-  net_rx_ready is low in the cycle after it.
+  The decode path stalls for one cycle after it. The two-entry input buffer takes up that stall, so
+  at the pins net_rx_ready is low for one cycle, three cycles after the response, and only when
+  beats follow it back to back. A stream of responses loses exactly one cycle.
 - A wrong-length packet that is dropped (a late packet of a closed page, or a stray) changes no page.
 
 
