@@ -196,6 +196,14 @@ WB8   9a2ca06                   whole sign-off of B0 on B12 with --record, patie
 vr3   9a2ca06                   views of B12's B0 read back at SS and FF: within 1.5 ps of flat timing
 C10   5c00bf5                   CI on a clean clone with an empty HOME passes (24 min 2 s, beside two
                                 whole sign-offs)
+C12   24bbe68                   CI on a clean clone with an empty HOME passes (exit 0, 26 min, beside
+                                a bench run and a layout); C11 on 186f3de has no result on record
+F8    6ea7c10                   bench with the merged tests 16 of 16, coverage 100%, mutants 30 of 30
+                                and 20 of 20 (record ``release_1_1``)
+ms2   6ea7c10                   mutants with --seed 2: pass, 29 of 30 (one survivor, a clock gate's
+                                enable that changes no port), 20 of 20
+ms3   6ea7c10                   mutants with --seed 3: pass, 28 of 30 (the encode clock gate on the
+                                inverted clock, and a test_mode selection input), 20 of 20
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

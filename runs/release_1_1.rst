@@ -429,6 +429,56 @@ The 100 ps limit that the electrical check applied is B0's own, from its constra
 would hold the constraints to it stays in ``signoff/pending`` as a 'tool:' row (see the top of
 this record). ``runs/signoff.csv`` holds W7's figures for ece and WB8's for ece_b0.
 
+Bench additions and further mutant draws
+----------------------------------------
+
+Two more draws of the mutant check (``signoff run signoff/ece.toml --only mutants --seed N``, runs
+mutants_s2 and mutants_s3, on earlier benches) left survivors. We answered those that a port can
+show with bench tests, each shown to fail on a scratch copy of the RTL with the same fault (the
+commit messages of 1ca59e1 and b9cc915 give the cases). Those for seed 2 were in the bench of W7 and
+WB8; 6ea7c10 merges those for seed 3, the decode model's cases as directed tests, and idle cycles
+after each gated closing packet. The RTL is unchanged, so layout and netlists are those of W7 and
+WB8.
+
+- ``workload``: net_tx may idle in no cycle of steady eviction, which catches a parity pop that
+  clears the wrong context's active flag (2 to 10 idle cycles in 2,560 with the fault);
+- ``ring``: the node table is loaded again after a core reset with complement values and read back
+  through the other node, which catches a write that sets the written bit of the wrong node;
+- ``protocol_model``: the decode model's counterexamples and reachable cases, among them a slot
+  reused while the tail of a long packet of its old page arrives, and a rebuild offer 0 to 22 cycles
+  ahead of a hand-off;
+- ``backpressure`` and ``protocol_model``: four idle cycles follow each gated closing packet, so the
+  pages of the case with all four contexts busy are handed off as meant. Before, they fell back to
+  row reads, and a fault that stalls net_rx at 48 buffered beats passed the backpressure run (a
+  weakness of the bench that W7 and WB8 ran).
+
+Run F8 is ``signoff run signoff/ece.toml --only lock,design,bench,coverage,mutants`` on the tree of
+6ea7c10::
+
+    PASS  bench        16 of 16 items passed, 1100 s
+    PASS  mutants      2 of 2 items passed, 1318 s
+    PASS  coverage     3 of 3 items passed, 1459 s
+    figures: bench_evict_cycles_per_page=160 bench_read_cycles_per_beat=1 bench_read_cycles_per_beat_cancel=1 bench_read_cycles_per_beat_two_down=1
+
+Coverage stays at 1,083 of 1,083 lines and 488 of 488 branches, mutants at 30 of 30 and 20 of 20,
+and the bench's RTL runs take 17.1 s together. The two draws again on the same tree:
+
+==========  ===========================  ===========================================================
+draw        result                       survivors
+==========  ===========================  ===========================================================
+seed 2      pass, 29 of 30, 20 of 20     the decode clock gate's enable with its reset term inverted
+seed 3      pass, 28 of 30, 20 of 20     the encode clock gate on the inverted clock, and the ring
+                                         reset synchronizer's test_mode inverter input stuck at 0
+==========  ===========================  ===========================================================
+
+The seed 2 survivor and the second one of seed 3 change no port in any mode. The decode gate only
+stays open outside reset, which costs power. The synchronizer's flops clear asynchronously with the
+pin, so its bypass gives the same reset with the inverter's input stuck. The prover gives up on the
+second because the selection is built from kit cells. The encode gate on the inverted clock runs
+the unit on falling edges, and the bench holds the eviction path only to the interface's bounds,
+which the shorter latency still meets. That survivor needs an exact latency check, which is not in
+this bench.
+
 Not run or open
 ---------------
 
