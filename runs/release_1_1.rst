@@ -1,10 +1,15 @@
 Sign-off of A0 and B0 for release 1.1
 =====================================
 
-Release 1.1 is not signed off: no release call (``make signoff SIGNOFF_TOGETHER=1
-SIGNOFF_FLAGS=--release`` on a clean clone with an empty ``build/``) has passed. The two release
-calls made, R11 and R12, found two faults, and R12's sign-off of A0 also showed the audit checks
-timing out and the record still holding release 1.0's figures:
+Release 1.1 is signed off for A0 and not yet for B0. The release call R13 (``make signoff
+SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`` on a clean clone of 6ea7c10 with an empty ``build/``)
+rebuilt both revisions from the RTL and ended ``SIGNOFF PASS ece`` with 29 checks passed, the
+record check among them. B0's run beside it was ended by the kernel for lack of memory after 20 of
+its checks had passed, so B0 has no release verdict. Its whole run WB8, on the same layout, passed
+with ``--record`` (below).
+
+The two release calls before, R11 and R12, found two faults, and R12's sign-off of A0 also showed
+the audit checks timing out and the record still holding release 1.0's figures:
 
 - the sign-off's comparison of the netlist with the RTL could not read the rebuild buffer's storage,
   which is fixed in 227ed71;
@@ -12,8 +17,7 @@ timing out and the record still holding release 1.0's figures:
   Its later rounds now put their cells into free room, and on L27 it converges (ECO run B12).
 
 Since then A0 of the final commit (layout L27) and its B0 (ECO run B12) each passed a whole
-sign-off, with ``--record`` and without ``--release``: runs W7 and WB8, ``SIGNOFF PASS`` for both,
-described below.
+sign-off, with ``--record`` and without ``--release``: runs W7 and WB8, ``SIGNOFF PASS`` for both.
 
 Runs R11 and R12
 ----------------
@@ -429,6 +433,44 @@ The 100 ps limit that the electrical check applied is B0's own, from its constra
 would hold the constraints to it stays in ``signoff/pending`` as a 'tool:' row (see the top of
 this record). ``runs/signoff.csv`` holds W7's figures for ece and WB8's for ece_b0.
 
+Release call R13
+----------------
+
+R13 is ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`` in a fresh clone of 6ea7c10, with
+``build/`` a link to an empty folder. The call began at 00:44 UTC. Synthesis and the A0 flow wrote
+layout L27 again byte for byte (final DEF sha256 7d8ba26a...) 11 minutes in, and the B0 ECO ran the
+same five rounds as B12 (23, 13, 3, 1 and 0 pins over 100 ps, 220 cells changed, largest move
+1.134 um) and wrote B0's final DEF (sha256 3916f25f...) 10 minutes later. Both sign-off runs began
+at 01:07.
+
+A0's run took 225 minutes and ended::
+
+    PASS  lock, design, size, structure, lvs, placement, equiv, grid, rtl, crossings, coverage,
+          bench, power, electrical, parasitics, slack, corners, macros, ir, gatesim, routing,
+          exceptions, constrained, clocks, sdc, drc, mutants, goals (5 of 5)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal W7's (setup +14.1 ps at SS in func and +476.6 ps in shift, hold +10.3 ps at FF,
+worst transition 141.2 ps at ``rebuffer38976/A``, port registers within 20.8 ps of their mean at SS,
+IR drop 2.41% and 2.39% as estimates, 135.3 mW at TT), and ``not_run`` in its report is empty.
+
+B0's run passed lock, size, design, structure, placement, frozen, lvs, grid, equiv, crossings, rtl,
+bench, coverage, electrical, parasitics, slack, corners, power, macros and gatesim (24 of 24 items,
+at 11,773 s). At 04:23 the machine's memory ran out. The kernel's log gives::
+
+    Out of memory: Killed process 12510 (tee) ... oom_score_adj:1000
+    Out of memory: Killed process 12508 (python3) total-vm:16301888kB, anon-rss:12133692kB ... oom_score_adj:0
+
+Memory in use rose from 37 GB to 47.5 GB in the minute before, while both runs' audit checks and
+a mutant run of ours beside them (the encode latency test below) were going. So B0's routing,
+drc, mutants, audit, goals and record checks did not run, and the call exited 1. The own checks
+beside the runs all passed, each with its failing case refused (``build/checks.log`` of the
+clone), with the same lines as in W7 and WB8.
+
+The next release call must run with nothing else beside it. Until it passes, B0 is signed off only
+by WB8, which was not a release call.
+
 Bench additions and further mutant draws
 ----------------------------------------
 
@@ -482,15 +524,14 @@ this bench.
 Not run or open
 ---------------
 
-- No release call on the final commit: W7 and WB8 were whole runs in worktrees, with ``--record``
-  and without ``--release``, so the record check compared nothing and the release bars were not
-  applied. The release call on a clean clone is the next run; until it passes, release 1.1 is not
-  signed off.
+- B0 has no release verdict: its run in the release call R13 was ended by the kernel for lack of
+  memory after 20 checks had passed. A0 passed R13. B0's release call is the next run, with nothing
+  else beside it.
 - B0's 100 ps transition limit stays a 'tool:' row of ``signoff/pending``, tried again with signoff
-  1.6d. Under the release bars an open item fails; how the bars treat this row, whose item the
-  configuration can only hold to 150 ps, was not tried. The electrical check applies B0's own
+  1.6d on 2026-12-27. Under the release bars an open item fails; how the bars treat this row,
+  whose item the configuration can only hold to 150 ps, is still not known, since B0's run in R13
+  did not reach the sdc check. The electrical check applies B0's own
   constraints, with their 100 ps.
 - A0 still ends with 44 nets over 100 ps (worst 141.2 ps, under A0's 150 ps), the crossings of the
   encode row; L28 to L30 did not mend them, and the ECO does.
-- The testbench branch with four more bench tests is not merged; W7 and WB8 ran the bench of the
-  final commit.
+- W7 and WB8 ran the bench before the tests merged in 6ea7c10, and R13 ran it with them.
