@@ -30,16 +30,21 @@ pages, and the closing packet's syndromes go straight to the solver where it can
 (section Measured figures). In that window the RTL of release 1.0 reads 1.012 and 1.003 cycles a
 beat (run RR4), and this release 1.000 and 1.000.
 
-Both revisions of this release pass a whole run of the sign-off command. Run W7, on A0 (layout
-L27 at commit 0a9ef3d), ends `SIGNOFF PASS ece` with 28 checks passed; run WB8, on B0 (ECO run B12
-at commit 9a2ca06), ends `SIGNOFF PASS ece_b0` with 29 passed, B0's 100 ps transitions and 10 ps
-hold uncertainty included. Their figures now stand in `runs/signoff.csv` (`runs/release_1_1.rst`).
-Neither was a release call: both wrote the figures instead of holding them to the file, and the
-release bars were not applied. So the release is **not signed off** until the release call
-(`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone) passes, which has not
-run on this commit; B0 keeps one 'tool:' row in `signoff/pending` (below).
+The release call R13 (`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone
+of commit 6ea7c10 with an empty `build/`) rebuilt both revisions from the RTL and ended
+`SIGNOFF PASS ece` with 29 checks passed, so **A0 is signed off** by a release call. A0 came out
+byte for byte as layout L27. B0's run beside it was ended by the kernel for lack of memory after 20
+of its checks had passed (run RB13), so **B0 is not signed off** by a release call. Its whole run
+WB8 (ECO run B12 at commit 9a2ca06, the same ECO rounds that R13 ran) ended `SIGNOFF PASS ece_b0`
+with 29 passed, B0's 100 ps transitions and 10 ps hold uncertainty included, but with `--record`
+and without the release bars. B0's release call is the next run, with nothing else beside it. The
+project's own checks passed in R13 for both revisions (`runs/release_1_1.rst`).
 
-Since the last release call (R12, which found the RTL reader fault fixed in 227ed71, and whose
+Commits after 6ea7c10 change records and documents, and the bench and specification gain an exact
+eviction latency check on an idle block. RTL, constraints, flow, ECO and sign-off configuration
+are those of the release call.
+
+Since release call R12 (which found the RTL reader fault fixed in 227ed71, and whose
 four audit checks timed out at the default hour) the configuration triples the sign-off's
 time-outs, and the B0 ECO converges: its later rounds put their buffers and grown drivers into free
 room, so that no other cell moves and only the mended nets are routed again (ECO run B12, commit
@@ -50,24 +55,24 @@ two macros, where the router sends them round. Three changes to the A0 flow that
 (layouts L28 to L30) were worse than L27 and were not kept.
 
 B0's 100 ps transition limit cannot be stated to the sign-off command, whose locked limits hold
-A0's 150 ps (tried again with signoff 1.6d), so that item stays in `signoff/pending` with a reason
+A0's 150 ps (tried again with signoff 1.6d on 2026-12-27), so that item stays in `signoff/pending` with a reason
 that starts with 'tool:'; the electrical check applies the 100 ps of B0's constraints, and the own
 check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 
 | Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
-| Eviction throughput | at most 160 cycles a page | 160 (C9) | same RTL |
-| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
-| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
-| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (C9) | same RTL |
-| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (W7, C10) | same RTL |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (W7, L27) | +12.8 ps func, +475.3 ps shift (WB8, B12) |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (W7, L27) | +4.8 ps (WB8, B12) |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (W7, L27) | 98.95 ps (WB8, B12) |
-| Netlist against the RTL, and equivalence | proved | proved (W7) | proved (WB8) |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (W7); 135.3 mW at TT | pass (WB8); 135.3 mW at TT |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (W7, estimate) | 2.41% VDD, 2.39% VSS (WB8, estimate) |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (W7): clock slew 25.0 ps, port spread 20.8 ps | pass (WB8): clock slew 25.0 ps, port spread 20.6 ps |
+| Eviction throughput | at most 160 cycles a page | 160 (R13) | same RTL |
+| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
+| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
+| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
+| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (R13, F8) | same RTL |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (R13, L27) | +12.8 ps func, +475.3 ps shift (WB8, B12) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (R13, L27) | +4.8 ps (WB8, B12) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (R13, L27) | 98.95 ps (WB8, B12) |
+| Netlist against the RTL, and equivalence | proved | proved (R13) | proved (WB8) |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R13); 135.3 mW at TT | pass (WB8); 135.3 mW at TT |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R13, estimate) | 2.41% VDD, 2.39% VSS (WB8, estimate) |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R13): clock slew 25.0 ps, port spread 20.8 ps | pass (WB8): clock slew 25.0 ps, port spread 20.6 ps |
 | Frozen against A0 | ports, logic, clock tree, pins, outline unchanged | | 0 changes (WB8) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L27) | |
@@ -76,13 +81,14 @@ check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 | Hold buffers (own check) | under 10% of cell area | | 6.00% (B12) |
 | Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
-The figures name their runs: C9 is CI on a clean clone of dca4167, whose RTL and bench are those of
-this commit, and C10 CI on a clean clone of 5c00bf5; W7 is the whole sign-off of A0 (layout L27,
-which `make gds` gives for this commit byte for byte); WB8 is the whole sign-off of B0, ECO run B12
-on L27, which the layout program's sessions (`make eco-timing`) read at +10.8 ps setup, +4.7 ps
-hold and 95.7 ps. The own checks come
-from `make checks-placed checks-final` on L27 and `make checks-b0` on B12. The run table is
-`runs/index.rst`; `runs/signoff.csv` holds the figures of W7 and WB8.
+The figures name their runs: R13 is the release call on a clean clone of 6ea7c10, whose A0 column
+comes from its report (layout L27, which `make gds` gives for this commit byte for byte), and F8 the
+bench, coverage and mutant checks on the same tree. WB8 is the whole sign-off of B0 with
+`--record`, ECO run B12 on L27, which the layout program's sessions (`make eco-timing`) read at
++10.8 ps setup, +4.7 ps hold and 95.7 ps; B0's run in R13 stopped before its verdict. The own
+checks come from `build/checks.log` of R13 (`make checks-placed checks-final checks-b0`). The run
+table is `runs/index.rst`; `runs/signoff.csv` holds the figures of W7 and WB8, which R13's record
+check held A0 to (19 of 19 within 2%).
 
 ## Layout of the repository
 
@@ -116,7 +122,7 @@ check together with its failing case.
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`),
 and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.toml` (side by side
-with `SIGNOFF_TOGETHER=1`, which needs about 43 GB; `SIGNOFF_FLAGS=--record` writes the figures to
+with `SIGNOFF_TOGETHER=1`, which needs about 43 GB of a 48 GB machine and nothing else running beside it: in R13 a bench run beside both brought the machine to 47.5 GB and the kernel ended B0's run; `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`), with the project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
 `build/checks.log`). `make eco-timing` writes the ECO's before-and-after timing table, `make views`
 the hand-off views of both revisions (listed in `doc/integration.rst`), `make views-readback` reads
