@@ -187,6 +187,20 @@ The completion record is raised when the last beat of the Q packet has been acce
 context returns to the pool in the cycle after its record is offered on host_cp. A page whose
 entry is not valid still takes a context, sends nothing, and raises its record after its 128th beat.
 
+On an idle block with every ready high, the eviction path has these exact latencies, on which an
+integrator can rely:
+
+=============================================  ==============================================  ======
+from the edge at which                         to the edge at which                            cycles
+=============================================  ==============================================  ======
+beat 0 of a page is accepted on host_ev        the page's first net_tx beat is accepted        6
+the page's last Q beat is accepted on net_tx   host_cp_valid of its completion is first high   5
+=============================================  ==============================================  ======
+
+With back-pressure or other pages in flight only the bounds of *Wiarton-ECE interfaces*, section
+Eviction protocol, hold. We measured both figures on the RTL with a probe of the testbench, and the
+testbench's evict run checks them (run fn5).
+
 Decode and slot tracker
 -----------------------
 
@@ -554,8 +568,9 @@ run                content
 =================  ===========================================================================
 workload           the four throughput figures, with no idle net_tx cycle in steady eviction,
                    and traffic of every kind for power
-evict              eviction at full rate and with random handshakes, framing errors, a table
-                   entry rewritten under a page, data before parity, eight held completions
+evict              the latencies of one page on an idle block, eviction at full rate and with
+                   random handshakes, framing errors, a table entry rewritten under a page, data
+                   before parity, eight held completions
 read               every missing pair, at once and one page at a time, cancels, wrapping
                    addresses, slot choice and release, and each slot freed alone
 failures           failure statuses before and after the close, with held splits
