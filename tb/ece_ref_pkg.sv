@@ -184,6 +184,9 @@ package ece_ref_pkg;
     bit framing_error;
     int host_beats;
     longint accepted_at [PAGE_BEATS];
+    longint first_tx_at;
+    longint q_end_at;
+    longint offered_at;           // first edge with host_cp_valid high
     int tx_beats [SPLITS];
     int tx_total;
     bit record_offered;
@@ -202,6 +205,9 @@ package ece_ref_pkg;
       tx_total = 0;
       record_offered = 0;
       record_seen = 0;
+      first_tx_at = -1;
+      q_end_at = -1;
+      offered_at = -1;
       for (int s = 0; s < SPLITS; s++)
         tx_beats[s] = 0;
     endfunction

@@ -779,6 +779,10 @@ module ece_tb;
       tx_interleaved++;
     tx_packet_open = !net_tx_last;
     tx_open_packet = {net_tx_key, net_tx_split};
+    if (page.tx_total == 0)
+      page.first_tx_at = cycle;
+    if (split == SPLIT_Q && index == PACKET_BEATS - 1)
+      page.q_end_at = cycle;
     page.tx_beats[split]++;
     page.tx_total++;
   endfunction
@@ -866,6 +870,8 @@ module ece_tb;
       if (!ev_by_tag.exists(host_cp_tag))
         return;
       evicted = ev_by_tag[host_cp_tag];
+      if (!evicted.record_offered)
+        evicted.offered_at = cycle;
       evicted.record_offered = 1;
       if (!evicted.record_seen && evicted.host_beats != PAGE_BEATS)
         fail($sformatf("eviction completion for tag %h offered after %0d host beats", host_cp_tag,

@@ -491,6 +491,29 @@
 
   // EVICTION
 
+  localparam int IDLE_FIRST_TX_CYCLES = 6;   // beat 0 on host_ev to the page's first net_tx beat
+  localparam int IDLE_RECORD_CYCLES = 5;     // last Q beat on net_tx to the completion offered
+
+  // one page on an idle block, every ready high
+  task automatic idle_latency_case();
+    evict_page page;
+    longint first_tx;
+    longint record;
+    set_streams(100);
+    page = queue_evict(new_page(), 0);
+    wait_quiet(2000, "a page on an idle block");
+    first_tx = (page.first_tx_at < 0) ? -1 : page.first_tx_at - page.accepted_at[0];
+    record = (page.q_end_at < 0 || page.offered_at < 0) ? -1 : page.offered_at - page.q_end_at;
+    $display("note: idle eviction latency: first net_tx beat %0d cycles after beat 0, completion %0d cycles after the last Q beat",
+             first_tx, record);
+    if (first_tx != IDLE_FIRST_TX_CYCLES)
+      fail($sformatf("key %h on an idle block: first net_tx beat accepted %0d cycles after beat 0 on host_ev, expected %0d",
+                     page.key, first_tx, IDLE_FIRST_TX_CYCLES));
+    if (record != IDLE_RECORD_CYCLES)
+      fail($sformatf("key %h on an idle block: completion offered %0d cycles after the last Q beat on net_tx, expected %0d",
+                     page.key, record, IDLE_RECORD_CYCLES));
+  endtask
+
   task automatic test_evict();
     page_data page;
     evict_page item;
@@ -498,6 +521,7 @@
     load_entries(0, 6);
     for (int n = 0; n < 5; n++)
       write_node(9, n, 8'(100 + n));
+    idle_latency_case();
     scramble_ev_header = 1;
 
     // full rate, then random handshakes
