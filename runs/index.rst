@@ -204,6 +204,8 @@ ms2   6ea7c10                   mutants with --seed 2: pass, 29 of 30 (one survi
                                 enable that changes no port), 20 of 20
 ms3   6ea7c10                   mutants with --seed 3: pass, 28 of 30 (the encode clock gate on the
                                 inverted clock, and a test_mode selection input), 20 of 20
+fn5   c5dc195                   bench with the eviction latency check: 16 of 16, coverage 100%, mutants
+                                30 of 30 and 20 of 20 (record ``release_1_1``)
 R13   6ea7c10                   release call on a clean clone: A0 rebuilt as L27 byte for byte, B0
                                 in the same ECO rounds as B12; SIGNOFF PASS ece under --release, 29 pass,
                                 record 19 of 19; own checks pass (record ``release_1_1``)

@@ -463,7 +463,7 @@ at 11,773 s). At 04:23 the machine's memory ran out. The kernel's log gives::
     Out of memory: Killed process 12508 (python3) total-vm:16301888kB, anon-rss:12133692kB ... oom_score_adj:0
 
 Memory in use rose from 37 GB to 47.5 GB in the minute before, while both runs' audit checks and
-a mutant run of ours beside them (the encode latency test below) were going. So B0's routing,
+a bench and mutant run of ours beside them (run fn5 of the encode latency check below) were going. So B0's routing,
 drc, mutants, audit, goals and record checks did not run, and the call exited 1. The own checks
 beside the runs all passed, each with its failing case refused (``build/checks.log`` of the
 clone), with the same lines as in W7 and WB8.
@@ -517,9 +517,17 @@ The seed 2 survivor and the second one of seed 3 change no port in any mode. The
 stays open outside reset, which costs power. The synchronizer's flops clear asynchronously with the
 pin, so its bypass gives the same reset with the inverter's input stuck. The prover gives up on the
 second because the selection is built from kit cells. The encode gate on the inverted clock runs
-the unit on falling edges, and the bench holds the eviction path only to the interface's bounds,
-which the shorter latency still meets. That survivor needs an exact latency check, which is not in
-this bench.
+the unit on falling edges, and the bench held the eviction path only to the interface's bounds,
+which the shorter latency still meets. The specification now gives both eviction latencies on an
+idle block with every ready high (6 cycles from beat 0 on host_ev to the first net_tx beat, 5 from
+the last Q beat to the completion), and the evict run checks them (d43fec4). On a scratch copy of
+the RTL with that fault the run fails::
+
+    BENCH FAIL: key 31b6789674 on an idle block: first net_tx beat accepted 5 cycles after beat 0 on host_ev, expected 6 (cycle 5797, 5467043)
+
+Run fn5 (lock, design, bench, coverage, mutants) on that tree passes all five: bench 16 of 16,
+RTL runs 15.2 s together, coverage 1,083 of 1,083 lines and 488 of 488 branches, mutants 30 of 30
+and 20 of 20. R13 ran the bench without this check.
 
 Not run or open
 ---------------
@@ -534,4 +542,5 @@ Not run or open
   constraints, with their 100 ps.
 - A0 still ends with 44 nets over 100 ps (worst 141.2 ps, under A0's 150 ps), the crossings of the
   encode row; L28 to L30 did not mend them, and the ECO does.
-- W7 and WB8 ran the bench before the tests merged in 6ea7c10, and R13 ran it with them.
+- W7 and WB8 ran the bench before the tests merged in 6ea7c10, and R13 ran it with them but without
+  the latency check of d43fec4, which only fn5 and CI have run.
