@@ -463,7 +463,9 @@ at 11,773 s). At 04:23 the machine's memory ran out. The kernel's log gives::
     Out of memory: Killed process 12508 (python3) total-vm:16301888kB, anon-rss:12133692kB ... oom_score_adj:0
 
 Memory in use rose from 37 GB to 47.5 GB in the minute before, while both runs' audit checks and
-a bench and mutant run of ours beside them (run fn5 of the encode latency check below) were going. So B0's routing,
+DRC and a mutant draw of ours beside them (seed 3, on the tree of the encode latency check below)
+were going. The kernel ended that draw first, which freed too little, then B0's shell, its log
+writer and its run. So B0's routing,
 drc, mutants, audit, goals and record checks did not run, and the call exited 1. The own checks
 beside the runs all passed, each with its failing case refused (``build/checks.log`` of the
 clone), with the same lines as in W7 and WB8.
