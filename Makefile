@@ -424,7 +424,7 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 # when another fails. One whole sign-off takes about half of a 48 GB machine's memory, so the two
 # run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
 # one that the kernel ends first if memory runs out (two side by side peaked at 43 GB, and with a
-# bench run beside them at 47.5 GB, when the kernel ended B0's run).
+# mutant run beside them at 47.5 GB, when the kernel ended B0's run).
 SIGNOFF_TOGETHER ?= 0
 signoff: gds b0
 	status=0; \

@@ -122,7 +122,7 @@ check together with its failing case.
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`),
 and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.toml` (side by side
-with `SIGNOFF_TOGETHER=1`, which needs about 43 GB of a 48 GB machine and nothing else running beside it: in R13 a bench run beside both brought the machine to 47.5 GB and the kernel ended B0's run; `SIGNOFF_FLAGS=--record` writes the figures to
+with `SIGNOFF_TOGETHER=1`, which needs about 43 GB of a 48 GB machine and nothing else running beside it: in R13 a mutant run beside both brought the machine to 47.5 GB and the kernel ended B0's run; `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`), with the project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
 `build/checks.log`). `make eco-timing` writes the ECO's before-and-after timing table, `make views`
 the hand-off views of both revisions (listed in `doc/integration.rst`), `make views-readback` reads
