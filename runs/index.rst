@@ -206,6 +206,8 @@ ms3   6ea7c10                   mutants with --seed 3: pass, 28 of 30 (the encod
                                 inverted clock, and a test_mode selection input), 20 of 20
 fn5   c5dc195                   bench with the eviction latency check: 16 of 16, coverage 100%, mutants
                                 30 of 30 and 20 of 20 (record ``release_1_1``)
+ms3b  c5dc195                   mutants with --seed 3 on fn5's tree: pass, 29 of 30 (the test_mode
+                                selection input alone survives), 20 of 20
 R13   6ea7c10                   release call on a clean clone: A0 rebuilt as L27 byte for byte, B0
                                 in the same ECO rounds as B12; SIGNOFF PASS ece under --release, 29 pass,
                                 record 19 of 19; own checks pass (record ``release_1_1``)

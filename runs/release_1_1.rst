@@ -529,7 +529,9 @@ the RTL with that fault the run fails::
 
 Run fn5 (lock, design, bench, coverage, mutants) on that tree passes all five: bench 16 of 16,
 RTL runs 15.2 s together, coverage 1,083 of 1,083 lines and 488 of 488 branches, mutants 30 of 30
-and 20 of 20. R13 ran the bench without this check.
+and 20 of 20. The seed 3 draw again on that tree (ms3b) catches the encode gate mutant in the
+evict run and leaves only the synchronizer's, 29 of 30 and 20 of 20. R13 ran the bench without
+this check.
 
 Not run or open
 ---------------
