@@ -208,8 +208,8 @@ fn5   c5dc195                   bench with the eviction latency check: 16 of 16,
                                 30 of 30 and 20 of 20 (record ``release_1_1``)
 ms3b  c5dc195                   mutants with --seed 3 on fn5's tree: pass, 29 of 30 (the test_mode
                                 selection input alone survives), 20 of 20
-C13   d43fec4                   CI on a clean clone with an empty HOME passes (exit 0, 24 min, with
-                                the latency check; nothing else running)
+C13   d43fec4                   CI on a clean clone with an empty HOME passes (exit 0, 25 min, with
+                                the latency check, beside a mutant draw for its first minutes)
 R13   6ea7c10                   release call on a clean clone: A0 rebuilt as L27 byte for byte, B0
                                 in the same ECO rounds as B12; SIGNOFF PASS ece under --release, 29 pass,
                                 record 19 of 19; own checks pass (record ``release_1_1``)
