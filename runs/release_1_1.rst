@@ -454,10 +454,30 @@ A0's run took 225 minutes and ended::
 Its figures equal W7's (setup +14.1 ps at SS in func and +476.6 ps in shift, hold +10.3 ps at FF,
 worst transition 141.2 ps at ``rebuffer38976/A``, port registers within 20.8 ps of their mean at SS,
 IR drop 2.41% and 2.39% as estimates, 135.3 mW at TT), and ``not_run`` in its report is empty.
+From its report (``build/signoff/full/report.json`` of the clone)::
+
+    setup/func/SS   0.014059 ns (at least 0), host_ev_data[128] to u_host_port.ev_main[128]$_DFFE_PP_/D
+    hold/func/FF    0.010348 ns (at least 0), u_solver.u_rebuild_buffer.second_beats[615]$_DFF_P_/QN to ...second_beats[258]$_DFF_P_/SI
+    slew/func/SS    0 pins over; worst rebuffer38976/A 0.1412 ns (at most 0.15)
+    port_skew/func/SS/core_clk  0.020841 ns (at most 0.04715), 0 of 2213 port registers over
+    drop/VDD        2.4131 % (at most 3), 16.9 mV
+    record/bench_evict_cycles_per_page  160, recorded as 160 (within 3.2)
+    figures: ... synth_cells=88865 die_area_um2=62717 cell_area_um2=22538 wire_length_um=1.3265e+06 power_mw=135.31 setup_slack_ns=0.014059 hold_slack_ns=0.010348
 
 B0's run passed lock, size, design, structure, placement, frozen, lvs, grid, equiv, crossings, rtl,
 bench, coverage, electrical, parasitics, slack, corners, power, macros and gatesim (24 of 24 items,
-at 11,773 s). At 04:23 the machine's memory ran out. The kernel's log gives::
+at 11,773 s). Its log (``build/signoff/full_b0.log`` of the clone) ends::
+
+    PASS  power        4 of 4 items passed, 9348 s
+    PASS  macros       15 of 15 items passed, 10802 s
+    PASS  gatesim      24 of 24 items passed, 11773 s
+
+and the call's own log gives::
+
+    /bin/bash: line 15: 12505 Killed   ( echo 1000 > /proc/self/oom_score_adj; ... signoff run signoff/ece_b0.toml -j 4 --release ... )
+    make: *** [Makefile:429: signoff] Error 1
+
+At 04:23 the machine's memory ran out. The kernel's log gives::
 
     Out of memory: Killed process 12510 (tee) ... oom_score_adj:1000
     Out of memory: Killed process 12508 (python3) total-vm:16301888kB, anon-rss:12133692kB ... oom_score_adj:0
