@@ -423,7 +423,7 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 # checks. The checks run beside the sign-off runs and write build/checks.log; every part runs even
 # when another fails. One whole sign-off takes about half of a 48 GB machine's memory, so the two
 # run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
-# one that the kernel ends first if memory runs out (two side by side peaked at 43 GB, and with a
+# one that the kernel ends first if memory runs out (two side by side peaked at 45.5 GB in R14, and with a
 # mutant run beside them at 47.5 GB, when the kernel ended B0's run).
 SIGNOFF_TOGETHER ?= 0
 signoff: gds b0

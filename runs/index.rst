@@ -215,6 +215,13 @@ R13   6ea7c10                   release call on a clean clone: A0 rebuilt as L27
                                 record 19 of 19; own checks pass (record ``release_1_1``)
 RB13  6ea7c10                   B0's run in R13: 20 checks pass, then the kernel ended it for lack of
                                 memory at 04:23 (47.5 GB in use); no verdict
+R14   1b6bde3                   release call on a clean clone, nothing beside: A0 rebuilt as L27 and B0
+                                as B12 byte for byte; SIGNOFF PASS ece (29 pass) and SIGNOFF PASS ece_b0
+                                (30 pass) under --release, record 19 of 19 each; own checks pass;
+                                190 minutes, memory peak 45.5 GB (record ``release_1_1``)
+RB14  1b6bde3                   B0's run in R14: setup +12.8 ps, hold +4.8 ps (10 ps uncertainty),
+                                slew 98.95 ps (limit 100 ps), bench and gate-level runs with the
+                                eviction latency check
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

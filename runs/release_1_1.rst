@@ -1,12 +1,12 @@
 Sign-off of A0 and B0 for release 1.1
 =====================================
 
-Release 1.1 is signed off for A0 and not yet for B0. The release call R13 (``make signoff
-SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`` on a clean clone of 6ea7c10 with an empty ``build/``)
-rebuilt both revisions from the RTL and ended ``SIGNOFF PASS ece`` with 29 checks passed, the
-record check among them. B0's run beside it was ended by the kernel for lack of memory after 20 of
-its checks had passed, so B0 has no release verdict. Its whole run WB8, on the same layout, passed
-with ``--record`` (below).
+Release 1.1 is signed off for A0 and B0. The release call R14 (``make signoff SIGNOFF_TOGETHER=1
+SIGNOFF_FLAGS=--release`` on a clean clone of 1b6bde3 with an empty ``build/``, nothing else running
+on the machine) rebuilt both revisions from the RTL and ended ``SIGNOFF PASS ece`` with 29 checks
+passed and ``SIGNOFF PASS ece_b0`` with 30, the record check among them, and every own check passed
+(section Release call R14). The call before it, R13 on 6ea7c10, passed A0 but lost B0's run to the
+kernel for lack of memory (section Release call R13).
 
 The two release calls before, R11 and R12, found two faults, and R12's sign-off of A0 also showed
 the audit checks timing out and the record still holding release 1.0's figures:
@@ -490,8 +490,82 @@ drc, mutants, audit, goals and record checks did not run, and the call exited 1.
 beside the runs all passed, each with its failing case refused (``build/checks.log`` of the
 clone), with the same lines as in W7 and WB8.
 
-The next release call must run with nothing else beside it. Until it passes, B0 is signed off only
-by WB8, which was not a release call.
+The next release call, R14 below, ran with nothing else beside it.
+
+Release call R14
+----------------
+
+R14 is ``make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release`` in a fresh clone of 1b6bde3, with
+``build/`` a link to an empty folder and no other run of ours on the machine. The call began at
+05:51 UTC and ended at 09:01 (190 minutes). Synthesis and the A0 flow wrote layout L27 again byte
+for byte (final DEF sha256 7d8ba26a...), and the B0 ECO ran the same rounds as B12 and R13 and
+wrote the same final DEF (sha256 3916f25f...); both final DEFs were on disk 15 minutes in. The
+final GDS streams have sha256 2a57ac7d... (A0) and 1158b842... (B0). Memory in use, sampled every
+30 s, peaked at 45.5 GB at 08:48, while both runs were in their routing, audit and DRC checks.
+
+A0's run ended at 08:59::
+
+    PASS  gatesim      24 of 24 items passed, 8264 s
+    PASS  ir           2 of 2 items passed, 9151 s
+    PASS  routing      5 of 5 items passed, 9205 s
+    PASS  sdc          23 of 23 items passed, 10400 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+B0's run (RB14) ended at 09:00 (``build/signoff/full_b0.log`` of the clone)::
+
+    PASS  frozen       6 of 6 items passed, 384 s
+    PASS  bench        16 of 16 items passed, 6666 s
+    PASS  electrical   13 of 13 items passed, 7059 s
+    PASS  slack        45 of 45 items passed, 7065 s
+    PASS  gatesim      24 of 24 items passed, 8998 s
+    PASS  sdc          23 of 23 items passed, 10344 s
+            note: nothing fails under the pending row ece_b0:sdc:limits/* in signoff 1.6d: remove the row if its fault is mended
+    PASS  drc          3 of 3 items passed, 10364 s
+    PASS  mutants      2 of 2 items passed, 10464 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ece_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports (``build/signoff/full/report.json`` and ``full_b0/report.json`` of the clone) have
+``release`` true and an empty ``not_run``. From them::
+
+    ece     setup/func/SS   0.014059 ns (at least 0), host_ev_data[128] to u_host_port.ev_main[128]$_DFFE_PP_/D
+    ece     setup/shift/SS  0.47658 ns (at least 0), core_rst_n to u_ring_if.u_core_reset_sync.first_stage$_DFF_P_/D
+    ece     hold/func/FF    0.010348 ns (at least 0), u_solver.u_rebuild_buffer.second_beats[615]$_DFF_P_/QN to ...
+    ece     slew/func/SS    0 pins over; worst rebuffer38976/A 0.1412 ns (at most 0.15)
+    ece     port_skew/func/SS/core_clk  0.020841 ns (at most 0.04715), 0 of 2213 port registers over
+    ece_b0  setup/func/SS   0.012774 ns (at least 0), host_ev_data[128] to u_host_port.ev_main[128]$_DFFE_PP_/D
+    ece_b0  setup/shift/SS  0.47531 ns (at least 0), core_rst_n to u_ring_if.u_core_reset_sync.first_stage$_DFF_P_/D
+    ece_b0  hold/func/FF    0.004844 ns (at least 0), u_solver.u_rebuild_buffer.first_beats[7112]$_DFF_P_/QN to ...
+    ece_b0  slew/func/SS    0 pins over; worst load_slew44035/A 0.09895 ns (at most 0.1)
+    ece_b0  port_skew/func/SS/core_clk  0.020592 ns (at most 0.04715), 0 of 2213 port registers over
+    both    drop/VDD        2.4131 % (at most 3), 16.9 mV;  drop/VSS  2.3886 % (at most 3), 16.7 mV
+    both    total           135.3 mW on the run test=workload, mode func, corner TT
+    both    slew/func/TT    24.96 ps (at most 60), u_dec_acc.s2_word[0][44]$_DFF_P_/CLK
+    both    synth/test=evict and final/test=evict pass from seed1, seed2, seed3, ones
+
+These are the figures of W7 (A0) and WB8 (B0). B0's hold figure is taken with B0's 10 ps of hold
+uncertainty and its transitions against the 100 ps of B0's constraints. The bench and the gate-level
+runs of R14 include the eviction latency check of d43fec4, in both revisions and from the netlist
+after synthesis and after the layout. The call's own log ends with the own checks
+(``build/checks.log`` of the clone), each with its failing case refused::
+
+    PASS scan_shift: 16 chains, 32120 flops (203 to 2128 a chain), at least 64 bits each arrive at scan_out after exactly the chain length
+    PASS reset_x: 0 of 26 outputs unknown in 348 samples over 300 ns after a 50 ns reset
+    PASS slvt_share: 7123 of 137520 cells SLVT (5.2%), LVT 10903, RVT 119494, limit 25%, in ece.def
+    PASS utilisation: 63.1% of the core (...), bound 65%; densest 20 um bin 67.2% at (182, 182) um, bound 80%
+    PASS eco_size: 31 predicted cells, budget 1500: 31 signal nets over 100 ps at SS, 0 endpoints under 10 ps of hold at FF (...)
+    PASS eco_change: 140 cells added, 80 resized (220 of 3000 allowed), 69 moved, largest move 1.134 um (_101663_), 0 removed, die and power grid unchanged
+    PASS hold_area: 16648 hold buffers, 1352.4 of 22549.9 um2 of cells (6.00%), limit 10%, in ece.def
+    PASS slvt_share: 7160 of 137660 cells SLVT (5.2%), LVT 10920, RVT 119580, limit 25%, in ece.def
+    PASS b0_limits: constraints/func_b0.sdc: max transition 100 ps, hold uncertainty 10 ps
+    PASS b0_limits: constraints/shift_b0.sdc: max transition 100 ps, hold uncertainty 10 ps
+
+The call printed no make error. The sdc note above concerns the 'tool:' row: the sign-off's item
+holds B0 only to the locked 150 ps, so nothing fails under it, and the release bars accept it. The
+fault that the row names, that B0's 100 ps cannot be stated to the sign-off command, is not mended,
+so the row stays (section Not run or open).
 
 Bench additions and further mutant draws
 ----------------------------------------
@@ -556,15 +630,16 @@ this check.
 Not run or open
 ---------------
 
-- B0 has no release verdict: its run in the release call R13 was ended by the kernel for lack of
-  memory after 20 checks had passed. A0 passed R13. B0's release call is the next run, with nothing
-  else beside it.
 - B0's 100 ps transition limit stays a 'tool:' row of ``signoff/pending``, tried again with signoff
-  1.6d on 2026-12-27. Under the release bars an open item fails; how the bars treat this row,
-  whose item the configuration can only hold to 150 ps, is still not known, since B0's run in R13
-  did not reach the sdc check. The electrical check applies B0's own
-  constraints, with their 100 ps.
+  1.6d on 2026-12-27. The release bars of R14 accepted it: nothing fails under it, since the item
+  holds B0 only to the locked 150 ps, and the sign-off notes that the row may be removed once its
+  fault is mended. It is not: the sign-off still can't be given B0's 100 ps. The electrical check
+  applies B0's own constraints, with their 100 ps (worst 98.95 ps in R14), and the own check
+  ``check-b0-limits`` holds both B0 constraint files to 100 ps and 10 ps.
 - A0 still ends with 44 nets over 100 ps (worst 141.2 ps, under A0's 150 ps), the crossings of the
   encode row; L28 to L30 did not mend them, and the ECO does.
-- W7 and WB8 ran the bench before the tests merged in 6ea7c10, and R13 ran it with them but without
-  the latency check of d43fec4, which only fn5 and CI have run.
+- W7 and WB8, whose figures ``runs/signoff.csv`` holds, ran the bench before the tests merged in
+  6ea7c10, and R13 ran it without the latency check of d43fec4. R14 ran the whole bench, the
+  latency check included, at RTL and at gate level for both revisions.
+- Two mutants that change no port survive extra draws (section Bench additions and further mutant
+  draws); they are listed, not answered by a test.

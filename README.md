@@ -30,19 +30,17 @@ pages, and the closing packet's syndromes go straight to the solver where it can
 (section Measured figures). In that window the RTL of release 1.0 reads 1.012 and 1.003 cycles a
 beat (run RR4), and this release 1.000 and 1.000.
 
-The release call R13 (`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone
-of commit 6ea7c10 with an empty `build/`) rebuilt both revisions from the RTL and ended
-`SIGNOFF PASS ece` with 29 checks passed, so **A0 is signed off** by a release call. A0 came out
-byte for byte as layout L27. B0's run beside it was ended by the kernel for lack of memory after 20
-of its checks had passed (run RB13), so **B0 is not signed off** by a release call. Its whole run
-WB8 (ECO run B12 at commit 9a2ca06, the same ECO rounds that R13 ran) ended `SIGNOFF PASS ece_b0`
-with 29 passed, B0's 100 ps transitions and 10 ps hold uncertainty included, but with `--record`
-and without the release bars. B0's release call is the next run, with nothing else beside it. The
-project's own checks passed in R13 for both revisions (`runs/release_1_1.rst`).
+The release call R14 (`make signoff SIGNOFF_TOGETHER=1 SIGNOFF_FLAGS=--release` on a clean clone
+of commit 1b6bde3 with an empty `build/`, and nothing else running) rebuilt both revisions from the
+RTL and ended `SIGNOFF PASS ece` with 29 checks passed and `SIGNOFF PASS ece_b0` with 30, so **A0
+and B0 are signed off** by a release call, with B0's 100 ps transitions and 10 ps hold uncertainty
+applied by its constraints. A0 came out byte for byte as layout L27 and B0 as ECO run B12. The
+project's own checks passed for both revisions in the same call (`runs/release_1_1.rst`, section
+Release call R14). The call before, R13 on 6ea7c10, signed off A0 alone: the kernel ended B0's run
+for lack of memory, with a mutant draw of ours running beside.
 
-Commits after 6ea7c10 change records and documents, and the bench and specification gain an exact
-eviction latency check on an idle block. RTL, constraints, flow, ECO and sign-off configuration
-are those of the release call.
+Commits after 1b6bde3 change records and documents only. RTL, bench, constraints, flow, ECO and
+sign-off configuration are those of the release call.
 
 Since release call R12 (which found the RTL reader fault fixed in 227ed71, and whose
 four audit checks timed out at the default hour) the configuration triples the sign-off's
@@ -61,34 +59,33 @@ check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
 
 | Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
-| Eviction throughput | at most 160 cycles a page | 160 (R13) | same RTL |
-| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
-| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
-| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (R13) | same RTL |
-| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (R13, F8) | same RTL |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (R13, L27) | +12.8 ps func, +475.3 ps shift (WB8, B12) |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (R13, L27) | +4.8 ps (WB8, B12) |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (R13, L27) | 98.95 ps (WB8, B12) |
-| Netlist against the RTL, and equivalence | proved | proved (R13) | proved (WB8) |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R13); 135.3 mW at TT | pass (WB8); 135.3 mW at TT |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R13, estimate) | 2.41% VDD, 2.39% VSS (WB8, estimate) |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R13): clock slew 25.0 ps, port spread 20.8 ps | pass (WB8): clock slew 25.0 ps, port spread 20.6 ps |
-| Frozen against A0 | ports, logic, clock tree, pins, outline unchanged | | 0 changes (WB8) |
+| Eviction throughput | at most 160 cycles a page | 160 (R14) | 160 (R14) |
+| Read return, all ten splits back, sustained | at most 1.0 cycle a beat | 1.000 (R14) | 1.000 (R14) |
+| Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (R14) | 1.000 (R14) |
+| Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (R14) | 1.000 (R14) |
+| Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (R14) | 100%, 100% (R14) |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (R14, L27) | +12.8 ps func, +475.3 ps shift (R14, B12) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0) | +10.3 ps (R14, L27) | +4.8 ps (R14, B12) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0) | 141.2 ps (R14, L27) | 98.95 ps (R14, B12) |
+| Netlist against the RTL, and equivalence | proved | proved (R14) | proved (R14) |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R14); 135.3 mW at TT |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R14, estimate) |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R14): clock slew 25.0 ps, port spread 20.6 ps |
+| Frozen against A0 | ports, logic, clock tree, pins, outline unchanged | | 0 changes (R14) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 |
-| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (L27) | |
-| Predicted B0 ECO (own check) | at most 1,500 cells | 31 (L27) | |
-| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 220, 1.134 um (B12) |
-| Hold buffers (own check) | under 10% of cell area | | 6.00% (B12) |
+| Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (R14, L27) | |
+| Predicted B0 ECO (own check) | at most 1,500 cells | 31 (R14, L27) | |
+| ECO cells added or resized, largest move (own check) | at most 3,000, 2 um | | 220, 1.134 um (R14, B12) |
+| Hold buffers (own check) | under 10% of cell area | | 6.00% (R14, B12) |
 | Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | |
 
-The figures name their runs: R13 is the release call on a clean clone of 6ea7c10, whose A0 column
-comes from its report (layout L27, which `make gds` gives for this commit byte for byte), and F8 the
-bench, coverage and mutant checks on the same tree. WB8 is the whole sign-off of B0 with
-`--record`, ECO run B12 on L27, which the layout program's sessions (`make eco-timing`) read at
-+10.8 ps setup, +4.7 ps hold and 95.7 ps; B0's run in R13 stopped before its verdict. The own
-checks come from `build/checks.log` of R13 (`make checks-placed checks-final checks-b0`). The run
-table is `runs/index.rst`; `runs/signoff.csv` holds the figures of W7 and WB8, which R13's record
-check held A0 to (19 of 19 within 2%).
+The figures name their runs: R14 is the release call on a clean clone of 1b6bde3, whose columns
+come from its two reports (layout L27 and ECO run B12, which `make gds` and `make b0` give for this
+commit byte for byte); the layout program's sessions (`make eco-timing`) read B12 at +10.8 ps
+setup, +4.7 ps hold and 95.7 ps. The own checks come from `build/checks.log` of R14 (`make
+checks-placed checks-final checks-b0`). The run table is `runs/index.rst`; `runs/signoff.csv`
+holds the figures of W7 and WB8 (the whole runs with `--record` on the same layouts), which R14's
+record checks held both revisions to (19 of 19 each, within 2%).
 
 ## Layout of the repository
 
@@ -122,7 +119,7 @@ check together with its failing case.
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`),
 and runs the whole sign-off on `signoff/ece.toml` and then on `signoff/ece_b0.toml` (side by side
-with `SIGNOFF_TOGETHER=1`, which needs about 43 GB of a 48 GB machine and nothing else running beside it: in R13 a mutant run beside both brought the machine to 47.5 GB and the kernel ended B0's run; `SIGNOFF_FLAGS=--record` writes the figures to
+with `SIGNOFF_TOGETHER=1`, which needs about 46 GB of a 48 GB machine and nothing else running beside it: R14 peaked at 45.5 GB alone, and in R13 a mutant run beside both brought the machine to 47.5 GB and the kernel ended B0's run; `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`), with the project's own checks beside them (`checks-placed`, `checks-final`, `checks-b0`, log in
 `build/checks.log`). `make eco-timing` writes the ECO's before-and-after timing table, `make views`
 the hand-off views of both revisions (listed in `doc/integration.rst`), `make views-readback` reads
