@@ -294,8 +294,17 @@ check-floorplan-fails: $(BUILD)/place/ece.def scripts/check_floorplan.tcl tests/
 	grep -q "^check_floorplan: 1 checks failed" $(BUILD)/place/check_floorplan_case.log
 
 # CONTINUOUS INTEGRATION
-# Run after the testbench.
-ci: function synth place equivalence early check-floorplan check-floorplan-fails
+# The function checks (about 19 minutes, most of it the simulator's builds of the bench) run beside
+# synthesis, placement, equivalence, the early sign-off and the floorplan check (about 6 minutes one
+# after the other), so that CI stays under 20 minutes. Both parts must pass; the function checks'
+# log is printed when both have ended.
+ci:
+	mkdir -p build
+	$(MAKE) function > build/function.log 2>&1 & function=$$!; \
+	$(MAKE) synth place equivalence early check-floorplan check-floorplan-fails; status=$$?; \
+	wait $$function || { status=1; echo "function checks failed: see build/function.log"; }; \
+	cat build/function.log; \
+	exit $$status
 
 # B0 ECO
 # B0 is an ECO on the routed A0 database. Its script reads A0's final stage and writes only into
