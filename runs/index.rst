@@ -222,6 +222,8 @@ R14   1b6bde3                   release call on a clean clone, nothing beside: A
 RB14  1b6bde3                   B0's run in R14: setup +12.8 ps, hold +4.8 ps (10 ps uncertainty),
                                 slew 98.95 ps (limit 100 ps), bench and gate-level runs with the
                                 eviction latency check
+ms2b  1b6bde3                   mutants with --seed 2 on R14's tree: pass, 29 of 30 (the decode clock
+                                gate's enable alone survives), 20 of 20
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

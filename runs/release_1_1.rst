@@ -627,6 +627,23 @@ and 20 of 20. The seed 3 draw again on that tree (ms3b) catches the encode gate 
 evict run and leaves only the synchronizer's, 29 of 30 and 20 of 20. R13 ran the bench without
 this check.
 
+The seed 2 draw again on the tree of 1b6bde3 (run ms2b, ``signoff run signoff/ece.toml --only
+mutants --seed 2 -j 8``, after R14) passes with 29 of 30 and 20 of 20, three mutants set aside by
+the sign-off's rule, and the same survivor::
+
+    PASS  mutants      2 of 2 items passed, 1224 s
+            note: survivor 6 (all): rtl/dec_acc.sv:53: u_dec_acc.core_reset_n inverted in '!core_reset_n', in the logic of u_dec_acc.u_clock_gate.enable
+
+Why no test catches it, from reading ``rtl/dec_acc.sv``: of the unit's registers only ``s1_valid``
+and ``s2_write`` reset, and both are terms of the gate's enable. If either is set when the core
+reset comes, the gate stays open until the reset has cleared it; if neither is, nothing in the
+unit needs the reset. After reset the mutant leaves the gate always open, so the data registers
+also load while idle, and no later stage uses those values, since ``s1_valid`` and ``s2_write``
+mark the valid ones. So we find no output that changes, in any mode, and the difference is power. A bench may
+not reach inside the design under the sign-off's rules, so no bench run can see the gated clock,
+and the prover did not decide the mutant within its time. The survivor stays listed, without a
+test.
+
 Not run or open
 ---------------
 
