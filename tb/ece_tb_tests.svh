@@ -2032,20 +2032,117 @@
       prepare_table();
   endtask
 
+  // Each test runs in an initial block of its own, started by the main block after reset and
+  // ended by setting test_done. The simulator then builds one routine per test rather than one for
+  // the whole bench, which it compiles much faster. An unknown name fails in the main block.
+  bit test_started = 0;
+  bit test_done = 0;
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "evict", "read", "failures", "protocol", "core_reset", "ring_reset", "reset_min", "ring", "table", "backpressure", "protocol_model"};
+  endfunction
+
+  initial begin
+    wait (test_started);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "evict") begin
+      test_evict();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "read") begin
+      test_read();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "failures") begin
+      test_failures();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "protocol") begin
+      test_protocol();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "core_reset") begin
+      test_core_reset();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "ring_reset") begin
+      test_ring_reset();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_min") begin
+      test_reset_min();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "ring") begin
+      test_ring();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "table") begin
+      test_table();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "backpressure") begin
+      test_backpressure();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "protocol_model") begin
+      test_protocol_model();
+      test_done = 1;
+    end
+  end
+
   task automatic run_test();
-    case (test)
-      "workload": test_workload();
-      "evict": test_evict();
-      "read": test_read();
-      "failures": test_failures();
-      "protocol": test_protocol();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_min": test_reset_min();
-      "ring": test_ring();
-      "table": test_table();
-      "backpressure": test_backpressure();
-      "protocol_model": test_protocol_model();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    if (!known_test(test)) begin
+      fail($sformatf("unknown test %s", test));
+      return;
+    end
+    test_started = 1;
+    wait (test_done);
   endtask
