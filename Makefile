@@ -294,10 +294,9 @@ check-floorplan-fails: $(BUILD)/place/ece.def scripts/check_floorplan.tcl tests/
 	grep -q "^check_floorplan: 1 checks failed" $(BUILD)/place/check_floorplan_case.log
 
 # CONTINUOUS INTEGRATION
-# The function checks (about 19 minutes, most of it the simulator's builds of the bench) run beside
-# synthesis, placement, equivalence, the early sign-off and the floorplan check (about 6 minutes one
-# after the other), so that CI stays under 20 minutes. Both parts must pass; the function checks'
-# log is printed when both have ended.
+# The function checks (about 6 minutes in CI run C15) run beside synthesis, placement, equivalence,
+# the early sign-off and the floorplan check (about 8 minutes beside them), so that CI stays well
+# under 20 minutes. Both parts must pass; the function checks' log is printed when both have ended.
 ci:
 	mkdir -p build
 	$(MAKE) function > build/function.log 2>&1 & function=$$!; \

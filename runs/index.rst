@@ -224,6 +224,12 @@ RB14  1b6bde3                   B0's run in R14: setup +12.8 ps, hold +4.8 ps (1
                                 eviction latency check
 ms2b  1b6bde3                   mutants with --seed 2 on R14's tree: pass, 29 of 30 (the decode clock
                                 gate's enable alone survives), 20 of 20
+C14   db46fd6                   CI on a clean clone with an empty HOME, function checks beside the flow:
+                                passes, exit 0, 19 min 53 s
+tbx   86a1911                   the bench built with the sign-off's command lines in 2 min 19 s (was
+                                about 16 minutes); its 12 runs print the same lines as 1b6bde3's bench
+C15   86a1911                   CI on a clean clone with an empty HOME passes (exit 0, 8 min 0 s):
+                                bench 16 of 16, coverage 100%, mutants 30 of 30 and 20 of 20
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -644,6 +644,35 @@ not reach inside the design under the sign-off's rules, so no bench run can see 
 and the prover did not decide the mutant within its time. The survivor stays listed, without a
 test.
 
+Bench build and CI time
+-----------------------
+
+CI on d43fec4 took 24 minutes, over the 20 that the release allows. In C13's function checks the
+simulator spent 15 minutes on one file of the bench, the routine of the main initial block, into
+which it had put all twelve tests (145,708 lines of C++ in one routine). Two changes:
+
+- ``make ci`` runs the function checks beside synthesis, placement, equivalence, the early
+  sign-off and the floorplan check (db46fd6). Run C14 on a clean clone of db46fd6 with an empty
+  HOME: exit 0 in 19 min 53 s, the function checks 19 minutes of it.
+- Each test runs in an initial block of its own, which the main block starts after reset and waits
+  for (86a1911). Marking the tests as not to be inlined was tried first and refused by the
+  simulator, since the tests drive the bench's signals. Built with the sign-off's own command lines,
+  the bench took 2 min 19 s to compile (run tbx). Each of the twelve runs, by the old and the new
+  binary with the same arguments, printed the same lines apart from the file path and the wall
+  time, with the same summary lines (for example ``summary: 143028 cycles, 50 evictions and 924
+  reads completed, 129315 net_rx beats`` for the workload). An unknown test name still fails
+  (``BENCH FAIL: unknown test bogus``).
+
+Run C15, ``.ci/run`` on a clean clone of 86a1911 with an empty HOME, exited 0 in 8 min 0 s::
+
+    PASS  bench        16 of 16 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  mutants      2 of 2 items passed, 339 s
+    figures: bench_evict_cycles_per_page=160 bench_read_cycles_per_beat=1 bench_read_cycles_per_beat_cancel=1 bench_read_cycles_per_beat_two_down=1
+
+with coverage 1,083 of 1,083 lines and 488 of 488 branches, mutants 30 of 30 and 20 of 20, and the
+RTL runs 14.8 s together. R14 signed off the bench as it was before this change.
+
 Not run or open
 ---------------
 

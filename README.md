@@ -39,8 +39,12 @@ project's own checks passed for both revisions in the same call (`runs/release_1
 Release call R14). The call before, R13 on 6ea7c10, signed off A0 alone: the kernel ended B0's run
 for lack of memory, with a mutant draw of ours running beside.
 
-Commits after 1b6bde3 change records and documents only. RTL, bench, constraints, flow, ECO and
-sign-off configuration are those of the release call.
+Commits after 1b6bde3 change records and documents, the CI target, and the way the bench starts
+its tests: each test now runs in an initial block of its own, which cuts the bench's build by the
+simulator from about 16 minutes to 2.3 and CI from 24 to 8. Every bench run prints the same lines
+as before (run tbx), and the function checks pass on it (C15); the gate-level runs with it are in
+`runs/release_1_1.rst`. RTL, constraints, flow, ECO and sign-off configuration are those of the
+release call.
 
 Since release call R12 (which found the RTL reader fault fixed in 227ed71, and whose
 four audit checks timed out at the default hour) the configuration triples the sign-off's
@@ -114,7 +118,8 @@ The test command, which CI runs on a clean checkout, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis,
 the flow through global placement with scan stitching, the equivalence check of the placed netlist
 against the RTL, the early sign-off of the placed design in both modes, and the floorplan and scan
-check together with its failing case.
+check together with its failing case. The sign-off command's checks run beside the rest; on a clean
+clone with an empty HOME the whole command took 8 minutes (run C15).
 
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`),
