@@ -647,7 +647,8 @@ test.
 Bench build and CI time
 -----------------------
 
-CI on d43fec4 took 24 minutes, over the 20 that the release allows. In C13's function checks the
+CI took 24 minutes on 1b6bde3, the last commit that landed, and 25 minutes in our run C13 on
+d43fec4, over the 20 that the release allows. In C13's function checks the
 simulator spent 15 minutes on one file of the bench, the routine of the main initial block, into
 which it had put all twelve tests (145,708 lines of C++ in one routine). Two changes:
 
