@@ -230,6 +230,10 @@ tbx   86a1911                   the bench built with the sign-off's command line
                                 about 16 minutes); its 12 runs print the same lines as 1b6bde3's bench
 C15   86a1911                   CI on a clean clone with an empty HOME passes (exit 0, 8 min 0 s):
                                 bench 16 of 16, coverage 100%, mutants 30 of 30 and 20 of 20
+gA15  86a1911                   gate-level runs of A0 (R14's netlists) with the bench of 86a1911: 24 of
+                                24 pass, 1056 s
+gB15  86a1911                   gate-level runs of B0 (R14's netlists) with the bench of 86a1911: 24 of
+                                24 pass, 1190 s
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -672,7 +672,15 @@ Run C15, ``.ci/run`` on a clean clone of 86a1911 with an empty HOME, exited 0 in
     figures: bench_evict_cycles_per_page=160 bench_read_cycles_per_beat=1 bench_read_cycles_per_beat_cancel=1 bench_read_cycles_per_beat_two_down=1
 
 with coverage 1,083 of 1,083 lines and 488 of 488 branches, mutants 30 of 30 and 20 of 20, and the
-RTL runs 14.8 s together. R14 signed off the bench as it was before this change.
+RTL runs 14.8 s together. R14 signed off the bench as it was before this change. The gate-level
+runs with the new bench, ``signoff run signoff/ece.toml --only gatesim -j 8`` and
+``signoff run signoff/ece_b0.toml --only gatesim -j 6`` side by side on R14's netlists (tree of
+86a1911), pass::
+
+    gA15  PASS  gatesim      24 of 24 items passed, 1056 s     (ece)
+    gB15  PASS  gatesim      24 of 24 items passed, 1190 s     (ece_b0)
+
+Their bench builds took about 8 minutes each from both netlists, against about 45 in R14.
 
 Not run or open
 ---------------

@@ -42,8 +42,8 @@ for lack of memory, with a mutant draw of ours running beside.
 Commits after 1b6bde3 change records and documents, the CI target, and the way the bench starts
 its tests: each test now runs in an initial block of its own, which cuts the bench's build by the
 simulator from about 16 minutes to 2.3 and CI from 24 to 8. Every bench run prints the same lines
-as before (run tbx), and the function checks pass on it (C15); the gate-level runs with it are in
-`runs/release_1_1.rst`. RTL, constraints, flow, ECO and sign-off configuration are those of the
+as before (run tbx), and the function checks (C15) and the gate-level runs of both revisions on
+R14's netlists (gA15, gB15, 24 of 24 each) pass on it. RTL, constraints, flow, ECO and sign-off configuration are those of the
 release call.
 
 Since release call R12 (which found the RTL reader fault fixed in 227ed71, and whose
