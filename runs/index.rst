@@ -234,6 +234,8 @@ gA15  86a1911                   gate-level runs of A0 (R14's netlists) with the 
                                 24 pass, 1056 s
 gB15  86a1911                   gate-level runs of B0 (R14's netlists) with the bench of 86a1911: 24 of
                                 24 pass, 1190 s
+C16   84ff276                   CI on a clean clone with an empty HOME passes (exit 0, 6 min 52 s):
+                                bench 16 of 16, coverage and mutants pass
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
