@@ -682,6 +682,9 @@ runs with the new bench, ``signoff run signoff/ece.toml --only gatesim -j 8`` an
 
 Their bench builds took about 8 minutes each from both netlists, against about 45 in R14.
 
+Run C16, ``.ci/run`` on a clean clone of 84ff276 (records after 86a1911) with an empty HOME,
+exited 0 in 6 min 52 s, with bench 16 of 16 (152 s), coverage (176 s) and mutants (295 s) passing.
+
 Not run or open
 ---------------
 
