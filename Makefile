@@ -410,21 +410,8 @@ check-hold-area-fails: scripts/hold_area.tcl tests/cases/hold_heavy.def
 check-slvt-b0: $(B0_BUILD)/final/ece.def scripts/slvt_share.tcl
 	$(call slvt_share,$(B0_CHECKS)/slvt_share.log,$(B0_BUILD)/final/ece.def)
 
-# B0's transition limit cannot be given to the sign-off command, whose locked limits already hold
-# A0's 150 ps. This check holds B0's constraints, as their last lines set them, to 100 ps and 10 ps.
-check-b0-limits: constraints/func_b0.sdc constraints/shift_b0.sdc constraints/func.sdc constraints/shift.sdc scripts/b0_limits.tcl
-	mkdir -p $(B0_CHECKS)
-	tclsh scripts/b0_limits.tcl constraints/func_b0.sdc constraints/shift_b0.sdc > $(B0_CHECKS)/b0_limits.log 2>&1; \
-		status=$$?; cat $(B0_CHECKS)/b0_limits.log; exit $$status
-
-check-b0-limits-fails: scripts/b0_limits.tcl tests/cases/b0_relaxed.sdc constraints/func_b0.sdc
-	mkdir -p $(B0_CHECKS)
-	if tclsh scripts/b0_limits.tcl tests/cases/b0_relaxed.sdc > $(B0_CHECKS)/b0_limits_case.log 2>&1; then \
-		echo "B0 limits check passed a 150 ps limit"; exit 1; fi
-	grep -q "^FAIL b0_limits: tests/cases/b0_relaxed.sdc: max transition '150' ps" $(B0_CHECKS)/b0_limits_case.log
-
 checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
-	check-slvt-fails check-b0-limits check-b0-limits-fails equivalence-b0
+	check-slvt-fails equivalence-b0
 
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own
@@ -432,8 +419,11 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 # when another fails. One whole sign-off takes about half of a 48 GB machine's memory, so the two
 # run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
 # one that the kernel ends first if memory runs out (two side by side peaked at 45.5 GB in R14, and with a
-# mutant run beside them at 47.5 GB, when the kernel ended B0's run).
+# mutant run beside them at 47.5 GB, when the kernel ended B0's run). SIGNOFF_LEVELS=ece_b0 runs
+# B0's sign-off alone, after both layouts are rebuilt.
 SIGNOFF_TOGETHER ?= 0
+SIGNOFF_LEVELS ?= ece ece_b0
+signoff_out = build/signoff/$(if $(filter ece,$(1)),full,full_$(1:ece_%=%))
 signoff: gds b0
 	status=0; \
 	{ $(MAKE) -k checks-placed checks-final checks-b0 > build/checks.log 2>&1 & checks=$$!; } ; \
@@ -444,8 +434,8 @@ signoff: gds b0
 		wait $$b0 || status=1; \
 		tail -n 1 build/signoff/full_b0.log; \
 	else \
-		$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
-		$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) || status=1; \
+		$(foreach level,$(SIGNOFF_LEVELS),$(call full_signoff,$(call signoff_out,$(level)),signoff/$(level).toml) || status=1;) \
+		true; \
 	fi; \
 	wait $$checks || { status=1; echo "own checks failed: see build/checks.log"; }; \
 	grep -h '^PASS\|^FAIL' build/checks.log || true; \

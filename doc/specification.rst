@@ -949,13 +949,10 @@ the SLVT share are measured again by our own checks on B0's final DEF, and the s
 configuration ``signoff/ece_b0.toml`` keeps ports, logic, clock tree, pins, pin order and outline
 frozen against A0's final DEF. No RTL or test change is needed for B0, so ``eco/`` holds no patch.
 
-B0's two limits are set in its constraints, which every timing run of B0 reads: 10 ps of hold
-uncertainty on both clocks and a 100 ps transition limit on the design. Sign-off holds the
-constraints to the hold uncertainty through B0's own clock limits (``signoff/ece_b0_clocks.toml``),
-which B0's configuration includes ahead of A0's locked limits, so that they are the ones that bind.
-The transition limit cannot be stated there, because A0's locked limits already set it to 150 ps.
-Sign-off therefore applies the 100 ps of the constraints to the layout but would accept B0
-constraints that kept 150 ps, and that item stays open in B0's pending list.
+B0's two limits, 10 ps of hold uncertainty on both clocks and a 100 ps transition limit on signal
+nets, are B0's own sign-off limits (``signoff/ece_b0.limits.toml``), which B0's configuration
+includes in place of A0's. B0's constraints set the same two values, so that every timing run of B0
+reads them, and sign-off holds both the constraints and the layout to them.
 
 
 Integration rules

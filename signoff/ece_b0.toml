@@ -1,6 +1,4 @@
-# For each clock the first entry that matches binds, and included files are read in their order,
-# so B0's clock limits come before the locked ones of A0.
-include = ["signoff/ece_b0_clocks.toml", "signoff/ece.limits.toml", "signoff/design.toml"]
+include = ["signoff/ece_b0.limits.toml", "signoff/design.toml"]
 name = "ece_b0"
 
 # The constraint audit of one mode took over an hour on this netlist (137,000 cells, 1,590 ports)
@@ -19,7 +17,7 @@ gds = "build/$layout/final/ece.gds"
 
 # MODES
 # The extended-lifetime qualification: 10 ps of hold uncertainty and 100 ps of transition on
-# signal nets, set in B0's own constraints.
+# signal nets, in B0's limits and in its constraints.
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b0.sdc"]

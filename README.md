@@ -56,10 +56,10 @@ A0 still ends with 44 nets over 100 ps, wires of about 80 um between the two enc
 two macros, where the router sends them round. Three changes to the A0 flow that tried to mend that
 (layouts L28 to L30) were worse than L27 and were not kept.
 
-B0's 100 ps transition limit cannot be stated to the sign-off command, whose locked limits hold
-A0's 150 ps (tried again with signoff 1.6d on 2026-12-27), so that item stays in `signoff/pending` with a reason
-that starts with 'tool:'; the electrical check applies the 100 ps of B0's constraints, and the own
-check `check-b0-limits` holds both B0 constraint files to 100 ps and 10 ps.
+B0's configuration now includes B0's own locked limits (100 ps on signal nets and 10 ps of hold
+uncertainty) in place of A0's, because a level's configuration takes the limits of its own name.
+R14's B0 verdict was given by the sign-off command against A0's 150 ps, with the 100 ps applied
+only through B0's constraints.
 
 | Target (specification) | Limit | A0 | B0 |
 |---|---|---|---|
@@ -103,7 +103,7 @@ record checks held both revisions to (19 of 19 each, within 2%).
 | `eco/` | the B0 ECO script and its timing record; B0 needs no RTL or test patch |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, stream, view and picture scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and each level's locked limits from the specification |
 | `doc/` | specification, interfaces, integration notes and design review |
 | `runs/` | run table and records |
 | `tools/` | how synthesis, layout, simulation and equivalence are run, with versions |
