@@ -5,7 +5,8 @@ Wiarton-ECE design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
 reviewed again in a second round. Each finding below comes with the case that fails under the plan as
 it stood. Every finding was accepted and the plan was changed. DR-1 to DR-10 come from the first round
-and R2-1 to R2-5 from the second.
+and R2-1 to R2-5 from the second. DR-11 to DR-15 come from a review of the plan for revision B1 against
+the released specification, interface and sign-off configuration.
 
 The last column names the testbench run (``+test=NAME``) or flow run that covers the finding. A run
 marked planned does not exist yet.
@@ -237,3 +238,45 @@ as listed weaknesses.
      - The tap leads from the write data to a multiplexer in front of the solver's syndrome register,
        outside the loop. Setup and transitions are judged on the layout.
      - Layout L26, the predicted-ECO check, B0's transition repair
+   * - DR-11
+     - B0's configuration included A0's locked limits, since B0 had none of its own, and an included
+       file cannot set a second value. Sign-off therefore judged B0's transitions against 150 ps, and
+       the 100 ps stood only in B0's constraints and an own check.
+     - high
+     - B0 and B1 each have locked limits of their own, A0's with 100 ps on signal nets and 10 ps of
+       hold uncertainty, and each configuration includes its own. The pending row and the own check
+       that stood in for the command go.
+     - Run xb0 (A0 under B0's configuration fails on its 141 ps), B0's sign-off in release call R15
+   * - DR-12
+     - A count of rebuilt pages measures nothing: with ten healthy nodes P or Q is among the first
+       eight arrivals on most pages, so a data split is rebuilt on nearly every read, and a 16-bit
+       count saturates within about 10 ms of full-rate reads.
+     - high
+     - B1 counts failed split responses (status 2 or 3) and failed read completions, 32 bits, wrapping
+       (*Wiarton-ECE interfaces*, section Read statistics).
+     - B1 bench runs ``statistics_healthy``, ``statistics_failures``, ``statistics_stray`` and
+       ``statistics_ring``, and the proof of the counter's wrap in ``tests/event_count``
+   * - DR-13
+     - The new flops load leaf clock nets whose buffers cannot change. That delays every register on
+       them and raises clock slew, while B0's hold ends at FF are within a few ps of 10 ps of
+       uncertainty and port registers sit in a 47 ps window.
+     - high
+     - Leaf nets are chosen by measured load and hold slack, never one that clocks a port register,
+       and the ECO repairs hold and transition at any end that the change moved. The record gives
+       clock-pin slew, port window and hold before and after.
+     - B1's sign-off (planned), the ECO record ``eco_b1``
+   * - DR-14
+     - All new flops on the nearest chain would lengthen it by their number, against chains 0 to 14
+       balanced to within one flop, and an odd count inverts a chain of SDFH flops.
+     - medium
+     - The new flops are spread over the core chains, which stay within one flop of each other, and a
+       run of odd length ends in an inverter.
+     - The scan shift check on B1
+   * - DR-15
+     - A define in the released RTL would change the sources that A0 and B0 are rebuilt from, and leave
+       the released bench without the counts.
+     - high
+     - The RTL, bench and model changes are a patch (``eco/b1.patch``) that make applies to a copy for
+       B1. A0 and B0 rebuild byte for byte.
+     - A0's and B0's checksums in B1's release call (planned), B1's bench, coverage and mutants on the
+       patched copy

@@ -376,12 +376,50 @@ address                     access  contents
 0x102 RX_PROTOCOL_ERRORS    R       16-bit saturating count of wrong-length packets
 0x103 RX_STRAY_RESPONSES    R       16-bit saturating count of stray responses
 0x104 EV_FRAMING_ERRORS     R       16-bit saturating count of badly framed eviction pages
-other                       none    bad address, also for a write to 0x100 to 0x104
+0x105 RD_SPLITS_FAILED      R       B1 only: [31:0] count of failed split responses, modulo 2^32
+0x106 RD_PAGES_FAILED       R       B1 only: [31:0] count of failed read completions, modulo 2^32
+other                       none    bad address, also for a write to 0x100 to 0x104 (0x106 in B1)
 ==========================  ======  ==============================================================
 
 Unused bits read as 0. A core reset clears the three counters and every written bit, and sets STATUS[0].
 A write of a node number sets that node's written bit, and an entry is valid only when all ten of its
-written bits are set.
+written bits are set. In A0 and B0, 0x105 and 0x106 are bad addresses like the rest of the map above
+0x104.
+
+Read statistics (revision B1)
+-----------------------------
+
+Revision B1 adds two 32-bit counts, so that software can watch the health of the nodes behind one
+instance. Both wrap from 0xFFFFFFFF to 0 and never saturate, so software takes the difference of two
+reads. A core reset clears both at every core_clk edge at which the core domain is in reset, and a
+ring reset leaves them as they are.
+
+RD_SPLITS_FAILED counts responses of status 2 (failed) or 3 (taken as failed). A response counts once,
+at the core_clk edge at which its first beat is accepted on net_rx (net_rx_valid and net_rx_ready
+high), whatever the state of its slot:
+
+- a status for an open page counts, also when it fails the page,
+- a status after its page has closed or failed counts,
+- a stray status (free slot, split above 9, or a split that has already answered) counts, and is also
+  counted in RX_STRAY_RESPONSES,
+- a beat of status 2 or 3 inside a packet is not a response, because status is read on the first beat
+  only, and does not count,
+- net_rx_ready is low while the core domain is in reset, so no status is accepted then and none counts.
+  A status that was accepted before the reset has counted, and the reset clears it with the rest.
+
+Packets of status 0, cancelled statuses and rebuilt pages never count. With ten healthy nodes
+RD_SPLITS_FAILED stays 0.
+
+RD_PAGES_FAILED counts read completions with error. A completion counts once, at the core_clk edge at
+which it is accepted on host_cp (host_cp_valid and host_cp_ready high) with host_cp_read = 1 and
+host_cp_error = 1. Every cause counts: three splits lost, a packet of wrong length, and a read whose
+placement entry is not valid. Eviction completions never count. A page that ends without a completion
+(a core reset while it is in flight) does not count.
+
+A ring read of either register returns the count as it stood at one core_clk edge, the edge at which
+the core side performs the access. All 32 bits come from that edge, so a count that changes while the
+read is in flight reads as its value before or after the change, never a mix of the two. The response
+carries the count in data [31:0].
 
 Ring protocol
 -------------
@@ -453,6 +491,9 @@ Ring reset during a ring transfer          The pending request gets no response.
                                            to the core side may or may not take effect. Flits during the
                                            ring reset get no response.
 Counter increment and counter read         The read returns the count before or after the increment.
+                                           This holds for all 32 bits of RD_SPLITS_FAILED and
+                                           RD_PAGES_FAILED (B1).
+Failed status that is also stray (B1)      Counted in both RX_STRAY_RESPONSES and RD_SPLITS_FAILED.
 Core reset and a STATUS read               The first ok response to a STATUS read after a core reset shows
                                            [0] = 1.
 =========================================  =================================================================
@@ -467,8 +508,10 @@ Resets at the ports
 - ring_out_valid is low while the ring domain is in reset, and ring_in is ignored then. A flit at the
   first or second rising ring_clk edge after ring_rst_n rises gets no response, and a flit at the third
   edge or later is answered.
-- A stream may transfer in the first cycle in which its ready is high again after a reset. Entries of
-  the placement table are invalid after a core reset until software loads them again.
+- A stream may transfer in the first cycle in which its ready is high again after a reset. In A0 and
+  B0, net_rx also takes a beat that is held valid in the cycle after the core reset ends, while
+  net_rx_ready is still low, and takes it again when ready rises. B1 takes it once.
+- Entries of the placement table are invalid after a core reset until software loads them again.
 
 Every output is known (0 or 1) once its domain has left reset, except the payload outputs in the table
 below. These have no defined value while their valid is low and may be unknown in simulation then, for

@@ -955,6 +955,65 @@ includes in place of A0's. B0's constraints set the same two values, so that eve
 reads them, and sign-off holds both the constraints and the layout to them.
 
 
+B1 ECO
+------
+
+B1 adds the two read counts of *Wiarton-ECE interfaces* (section Read statistics) as a functional
+ECO on B0's routed database, under B0's constraints and limits. The released RTL, bench and model
+stay as they are. Their changes are ``eco/b1.patch``, which make applies to a copy in
+``build/ece_b1/src``:
+
+- ``event_count``, a 32-bit count that wraps and is cleared by the core reset,
+- in net_port, a framing flag of the pins that finds each response's first beat, a registered event
+  for a first beat of status 2 or 3, and RD_SPLITS_FAILED, all on net_port's gated clock, which is
+  enabled while net_rx_valid is high and while the response buffer holds the beat,
+- in host_port, a registered event for a read completion with error taken on host_cp, and
+  RD_PAGES_FAILED, on the completion half's gated clock, which rcp_sent holds enabled in the cycle
+  after such a completion,
+- in ring_if, the addresses 0x105 and 0x106 as good register addresses for reads, a 32-bit read word
+  and response data,
+- in net_port, the response buffer takes a beat only while net_rx_ready is high at the pins. In A0
+  and B0 it also takes a beat that is held on net_rx in the cycle after the core reset ends, while
+  net_rx_ready is still low, so that such a beat counts twice in RX_STRAY_RESPONSES or
+  RX_PROTOCOL_ERRORS.
+
+Each count is taken one edge after its event, from a register, so that no pin drives the 32-bit
+increment. The change list (``build/ece_b1/eco/patch.txt``) is written by ``eco/b1_patch.py`` from
+the synthesis of the patched RTL. Every new register, and every register of B0 whose next state
+the patch changes, takes its next-state logic from that synthesis, cut at the outputs of registers,
+clock gates, instantiated cells and input ports, which B0 holds under the same names. The low half
+of the read word would bring the whole placement-table multiplexer with it, so it keeps B0's next
+state, and ``eco/b1_read_select.sv`` puts the two counts in front of it. ``eco/b1.tcl`` then:
+
+1. Extracts B0's wires and records every cell's master and place, the port registers and their
+   clock offsets.
+2. Renames the 16 response data registers whose synthesis name changes, adds the logic cells and the
+   new registers as scan flops, connects the changed ends to their new logic, and removes B0's cells
+   that are left without loads.
+3. Places each new register in the data flow, at the middle of B0's cells in its fan-in, and hangs
+   it on a leaf net of the gate that clocks its unit. A leaf qualifies when it clocks no port
+   register, has taken fewer than six new registers, and its registers keep 3 ps of hold slack over
+   B0's uncertainty. Of those the leaf with the lowest cost of distance, new load and hold slack under
+   10 ps takes the register, which goes into the free room nearest to the leaf's sinks.
+4. Places each logic cell at the middle of the data pins that it feeds, in free room, so that no
+   cell of B0 gives way, and moves each new load of a buffered B0 net onto the nearest net of its
+   buffer tree.
+5. Spreads the new registers over scan chains 0 to 14, west to east, so that the chains stay within
+   one flop of each other. Each chain's share goes in as one run before its flop nearest to the run,
+   and a run of odd length ends in an inverter, so that every chain keeps its polarity. It writes the
+   chain listing for the scan shift check.
+6. Buffers the long wires of the counts to the read word by repair on the placement's estimates, and
+   routes every net that the change touched.
+7. Repairs transitions, setup and hold in rounds as B0's later rounds do, on extracted wires.
+8. Writes the change list (``build/ece_b1/eco/changes.txt``) with each cell's class (function,
+   scan, hold or transition), fills, saves, extracts, and writes a netlist without the scan outputs
+   for the equivalence check.
+
+The script stops when it adds, resizes or removes more than 1,500 cells or moves a cell of B0 more
+than 2 um. The sign-off configuration ``signoff/ece_b1.toml`` includes B1's own limits and keeps
+ports, clock tree, pins, pin order and outline frozen against B0's final DEF. B1's final netlist is
+proved equivalent to the patched RTL.
+
 Integration rules
 =================
 
@@ -972,18 +1031,19 @@ Targets
 
 SS with 5% OCV, hold also at FF, in every mode.
 
-=====================================  ==========================  ==========================
-target                                 A0                          B0
-=====================================  ==========================  ==========================
-setup WNS                              >= 0 with 28 ps             >= 0 with 28 ps
-hold                                   >= 0 with 5 ps              >= 0 with 10 ps
-max transition, signal nets            150 ps                      100 ps
-hold buffers                                                       < 10% of cell area
-SLVT cells                             <= 25% of cells             <= 25% of cells
-static IR drop                         <= 3% per rail              <= 3% per rail
-ECO cells added or resized                                         <= 3,000
-largest move of an existing cell                                   <= 2 um
-=====================================  ==========================  ==========================
+=====================================  ==================  ==================  ==========================
+target                                 A0                  B0                  B1
+=====================================  ==================  ==================  ==========================
+setup WNS                              >= 0 with 28 ps     >= 0 with 28 ps     >= 0 with 28 ps
+hold                                   >= 0 with 5 ps      >= 0 with 10 ps     >= 0 with 10 ps
+max transition, signal nets            150 ps              100 ps              100 ps
+hold buffers                                               < 10% of cell area  < 10% of cell area
+SLVT cells                             <= 25% of cells     <= 25% of cells     <= 25% of cells
+static IR drop                         <= 3% per rail      <= 3% per rail      <= 3% per rail
+ECO cells changed                                          <= 3,000 added or   <= 1,500 added, resized or
+                                                           resized             removed
+largest move of an existing cell                           <= 2 um             <= 2 um
+=====================================  ==================  ==================  ==========================
 
 The measured figures and the runs that made them are kept in the README and in ``runs/``.
 
