@@ -1,6 +1,12 @@
-lassign $argv start_path final_path
-set max_changed 3000                    ;# cells added or resized
+lassign $argv start_path final_path max_changed removals
+if {$max_changed eq ""} {
+    set max_changed 3000                ;# cells added or resized, B0
+}
 set max_move 2.0                        ;# um, for any cell of the start
+if {$removals ni {"" removals}} {
+    puts "FAIL eco_change: unknown option '$removals'"
+    exit 1
+}
 
 proc fail {reason} {
     puts "FAIL eco_change: $reason"
@@ -86,17 +92,38 @@ dict for {name state} $start_cells {
         set largest_cell $name
     }
 }
+set added_cells {}
 dict for {name state} $final_cells {
     if {![dict exists $start_cells $name]} {
-        incr added
+        lappend added_cells $name
     }
 }
 
+# A removed cell and an added one of the same master in the same place are one cell renamed.
+set renamed 0
+set places [dict create]
+foreach name $added_cells {
+    dict lappend places [dict get $final_cells $name] $name
+}
+set kept_removed {}
+foreach name $removed {
+    set state [dict get $start_cells $name]
+    if {[dict exists $places $state] && [llength [dict get $places $state]]} {
+        dict set places $state [lrange [dict get $places $state] 1 end]
+        incr renamed
+    } else {
+        lappend kept_removed $name
+    }
+}
+set removed $kept_removed
+set added [expr {[llength $added_cells] - $renamed}]
+
 # VERDICT
-set changed [expr {$added + $resized}]
-set figure [format "%d cells added, %d resized (%d of %d allowed), %d moved, largest move %.3f um%s, %d removed" \
-    $added $resized $changed $max_changed $moved $largest \
-    [expr {$largest_cell eq "" ? "" : " ($largest_cell)"}] [llength $removed]]
+# With 'removals', removed cells count among the changed ones; without, any removal fails.
+set changed [expr {$added + $resized + ($removals eq "removals" ? [llength $removed] : 0)}]
+set figure [format "%d cells added, %d resized, %d removed (%d of %d allowed), %d renamed, %d moved, largest move %.3f um%s" \
+    $added $resized [llength $removed] $changed $max_changed $renamed $moved $largest \
+    [expr {$largest_cell eq "" ? "" : " ($largest_cell)"}]]
 set faults {}
 if {$changed > $max_changed} {
     lappend faults "too many changed cells"
@@ -104,7 +131,7 @@ if {$changed > $max_changed} {
 if {$largest > $max_move} {
     lappend faults "a cell moved more than $max_move um"
 }
-if {[llength $removed]} {
+if {[llength $removed] && $removals ne "removals"} {
     lappend faults "cells removed, first [lrange $removed 0 4]"
 }
 if {$start_die ne $final_die} {
