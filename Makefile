@@ -430,7 +430,7 @@ B0_FINAL := $(B0_BUILD)/final/ece.odb $(B0_BUILD)/final/ece.def $(B0_BUILD)/fina
 B1_ECO_SCRIPTS := eco/b1.tcl eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/procs.tcl \
 	flow/scenes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: b1 b1-sources synth-b1 equivalence-b1 checks-b1 proof-b1
+.PHONY: b1 b1-sources synth-b1 equivalence-b1 checks-b1 proof-b1 picture-b1
 b1: $(B1_BUILD)/final/ece.gds
 b1-sources: $(B1_SOURCES)/patched
 
@@ -484,6 +484,12 @@ $(B1_BUILD)/final/ece.gds: $(B1_BUILD)/final/gds.sha256 | $(B0_BUILD)/final/ece.
 	test -s $@
 	sha256sum -c $(@D)/start_final.sha256
 
+# The changed cells of B1 by class over B0's layout, copied into doc/ by hand like the A0 pictures
+picture-b1: $(B1_BUILD)/final/ece_changes.png
+
+$(B1_BUILD)/final/ece_changes.png: $(B1_BUILD)/final/ece.def flow/picture_b1.py
+	$(PYTHON_KLAYOUT) flow/picture_b1.py $(BUILD)/final/stream.txt $< $(B1_BUILD)/eco/changes.txt $@ 2>&1 | tee $(@D)/picture.log
+
 # EQUIVALENCE OF B1 WITH THE PATCHED RTL
 equivalence-b1: $(B1_BUILD)/equivalence/passed
 
@@ -517,7 +523,7 @@ proof-b1: $(B1_SOURCES)/patched tests/event_count/event_count.sby tests/event_co
 # B1 TARGETS
 # Against B0: at most 1,500 cells added, resized or removed and no move over 2 um, the hold
 # buffers' share and the SLVT share, the scan shift through B1's chains and the reset of B1's
-# netlist. Each check is seen to fail on a bad input above.
+# netlist. Each check is seen to fail on a bad input.
 B1_CHECKS := $(B1_BUILD)/checks
 
 check-eco-change-b1: $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def scripts/eco_change.tcl
@@ -537,10 +543,34 @@ check-scan-b1: $(B1_BUILD)/final/ece.def scripts/scan_shift_tb.sv
 	mkdir -p $(B1_CHECKS)/scan
 	$(call scan_shift,$(B1_CHECKS)/scan,$(B1_BUILD)/final/ece.v,$(B1_BUILD)/eco/scan_chains.txt)
 
-check-reset-b1: $(B1_BUILD)/final/ece.def scripts/reset_x_tb.sv
-	$(call reset_x_netlist,$(B1_CHECKS)/reset,$(B1_BUILD)/final/ece.v)
+# The reset check reads the synthesized netlist, as A0's does: in the final netlist the scan outputs
+# carry the chains' contents, which no reset sets, and the final netlist is proved equal to this one.
+check-reset-b1: $(B1_BUILD)/synth/ece.v scripts/reset_x_tb.sv
+	$(call reset_x_netlist,$(B1_CHECKS)/reset,$(B1_BUILD)/synth/ece.v)
 
-checks-b1: check-eco-change-b1 check-hold-area-b1 check-slvt-b1 check-scan-b1 check-reset-b1 equivalence-b1 proof-b1
+# The change check must refuse a B1 in which one cell of B0 moved 3 um, and B1 itself under a bound
+# of 1,000 cells.
+check-eco-change-b1-fails: $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def scripts/eco_change.tcl tests/cases/eco_moved_cell.tcl
+	mkdir -p $(B1_CHECKS)/eco_change_case
+	tclsh tests/cases/eco_moved_cell.tcl $(B1_BUILD)/final/ece.def $(B1_CHECKS)/eco_change_case/moved.def
+	if tclsh scripts/eco_change.tcl $(B0_BUILD)/final/ece.def $(B1_CHECKS)/eco_change_case/moved.def 1500 removals \
+		> $(B1_CHECKS)/eco_change_case/moved.log 2>&1; then echo "ECO change check passed a 3 um move"; exit 1; fi
+	grep -q "^FAIL eco_change: a cell moved more than 2.0 um: .*largest move 3.000 um" $(B1_CHECKS)/eco_change_case/moved.log
+	rm $(B1_CHECKS)/eco_change_case/moved.def
+	if tclsh scripts/eco_change.tcl $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def 1000 removals \
+		> $(B1_CHECKS)/eco_change_case/bound.log 2>&1; then echo "ECO change check passed B1 under 1,000 cells"; exit 1; fi
+	grep -q "^FAIL eco_change: too many changed cells: .* of 1000 allowed" $(B1_CHECKS)/eco_change_case/bound.log
+
+# The shift must refuse B1's netlist with one flop of chain 4 bypassed.
+check-scan-b1-fails: $(B1_BUILD)/final/ece.def scripts/scan_shift_tb.sv tests/cases/scan_flop_bypassed.tcl
+	mkdir -p $(B1_CHECKS)/scan_case
+	tclsh tests/cases/scan_flop_bypassed.tcl $(B1_BUILD)/final/ece.v $(B1_BUILD)/eco/scan_chains.txt $(B1_CHECKS)/scan_case/bypassed.v
+	if $(call scan_shift,$(B1_CHECKS)/scan_case,$(B1_CHECKS)/scan_case/bypassed.v,$(B1_BUILD)/eco/scan_chains.txt); then \
+		echo "scan shift passed a bypassed flop"; exit 1; fi
+	grep -q "^FAIL scan_shift: 1 of 16 chains" $(B1_CHECKS)/scan_case/scan_shift.log
+
+checks-b1: check-eco-change-b1 check-eco-change-b1-fails check-hold-area-b1 check-hold-area-fails check-slvt-b1 \
+	check-slvt-fails check-scan-b1 check-scan-b1-fails check-reset-b1 check-reset-fails equivalence-b1 proof-b1
 
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own

@@ -801,7 +801,7 @@ puts $listing "# chain position flop"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set position 0
     foreach inst [chain_flops $chain] {
-        puts $listing "$chain $position [$inst getName]"
+        puts $listing "$chain $position [string map {\\ {}} [$inst getName]]"
         incr position
     }
 }

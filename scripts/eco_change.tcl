@@ -99,17 +99,18 @@ dict for {name state} $final_cells {
     }
 }
 
-# A removed cell and an added one of the same master in the same place are one cell renamed.
+# A removed register and an added one of the same master, in the same place and with the same
+# name up to its synthesis suffix ($...), are one register renamed.
 set renamed 0
 set places [dict create]
 foreach name $added_cells {
-    dict lappend places [dict get $final_cells $name] $name
+    dict lappend places [list [dict get $final_cells $name] [lindex [split $name $] 0]] $name
 }
 set kept_removed {}
 foreach name $removed {
-    set state [dict get $start_cells $name]
-    if {[dict exists $places $state] && [llength [dict get $places $state]]} {
-        dict set places $state [lrange [dict get $places $state] 1 end]
+    set key [list [dict get $start_cells $name] [lindex [split $name $] 0]]
+    if {[string first $ $name] > 0 && [dict exists $places $key] && [llength [dict get $places $key]]} {
+        dict set places $key [lrange [dict get $places $key] 1 end]
         incr renamed
     } else {
         lappend kept_removed $name
