@@ -135,9 +135,10 @@ $(BUILD)/final/ece_routed.png: $(BUILD)/final/ece.def flow/picture.tcl flow/sett
 	test -s $@
 
 # HAND-OFF VIEWS
-# Each level is written from its own final layout, A0 (ece) from this flow and B0 (ece_b0) from its
-# ECO. A timing session loads one corner and one mode, and its log stays in build/LEVEL/handoff.
-VIEW_LEVELS := ece ece_b0
+# Each level is written from its own final layout, A0 (ece) from this flow, B0 (ece_b0) and B1
+# (ece_b1) from their ECOs. A timing session loads one corner and one mode, and its log stays in
+# build/LEVEL/handoff.
+VIEW_LEVELS := ece ece_b0 ece_b1
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
@@ -145,6 +146,8 @@ ece_func_sdc := constraints/func.sdc
 ece_shift_sdc := constraints/shift.sdc
 ece_b0_func_sdc := constraints/func_b0.sdc
 ece_b0_shift_sdc := constraints/shift_b0.sdc
+ece_b1_func_sdc := constraints/func_b0.sdc
+ece_b1_shift_sdc := constraints/shift_b0.sdc
 
 .PHONY: views $(addprefix views-,$(VIEW_LEVELS))
 views: $(addprefix views-,$(VIEW_LEVELS))
