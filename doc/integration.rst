@@ -3,9 +3,10 @@ Wiarton-ECE integration notes
 =============================
 
 Wiarton-ECE is delivered as one hard block, ``ece``, with a flat layout in ASAP7. The NIC carries two
-instances, one per 200 Gb/s port. Two revisions are planned for delivery: A0 without the
-extended-lifetime qualification, and B0, which is the A0 layout with a hold and transition ECO. B0 keeps A0's outline,
-pins, macros, clock tree and power grid, so one floorplan slot serves both.
+instances, one per 200 Gb/s port. Three revisions are planned for delivery: A0 without the
+extended-lifetime qualification, B0, which is the A0 layout with a hold and transition ECO, and B1,
+which is B0 with the two read-statistics registers added by a functional ECO. B0 and B1 keep A0's
+outline, pins, macros, clock tree and power grid, so one floorplan slot serves all three.
 
 Ports, the ring register map and the protocol rules are in *Wiarton-ECE interfaces*. These notes
 cover what the chip needs to provide around the block.
@@ -227,11 +228,12 @@ What the chip must provide
 Hand-off views
 ==============
 
-``make views`` writes the views of both revisions, and ``make views-ece`` or ``make views-ece_b0``
-writes one. None of them is kept in the repository. A0 is level ``ece``, built by the flow into
-``build/ece``. B0 is level ``ece_b0``, whose final layout comes from the ECO into
+``make views`` writes the views of every revision, and ``make views-ece``, ``make views-ece_b0`` or
+``make views-ece_b1`` writes one. None of them is kept in the repository. A0 is level ``ece``, built
+by the flow into ``build/ece``. B0 is level ``ece_b0``, whose final layout comes from the ECO into
 ``build/ece_b0/final`` and whose constraints are ``constraints/func_b0.sdc`` and
-``constraints/shift_b0.sdc``. Each level's views go into ``build/LEVEL/views``, and the logs of the
+``constraints/shift_b0.sdc``. B1 is level ``ece_b1``, whose final layout comes from its ECO on B0
+into ``build/ece_b1/final``, under B0's constraints. Each level's views go into ``build/LEVEL/views``, and the logs of the
 sessions that wrote them into ``build/LEVEL/handoff``.
 
 =====================  ===================================  ================================================
@@ -353,7 +355,11 @@ views-ece_b0`` in a worktree of that commit, at SS and FF in the same way: every
 both readings, and no figure differs by more than 1.5 ps for setup (net_tx outputs at SS) or 0.8 ps
 for hold. At the ports' budgets B0's worst slacks are, at SS, setup +11.1 ps on host_ev inputs and
 +54.1 ps on host_rd outputs, and at FF, hold +8.1 ps on host_rq inputs and +8.4 ps on ring_in
-inputs (the views' own readings).
+inputs (the views' own readings). Run vr4 read back B1's views of ECO run E6 (the scripts of commit
+13996ba), written by ``make views-ece_b1`` on the B1 branch, at SS and FF in the same way: every port
+was timed in both readings, and no figure differs by more than 1.5 ps for setup (net_tx and
+net_cmd outputs at SS) or 0.8 ps for hold. Its worst hold at FF is +3.7 ps on the host_cp input in
+the views' reading.
 
 Three things are not carried by the views and must be set at the chip:
 
@@ -381,7 +387,8 @@ through scan insertion, placement, clock tree and routing to GDS, and the rules 
 hand-off views. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
 
 B0 is built by the ECO in ``eco/`` from A0's routed database, with its own constraints, and has
-views of its own.
+views of its own. B1 is built by its ECO from B0's routed database and the patched copy of the RTL,
+and has views of its own too. B1 is not signed off (README).
 
 Not delivered, or not yet built:
 

@@ -1,0 +1,156 @@
+B1 read-statistics ECO
+======================
+
+B1 adds RD_SPLITS_FAILED (0x105) and RD_PAGES_FAILED (0x106) as a functional ECO on B0's routed
+database (layout B12 of release 1.1, final DEF sha256 3916f25f...). The change is described in the
+specification, section B1 ECO. This record covers the ECO runs E1 to E6, the function checks of the
+patched copy (fb1), the proof of the count's wrap (pf1), B1's equivalence with the patched RTL (eq1),
+the own checks (ck1) and the sign-off groups run on E6 (qb1). Every run was made on the working
+tree of the B1 branch, and E6 is the layout of commit 13996ba, whose scripts and patch it ran.
+B0's database came from release call R14 (commit 1b6bde3), byte for byte the B0 of this commit.
+
+Patched copy
+------------
+
+The bench of the patched copy keeps all twelve released runs. Four directed runs for the counts go
+with four of them, ``+test=a,b`` running two tests in one run, since the bench may have twelve runs
+at most: ``failures,statistics_failures``, ``ring_reset,statistics_stray``, ``ring,statistics_ring``
+and ``table,statistics_healthy``. The model counts each first beat of status 2 or 3 on net_rx and
+each read completion with error taken on host_cp, and a ring read of a count must lie between the
+model's counts when the block takes the request and when its response leaves.
+
+The first bench run on the patched copy failed in ``statistics_stray``::
+
+    fail run/test=statistics_stray: BENCH FAIL: ring request op 1 address 0103: data 00000002, expected 00000001
+
+A status held valid on net_rx across the end of a core reset was taken twice: once in the cycle
+after the reset ended, when the response buffer was already ready but the pins still held
+net_rx_ready low, and again when ready rose. The same run fails on the released RTL, so A0 and B0
+have this fault (interfaces, section Resets at the ports). RD_SPLITS_FAILED, counted at the pins,
+read 1. The patch therefore also gates the buffer's input valid with the pins' reset copy, and with
+it the run passes.
+
+Run fb1 (``signoff run signoff/ece_b1.toml --only lock,design,bench,coverage,mutants`` on the
+patched copy of b8883bc)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  bench        16 of 16 items passed, 483 s
+    PASS  coverage     3 of 3 items passed, 490 s
+    PASS  mutants      2 of 2 items passed, 778 s
+
+An earlier run on the same bench with a count written as ``count + 1`` passed mutants with one
+survivor, ``u_host_port.u_pages_failed.count[22] stuck at 0``: no run reaches 2^22 failed pages. That
+draw is gone with the byte-wise count. Bits 16 to 31 of the counts never toggle at the top level, so
+the read path of the upper half is held to its function by the proof of B1's netlist (eq1) and not by
+the bench.
+
+Run pf1 (``make proof-b1``): the step rule of ``event_count``, wrap included, by k-induction, and a
+cover of the wrap; the saturating bad case fails::
+
+    SBY [prove] summary: successful proof by k-induction.
+    SBY [prove] DONE (PASS, rc=0)
+    SBY [cover] summary:   reached cover statement event_count_check.wrapped ... step 1
+    SBY [saturating] summary:   failed assertion event_count_check.stepped at event_count_check.sv:35.9-35.68 step 1
+    SBY [saturating] DONE (FAIL, rc=2)
+
+ECO runs
+--------
+
+========  ==========================================================================================
+Run       Result
+========  ==========================================================================================
+E1        logic placed by averaging over its nets: the counts' logic drifted toward the read word, 1,259
+          pins over 100 ps and setup -835 ps after the first route; stopped
+E2        logic beside the pins it feeds and repair of long wires before routing: 1,636 cells changed,
+          refused by the script's own bound of 1,500; repair had buffered B0's nets on estimates too
+E3        B0's cells and untouched nets held during that repair: 1,305 cells, setup -3.8 ps at the
+          carry of RD_SPLITS_FAILED (23 gates deep); stopped on a missing procedure before saving
+E4        the count stepped by bytes (18 gates): setup -394.7 ps in the first round, the registers of
+          one count spread over six leaves 52 ps apart in clock arrival; stopped
+E5        leaves chosen with their clock arrival, ten new registers a leaf: setup +3.9 ps, hold +3.1 ps,
+          1,230 cells; the equivalence check refused it for a loop (a new buffer's input moved onto its
+          own output by the step that hangs new loads on B0's buffer trees)
+E6        that step limited to B0's buffers, and hold repaired by chains of up to four delay buffers a
+          round: converged in four rounds, 1,235 cells
+========  ==========================================================================================
+
+E6's log (``build/ece_b1/eco/eco.log``)::
+
+    eco: 502 logic cells and 83 registers added, 16 registers renamed
+    eco: 109 cells of B0 removed, left without loads
+    eco: 83 registers hung on 13 leaf nets
+    eco: 45 new loads moved onto the buffered copies of their nets
+    eco: round 1 leaves 17 pins over the transition limit, worst setup -57.9 ps and hold -60.4 ps (with the margin) on extracted wires
+    eco: round 2, 33 (90 buffers) hold ends get delay buffers
+    eco: round 4 leaves 0 pins over the transition limit, worst setup 3.5 ps and hold 0.1 ps (with the margin) on extracted wires
+    eco: 1235 cells added, resized or removed, largest move 0.864 um
+
+The hold misses of the first round were the upper half of the read word (``held_read_data[16]`` to
+``[31]``, -55 to -60 ps with the 3 ps margin): its registers sit on ring_if's gated clock, and the
+counts launch from leaves of net_port's and host_port's gates that arrive earlier.
+
+Cells by class (``build/ece_b1/eco/changes.txt``):
+
+==========  ======  =======  =======
+class       added   resized  removed
+==========  ======  =======  =======
+function    585     0        109
+scan        7       0        0
+hold        106     0        0
+transition  419     9        0
+total       1,117   9        109
+==========  ======  =======  =======
+
+The 16 renamed registers (``ring_out_data[16]`` to ``[31]``, whose synthesis suffix changes from
+``$_SDFF_PP0_`` to ``$_DFF_P_``) keep their cells and places. 190 cells of B0 moved, by at most
+0.864 um, to make room.
+
+Scan: chains 0 to 14 took 5 or 6 new registers each and now hold 2,133 or 2,134 flops. The seven
+runs of odd length (chains 5 to 11) end in an inverter, and chain 15 (ring_clk) is unchanged.
+
+Clock: the 83 new registers hang on 13 leaf nets, none of which clocks a port register: 3 of
+net_port's gate, 7 of host_port's completion gate and 3 of ring_if's gate, up to ten new registers a
+leaf.
+
+Timing in the layout program's sessions under B0's constraints (``summary_before.rpt`` and
+``summary_after.rpt``, all scenes): setup +14.81 ps (B0) and +3.49 ps (B1), hold +4.04 ps (B0) and
++3.10 ps (B1). The port registers' largest offset from their mean clock arrival was 19.2 ps in B0 and
+19.1 ps in B1 (``port_spread_*.rpt``).
+
+Equivalence and own checks
+--------------------------
+
+Run eq1 (``make equivalence-b1``: B1's final netlist without scan outputs against the patched RTL)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+    registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+Run ck1 (B1's own checks on E6; each bad case was refused)::
+
+    PASS eco_change: 1117 cells added, 9 resized, 109 removed (1235 of 1500 allowed), 16 renamed, 190 moved, largest move 0.864 um (_099006_), die and power grid unchanged
+    PASS hold_area: 16753 hold buffers, 1360.0 of 22663.0 um2 of cells (6.00%), limit 10%, in ece.def
+    PASS slvt_share: 7272 of 138668 cells SLVT (5.2%), LVT 10959, RVT 120437, limit 25%, in ece.def
+    PASS scan_shift: 16 chains, 32203 flops (203 to 2134 a chain), at least 64 bits each arrive at scan_out after exactly the chain length
+    PASS reset_x: 0 of 26 outputs unknown in 348 samples over 300 ns after a 50 ns reset
+
+The reset check reads B1's synthesized netlist, as A0's does, since the scan outputs of the final
+netlist carry the chains' contents. The change check counts removals and renames for B1; its first
+version counted four removed cells as renamed, where new cells of the same master took their
+places, and now pairs only registers whose names differ in the synthesis suffix. The bad cases: a
+cell of B0 moved 3 um, B1 under a bound of 1,000 cells, chain 4 with one flop bypassed (arrives after
+2,133 clocks, inverted), and the released 18% hold area, 37.5% SLVT and unreset host_cp_valid cases.
+
+Sign-off groups on E6
+---------------------
+
+Run qb1 (``signoff run signoff/ece_b1.toml --only frozen,equiv,rtl,structure,crossings,placement,
+routing,parasitics,corners,slack,electrical,clocks``).
+
+Not run or open
+---------------
+
+- No whole sign-off of B1 has run, and no release call has rebuilt B1 from a clean clone. DRC, LVS,
+  grid, IR drop, power, gatesim, sdc, constrained, exceptions, goals and record were not run on B1.
+- Hand-off views of B1 are not written.
+- B1's setup margin in the layout program's sessions is 3.5 ps, against 14.8 ps in B0.
