@@ -356,7 +356,7 @@ both readings, and no figure differs by more than 1.5 ps for setup (net_tx outpu
 for hold. At the ports' budgets B0's worst slacks are, at SS, setup +11.1 ps on host_ev inputs and
 +54.1 ps on host_rd outputs, and at FF, hold +8.1 ps on host_rq inputs and +8.4 ps on ring_in
 inputs (the views' own readings). Run vr4 read back B1's views of ECO run E6 (the scripts of commit
-13996ba), written by ``make views-ece_b1`` on the B1 branch, at SS and FF in the same way: every port
+13996ba), written by ``make views-ece_b1`` at commit 3fa21aa, at SS and FF in the same way: every port
 was timed in both readings, and no figure differs by more than 1.5 ps for setup (net_tx and
 net_cmd outputs at SS) or 0.8 ps for hold. Its worst hold at FF is +3.7 ps on the host_cp input in
 the views' reading.

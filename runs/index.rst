@@ -236,6 +236,28 @@ gB15  86a1911                   gate-level runs of B0 (R14's netlists) with the 
                                 24 pass, 1190 s
 C16   84ff276                   CI on a clean clone with an empty HOME passes (exit 0, 6 min 52 s):
                                 bench 16 of 16, coverage and mutants pass
+xb0   21b3405                   electrical, slack and sdc of A0 (L27) under B0's own limits: FAIL, 36
+                                pins over 100 ps at SS (worst 141.2 ps), hold +5.3 ps with 10 ps
+                                (record ``release_1_1_1``)
+fb1   b8883bc, patched copy     B1's lock, design, bench (16 of 16), coverage and mutants pass (record
+                                ``eco_b1``)
+pf1   b8883bc                   proof of the count's step and wrap by induction passes, the saturating
+                                bad case fails
+E1    B1 branch, before 13996ba B1 ECO with logic placed by averaging: 1,259 pins over 100 ps, setup
+                                -835 ps; stopped
+E2    B1 branch, before 13996ba B1 ECO, logic beside its loads: 1,636 cells, refused by its bound
+E3    B1 branch, before 13996ba B1 ECO with B0 held during repair: 1,305 cells, setup -3.8 ps; stopped
+E4    B1 branch, before 13996ba B1 ECO with the byte-wise count: setup -394.7 ps in round 1; stopped
+E5    B1 branch, before 13996ba B1 ECO with leaves chosen by clock arrival: 1,230 cells, setup +3.9 ps;
+                                its netlist has a loop, refused by the equivalence check
+E6    13996ba                   B1 ECO on B12: 1,235 cells, largest move 0.864 um, setup +3.5 ps and
+                                hold +3.1 ps (10 ps) in the layout program, no pin over 100 ps
+eq1   13996ba, on E6            B1's final netlist proved equal to the patched RTL
+ck1   13996ba, on E6            B1's own checks pass: 1,235 of 1,500 cells, hold buffers 6.00%, SLVT
+                                5.2%, scan shift 16 chains, reset; each bad case refused
+qb1f  de31f52, on E6            frozen against B0 passes, the 115 clock-tree sinks of the change
+                                listed under except
+vr4   3fa21aa, on E6            views of B1 read back at SS and FF: within 1.5 ps of flat timing
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
@@ -260,3 +282,5 @@ Records
    rebuild_model
    rebuild_layout
    release_1_1
+   release_1_1_1
+   eco_b1
