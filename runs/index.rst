@@ -236,6 +236,10 @@ gB15  86a1911                   gate-level runs of B0 (R14's netlists) with the 
                                 24 pass, 1190 s
 C16   84ff276                   CI on a clean clone with an empty HOME passes (exit 0, 6 min 52 s):
                                 bench 16 of 16, coverage and mutants pass
+R15   21b3405                   release call for B0 alone (--release) on a clean clone: A0 and B0 rebuilt
+                                byte for byte as in R14; SIGNOFF PASS ece_b0, 30 passed, under B0's own
+                                limits; setup +12.8 ps, hold +4.8 ps, slew 98.95 ps; own checks pass
+                                (record ``release_1_1_1``)
 xb0   21b3405                   electrical, slack and sdc of A0 (L27) under B0's own limits: FAIL, 36
                                 pins over 100 ps at SS (worst 141.2 ps), hold +5.3 ps with 10 ps
                                 (record ``release_1_1_1``)
