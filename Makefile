@@ -433,7 +433,7 @@ B0_FINAL := $(B0_BUILD)/final/ece.odb $(B0_BUILD)/final/ece.def $(B0_BUILD)/fina
 B1_ECO_SCRIPTS := eco/b1.tcl eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/procs.tcl \
 	flow/scenes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: b1 b1-sources synth-b1 equivalence-b1 checks-b1 proof-b1 picture-b1
+.PHONY: b1 b1-sources synth-b1 equivalence-b1 checks-b1 proof-b1 picture-b1 leaves-b1
 b1: $(B1_BUILD)/final/ece.gds
 b1-sources: $(B1_SOURCES)/patched
 
@@ -492,6 +492,19 @@ picture-b1: $(B1_BUILD)/final/ece_changes.png
 
 $(B1_BUILD)/final/ece_changes.png: $(B1_BUILD)/final/ece.def flow/picture_b1.py
 	$(PYTHON_KLAYOUT) flow/picture_b1.py $(BUILD)/final/stream.txt $< $(B1_BUILD)/eco/changes.txt $@ 2>&1 | tee $(@D)/picture.log
+
+# Load, hold and clock-pin slew of the leaf nets that took new registers, in B0 and in B1, each
+# layout in a session of its own
+leaves-b1: $(B1_BUILD)/eco/leaves.txt
+
+$(B1_BUILD)/eco/leaves_%.txt: $(B1_BUILD)/final/ece.def eco/b1_leaves.tcl
+	LEAVES_STEP=$* $(call layout,eco/b1_leaves.tcl,$(B1_BUILD)/eco/leaves_$*.log)
+	test -s $@
+
+$(B1_BUILD)/eco/leaves.txt: $(B1_BUILD)/eco/leaves_b0.txt $(B1_BUILD)/eco/leaves_b1.txt
+	join -j 1 <(tail -n +2 $(B1_BUILD)/eco/leaves_b0.txt | sort) <(tail -n +2 $(B1_BUILD)/eco/leaves_b1.txt | sort) \
+		| awk 'BEGIN { printf "%-28s %8s %8s %10s %10s %10s %10s\n", "leaf", "sinks_b0", "sinks_b1", "hold_b0_ps", "hold_b1_ps", "slew_b0_ps", "slew_b1_ps" } \
+		{ printf "%-28s %8d %8d %10.1f %10.1f %10.1f %10.1f\n", $$1, $$2, $$5, $$3, $$6, $$4, $$7 }' > $@
 
 # EQUIVALENCE OF B1 WITH THE PATCHED RTL
 equivalence-b1: $(B1_BUILD)/equivalence/passed
@@ -573,7 +586,7 @@ check-scan-b1-fails: $(B1_BUILD)/final/ece.def scripts/scan_shift_tb.sv tests/ca
 	grep -q "^FAIL scan_shift: 1 of 16 chains" $(B1_CHECKS)/scan_case/scan_shift.log
 
 checks-b1: check-eco-change-b1 check-eco-change-b1-fails check-hold-area-b1 check-hold-area-fails check-slvt-b1 \
-	check-slvt-fails check-scan-b1 check-scan-b1-fails check-reset-b1 check-reset-fails equivalence-b1 proof-b1
+	check-slvt-fails check-scan-b1 check-scan-b1-fails check-reset-b1 check-reset-fails equivalence-b1 proof-b1 leaves-b1
 
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own

@@ -145,54 +145,6 @@ proc change_net {reference} {
     return $net
 }
 
-# LEAVES OF THE NEW REGISTERS' GATES, IN B0
-# Sinks, worst hold slack at the data pins and worst slew at the clock pins of every leaf net under
-# the gates that clock new registers, for the record of loads before and after.
-proc leaf_nets {gate} {
-    set leaves [dict create]
-    foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            dict lappend leaves [[$iterm getNet] getName] [$iterm getInst]
-        }
-    }
-    return $leaves
-}
-proc leaf_state {net_name} {
-    set net [$::block findNet $net_name]
-    set sinks 0
-    set worst_hold 1e9
-    set worst_slew 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        incr sinks
-        set inst [$iterm getInst]
-        set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
-        set worst_slew [expr {max($worst_slew, $slew)}]
-        set data [get_pins -quiet [$inst getName]/D]
-        if {[llength $data]} {
-            set slack [get_property $data slack_min]
-            if {$slack ne "INF"} {
-                set worst_hold [expr {min($worst_hold, $slack)}]
-            }
-        }
-    }
-    list $sinks $worst_hold $worst_slew
-}
-set gate_names [dict create]
-foreach record $records {
-    if {[lindex $record 0] eq "register" && [string match gate:* [lindex $record 3]]} {
-        dict set gate_names [string range [lindex $record 3] 5 end] 1
-    }
-}
-set leaf_before [dict create]
-foreach gate_name [dict keys $gate_names] {
-    dict for {net_name sinks} [leaf_nets [$block findInst $gate_name]] {
-        dict set leaf_before $net_name [leaf_state $net_name]
-    }
-}
-
 # B0's data nets of the registers whose next state the selection module wraps
 set data_nets [dict create]
 foreach record $records {
@@ -456,6 +408,15 @@ proc sta_pin {inst pin} {
 # cost of distance from the register's place in the data flow, new load, hold slack under
 # leaf_hold_goal and clock arrival away from the first leaf of the same gate takes the register, which then goes into the free room nearest to the leaf's sinks,
 # so that the leaf gains a short stub and the data wires take the distance.
+proc leaf_nets {gate} {
+    set leaves [dict create]
+    foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend leaves [[$iterm getNet] getName] [$iterm getInst]
+        }
+    }
+    return $leaves
+}
 set port_register_set [dict create]
 foreach name $port_register_names {
     dict set port_register_set $name 1
@@ -1062,17 +1023,6 @@ read_spef [file join $eco_dir b1.spef]
 report_scenes [file join $eco_dir scenes_after.rpt]
 report_summary [file join $eco_dir summary_after.rpt]
 report_port_spread [file join $eco_dir port_spread_after.rpt]
-
-# LOADED LEAVES, BEFORE AND AFTER
-set channel [open [file join $eco_dir clock_leaves_after.txt] w]
-puts $channel [format "%-28s %7s %7s %9s %9s %9s %9s" leaf sinks_b0 sinks_b1 hold_b0_ps hold_b1_ps slew_b0_ps slew_b1_ps]
-foreach net_name [lsort [dict keys $leaf_load]] {
-    lassign [dict get $leaf_before $net_name] sinks_before hold_before slew_before
-    lassign [leaf_state $net_name] sinks_after hold_after slew_after
-    puts $channel [format "%-28s %7d %7d %9.1f %9.1f %9.1f %9.1f" $net_name $sinks_before $sinks_after \
-        $hold_before $hold_after $slew_before $slew_after]
-}
-close $channel
 
 # EQUIVALENCE NETLIST
 foreach bterm [$block getBTerms] {
