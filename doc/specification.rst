@@ -992,9 +992,11 @@ state, and ``eco/b1_read_select.sv`` puts the two counts in front of it. ``eco/b
    that are left without loads.
 3. Places each new register in the data flow, at the middle of B0's cells in its fan-in, and hangs
    it on a leaf net of the gate that clocks its unit. A leaf qualifies when it clocks no port
-   register, has taken fewer than six new registers, and its registers keep 3 ps of hold slack over
-   B0's uncertainty. Of those the leaf with the lowest cost of distance, new load and hold slack under
-   10 ps takes the register, which goes into the free room nearest to the leaf's sinks.
+   register, has taken fewer than ten new registers, and its registers keep 3 ps of hold slack over
+   B0's uncertainty. Of those the leaf with the lowest cost of distance, new load, hold slack under
+   10 ps and clock arrival away from the first leaf of the same gate takes the register, which goes
+   into the free room nearest to the leaf's sinks. Registers of one count so share a clock arrival,
+   and its carry paths meet setup.
 4. Places each logic cell at the middle of the data pins that it feeds, in free room, so that no
    cell of B0 gives way, and moves each new load of a buffered B0 net onto the nearest net of its
    buffer tree.
@@ -1004,7 +1006,9 @@ state, and ``eco/b1_read_select.sv`` puts the two counts in front of it. ``eco/b
    chain listing for the scan shift check.
 6. Buffers the long wires of the counts to the read word by repair on the placement's estimates, and
    routes every net that the change touched.
-7. Repairs transitions, setup and hold in rounds as B0's later rounds do, on extracted wires.
+7. Repairs transitions and setup in rounds as B0's later rounds do, on extracted wires, and hold at
+   every end that misses B0's uncertainty plus 3 ps, with a chain of up to four delay buffers a round
+   (one for each 12 ps missed).
 8. Writes the change list (``build/ece_b1/eco/changes.txt``) with each cell's class (function,
    scan, hold or transition), fills, saves, extracts, and writes a netlist without the scan outputs
    for the equivalence check.
