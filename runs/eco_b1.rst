@@ -109,9 +109,33 @@ The 16 renamed registers (``ring_out_data[16]`` to ``[31]``, whose synthesis suf
 Scan: chains 0 to 14 took 5 or 6 new registers each and now hold 2,133 or 2,134 flops. The seven
 runs of odd length (chains 5 to 11) end in an inverter, and chain 15 (ring_clk) is unchanged.
 
-Clock: the 83 new registers hang on 13 leaf nets, none of which clocks a port register: 3 of
-net_port's gate, 7 of host_port's completion gate and 3 of ring_if's gate, up to ten new registers a
-leaf.
+Clock: the 83 new registers hang on 13 leaf nets, none of which clocks a port register: 5 of
+net_port's gate, 5 of host_port's completion gate and 3 of ring_if's gate, up to ten new registers a
+leaf. ``make leaves-b1`` measures each loaded leaf in B0 and in B1, one layout a session, under B0's
+constraints with each layout's own extraction (worst hold slack over every scene at the data pins of
+the leaf's registers, worst clock-pin slew at SS)::
+
+    leaf                         sinks_b0 sinks_b1 hold_b0_ps hold_b1_ps slew_b0_ps slew_b1_ps
+    clknet_leaf_0__034244_             35       45        7.5        3.9       29.0       36.1
+    clknet_leaf_17__034244_            29       39       10.2       -0.1       26.3       35.1
+    clknet_leaf_1__034244_             34       42        7.1        2.8       29.1       35.2
+    clknet_leaf_22__034242_            34       43       41.3        3.6       29.0       36.3
+    clknet_leaf_2__034244_             34       35        5.8        6.8       31.1       29.4
+    clknet_leaf_3__034244_             34       38        9.0        7.5       28.4       30.5
+    clknet_leaf_63__034239_            36       39       15.9       10.9       28.7       32.8
+    clknet_leaf_64__034239_            39       49       12.5        6.4       30.5       39.1
+    clknet_leaf_66__034239_            38       48       13.4        1.4       30.1       37.4
+    clknet_leaf_67__034239_            36       46       14.7       10.1       29.6       36.1
+    clknet_leaf_6__034242_             35       36       37.7        6.8       29.5       30.4
+    clknet_leaf_70__034239_            36       37       23.8       21.2       28.2       29.3
+    clknet_leaf_7__034242_             34       40       42.7        4.1       29.5       34.0
+
+Clock-pin slew at SS rose by up to 8.6 ps, to 39.1 ps. The worst hold on a loaded leaf, -0.1 ps at
+FF, is at a new register, ``u_host_port.read_failed``, whose data comes from the host_cp_ready pin.
+The ECO's own last reading gave every end 3 ps over B0's uncertainty; that session read the
+constraints, whose port budgets follow the tree's mean arrival, before the last extraction, and this
+one reads them the same way, so the two differ only by the ECO's last routing round. Sign-off reads
+the budgets after the extraction. The hold at this end is open until B1's sign-off has judged it.
 
 Timing in the layout program's sessions under B0's constraints (``summary_before.rpt`` and
 ``summary_after.rpt``, all scenes): setup +14.81 ps (B0) and +3.49 ps (B1), hold +4.04 ps (B0) and
@@ -140,6 +164,18 @@ version counted four removed cells as renamed, where new cells of the same maste
 places, and now pairs only registers whose names differ in the synthesis suffix. The bad cases: a
 cell of B0 moved 3 um, B1 under a bound of 1,000 cells, chain 4 with one flop bypassed (arrives after
 2,133 clocks, inverted), and the released 18% hold area, 37.5% SLVT and unreset host_cp_valid cases.
+
+Rebuild
+-------
+
+Run CB1 (``make b1 checks-b1`` in a clone of f99c583, whose ECO script is E6's with the chain
+listing written without escapes) reused that clone's A0 and B0, which had been rebuilt from the RTL
+byte for byte as in R14 (final DEFs 7d8ba26a... and 3916f25f...), and wrote B1 again: its synthesis
+and change list equal E6's, and its final DEF (sha256 6df4252f196a60b6...) and GDS (c871f76f22ff736c...)
+equal E6's byte for byte. It ended with exit 0 after 14 minutes, with every check of ck1, the
+equivalence, the count proof and the leaves' table as above, and each bad case refused. A first attempt at CB1 on de31f52, whose script also read the leaves'
+timing before the edits, came out different from E6 from the placement on and was stopped; those
+readings now have their own sessions.
 
 Sign-off groups on E6
 ---------------------

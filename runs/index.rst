@@ -262,6 +262,8 @@ ck1   13996ba, on E6            B1's own checks pass: 1,235 of 1,500 cells, hold
 qb1f  de31f52, on E6            frozen against B0 passes, the 115 clock-tree sinks of the change
                                 listed under except
 vr4   3fa21aa, on E6            views of B1 read back at SS and FF: within 1.5 ps of flat timing
+CB1   f99c583                   make b1 checks-b1 in a clone: B1's DEF and GDS equal E6's byte for
+                                byte, every B1 check passes and refuses its bad case, exit 0 in 14 min
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
