@@ -264,6 +264,8 @@ qb1f  de31f52, on E6            frozen against B0 passes, the 115 clock-tree sin
 vr4   3fa21aa, on E6            views of B1 read back at SS and FF: within 1.5 ps of flat timing
 CB1   f99c583                   make b1 checks-b1 in a clone: B1's DEF and GDS equal E6's byte for
                                 byte, every B1 check passes and refuses its bad case, exit 0 in 14 min
+C17   7813615                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 58 s,
+                                beside B1's sign-off run): A0's bench, coverage and mutants, B1's bench
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -132,7 +132,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 the flow through global placement with scan stitching, the equivalence check of the placed netlist
 against the RTL, the early sign-off of the placed design in both modes, and the floorplan and scan
 check together with its failing case. The sign-off command's checks run beside the rest, with the
-lock, design and bench checks of B1's patched copy (`make function-b1`).
+lock, design and bench checks of B1's patched copy (`make function-b1`). On a clean clone with an
+empty HOME the whole command took 11 minutes (run C17, beside a sign-off run).
 
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`)
