@@ -15,6 +15,10 @@ set func_sdc [file join $design_root constraints func_b0.sdc]
 set shift_sdc [file join $design_root constraints shift_b0.sdc]
 source [file join $design_root flow scenes.tcl]
 set ::clock_tree_built 1
+
+# Port budgets take the mean clock arrival of the routed tree, so the constraints are read again
+# once the parasitics are in, and the parasitics once more for the loads that the constraints set.
+read_spef [file join $eco_dir $step.spef]
 read_constraints
 read_spef [file join $eco_dir $step.spef]
 set block [ord::get_db_block]
