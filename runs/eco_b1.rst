@@ -116,26 +116,26 @@ constraints with each layout's own extraction (worst hold slack over every scene
 the leaf's registers, worst clock-pin slew at SS)::
 
     leaf                         sinks_b0 sinks_b1 hold_b0_ps hold_b1_ps slew_b0_ps slew_b1_ps
-    clknet_leaf_0__034244_             35       45        7.5        3.9       29.0       36.1
-    clknet_leaf_17__034244_            29       39       10.2       -0.1       26.3       35.1
-    clknet_leaf_1__034244_             34       42        7.1        2.8       29.1       35.2
+    clknet_leaf_0__034244_             35       45       12.0        8.1       29.0       36.1
+    clknet_leaf_17__034244_            29       39       14.7        4.2       26.3       35.1
+    clknet_leaf_1__034244_             34       42       11.6        7.1       29.1       35.2
     clknet_leaf_22__034242_            34       43       41.3        3.6       29.0       36.3
-    clknet_leaf_2__034244_             34       35        5.8        6.8       31.1       29.4
-    clknet_leaf_3__034244_             34       38        9.0        7.5       28.4       30.5
-    clknet_leaf_63__034239_            36       39       15.9       10.9       28.7       32.8
-    clknet_leaf_64__034239_            39       49       12.5        6.4       30.5       39.1
-    clknet_leaf_66__034239_            38       48       13.4        1.4       30.1       37.4
+    clknet_leaf_2__034244_             34       35       10.3       11.1       31.1       29.4
+    clknet_leaf_3__034244_             34       38       13.5       11.8       28.4       30.5
+    clknet_leaf_63__034239_            36       39       20.4       15.2       28.7       32.8
+    clknet_leaf_64__034239_            39       49       17.0       10.6       30.5       39.1
+    clknet_leaf_66__034239_            38       48       17.9        5.7       30.1       37.4
     clknet_leaf_67__034239_            36       46       14.7       10.1       29.6       36.1
     clknet_leaf_6__034242_             35       36       37.7        6.8       29.5       30.4
-    clknet_leaf_70__034239_            36       37       23.8       21.2       28.2       29.3
+    clknet_leaf_70__034239_            36       37       28.3       25.4       28.2       29.3
     clknet_leaf_7__034242_             34       40       42.7        4.1       29.5       34.0
 
-Clock-pin slew at SS rose by up to 8.6 ps, to 39.1 ps. The worst hold on a loaded leaf, -0.1 ps at
-FF, is at a new register, ``u_host_port.read_failed``, whose data comes from the host_cp_ready pin.
-The ECO's own last reading gave every end 3 ps over B0's uncertainty; that session read the
-constraints, whose port budgets follow the tree's mean arrival, before the last extraction, and this
-one reads them the same way, so the two differ only by the ECO's last routing round. Sign-off reads
-the budgets after the extraction. The hold at this end is open until B1's sign-off has judged it.
+Clock-pin slew at SS rose by up to 8.6 ps, to 39.1 ps, and the worst hold on a loaded leaf is
++3.6 ps at FF (ring_if's leaf 22, which took nine registers of the read word's upper half). A first
+version of this table read the constraints before the extraction, so that the port budgets took the
+tree's arrival without wires, and gave -0.1 ps at ``u_host_port.read_failed``, whose data comes from
+the host_cp_ready pin. The script now reads them after it, as sign-off does, and that end reads
++4.2 ps.
 
 Timing in the layout program's sessions under B0's constraints (``summary_before.rpt`` and
 ``summary_after.rpt``, all scenes): setup +14.81 ps (B0) and +3.49 ps (B1), hold +4.04 ps (B0) and

@@ -62,8 +62,6 @@ No sign-off item of A0 or B0 is pending: `signoff/pending` is gone with its one 
 
 - B1's whole sign-off and its release call (rebuilding A0, B0 and B1 from a clean clone with
   `--release`), and so release 1.2,
-- the hold of B1's new register `u_host_port.read_failed` at FF, which the layout program reads at
-  -0.1 ps with 10 ps of uncertainty (`runs/eco_b1.rst`, section Clock),
 - A0's 44 nets over 100 ps, which only B0's and B1's limits forbid and the B0 ECO repairs.
 
 ![B1's changed cells over B0's layout](doc/layout_b1_changes.png)
