@@ -46,6 +46,8 @@ set setup_repair_margin_b0 3
 set hold_uncertainty_b1 10              ;# ps, as B0's constraints set it
 set hold_margin_b1 3                    ;# ps over that uncertainty that the new ends keep
 set hold_step_b1 12.0                   ;# ps of hold that one delay buffer gives at FF
+set hold_margin_change_b1 5             ;# ps more that the changed ends keep, since sign-off read the ring to core ends of
+                                        ;# the read word 6 ps lower than these sessions in shift mode (run WE6)
 set slew_margin_b1 10                   ;# percent of the 100 ps limit kept in hand on estimates
 set max_move 2.0
 set max_step 1
@@ -294,6 +296,14 @@ while {[llength $queue]} {
     }
 }
 puts "eco: [llength $removed_cells] cells of B0 removed, left without loads"
+
+# The data pins of the new registers and of the registers whose logic the change gave anew
+set change_end_names [dict create]
+foreach record $records {
+    if {[lindex $record 0] in {register drive}} {
+        dict set change_end_names [odb_name [lindex $record 1]] 1
+    }
+}
 
 # PLACEMENT
 # New cells take the nearest free room of their rows at the places found below, so that no cell of
@@ -669,6 +679,28 @@ proc chain_flops {chain} {
     }
     return $flops
 }
+# The scan enable of a new register comes from the nearest scan flop of B0, whose branch of the
+# scan enable tree then takes it; the net joins the nets that repair may buffer.
+set scan_flop_places {}
+foreach flop_inst [$block getInsts] {
+    if {[string match SDFH* [[$flop_inst getMaster] getName]] && [dict exists $start_cells [$flop_inst getName]]} {
+        lappend scan_flop_places [list $flop_inst {*}[inst_centre $flop_inst]]
+    }
+}
+proc nearest_scan_flop {inst} {
+    lassign [inst_centre $inst] x y
+    set best ""
+    set best_distance 1e18
+    foreach entry $::scan_flop_places {
+        lassign $entry flop flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 set scan_chains_core [expr {$scan_chains - 1}]
 set lengths {}
 set chain_members {}
@@ -767,7 +799,9 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
     foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
-        [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+        set enable [[nearest_scan_flop $inst] findITerm SE]
+        [$inst findITerm SE] connect [$enable getNet]
+        dict set touched_nets [[$enable getNet] getName] [$enable getNet]
     }
     set inverter ""
     if {$count % 2} {
@@ -873,6 +907,16 @@ proc mend_hold_b1 {round} {
             }
         }
     }
+    foreach pin $::change_ends {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $::hold_margin_change_b1} {
+            set name [get_full_name $pin]
+            set short [expr {$slack - $::hold_margin_change_b1}]
+            if {![dict exists $missed $name] || $short < [dict get $missed $name]} {
+                dict set missed $name $short
+            }
+        }
+    }
     set report [open [file join $::eco_dir hold_$round.txt] w]
     set added 0
     dict for {name slack} $missed {
@@ -895,6 +939,14 @@ proc mend_hold_b1 {round} {
     return "[dict size $missed] ([incr added 0] buffers)"
 }
 
+set change_ends {}
+foreach name [dict keys $change_end_names] {
+    lappend change_ends {*}[get_pins -quiet $name/D]
+}
+if {[llength $change_ends] != [dict size $change_end_names]} {
+    error "[llength $change_ends] data pins found for [dict size $change_end_names] changed ends"
+}
+
 # REPAIR
 # As in B0's later rounds, on extracted wires: transitions by grown drivers and split nets, setup by
 # sizing, and hold by a delay buffer ahead of each end that misses B0's uncertainty plus a margin,
@@ -903,13 +955,24 @@ for {set round 2} {1} {incr round} {
     extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
     write_spef [file join $eco_dir round[expr {$round - 1}].spef]
     read_spef [file join $eco_dir round[expr {$round - 1}].spef]
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
     set violators [slew_violators]
+    read_constraints
     set setup [worst_setup]
     foreach mode {func shift} {
         set_mode $mode
         set_clock_uncertainty -hold [expr {$hold_uncertainty_b1 + $hold_margin_b1}] [all_clocks]
     }
     set hold [worst_hold]
+    foreach pin $change_ends {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF"} {
+            set hold [expr {min($hold, $slack - $hold_margin_change_b1)}]
+        }
+    }
     report_checks -path_delay max -group_path_count 5 -format end > [file join $eco_dir round[expr {$round - 1}]_setup.rpt]
     report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} >> [file join $eco_dir round[expr {$round - 1}]_setup.rpt]
     puts [format "eco: round %d leaves %d pins over the transition limit, worst setup %.1f ps and hold %.1f ps (with the margin) on extracted wires" \
