@@ -3,10 +3,11 @@ B1 read-statistics ECO
 
 B1 adds RD_SPLITS_FAILED (0x105) and RD_PAGES_FAILED (0x106) as a functional ECO on B0's routed
 database (layout B12 of release 1.1, final DEF sha256 3916f25f...). The change is described in the
-specification, section B1 ECO. This record covers the ECO runs E1 to E6, the function checks of the
+specification, section B1 ECO. This record covers the ECO runs E1 to E7, the function checks of the
 patched copy (fb1), the proof of the count's wrap (pf1), B1's equivalence with the patched RTL (eq1),
-the own checks (ck1) and the sign-off groups run on E6 (qb1). Every run was made on the working
-tree of the B1 branch, and E6 is the layout of commit 13996ba, whose scripts and patch it ran.
+the own checks (ck1), the rebuild CB1, the whole sign-off WE6 on E6 and the timing groups qb7 on E7.
+E1 to E5 were made on working trees of the B1 branch, E6 is the layout of commit 13996ba and E7
+that of commit e01e86d, which ``make b1`` gives for this commit.
 B0's database came from release call R14 (commit 1b6bde3), byte for byte the B0 of this commit.
 
 Patched copy
@@ -72,7 +73,10 @@ E5        leaves chosen with their clock arrival, ten new registers a leaf: setu
           1,230 cells; the equivalence check refused it for a loop (a new buffer's input moved onto its
           own output by the step that hangs new loads on B0's buffer trees)
 E6        that step limited to B0's buffers, and hold repaired by chains of up to four delay buffers a
-          round: converged in four rounds, 1,235 cells
+          round: converged in four rounds, 1,235 cells; sign-off (WE6) failed on scan enable slews and
+          19 hold ends (below)
+E7        scan enable from the nearest scan flop, slews read with the test pins free, 5 ps more hold at
+          the changed ends: converged in four rounds, 1,283 cells
 ========  ==========================================================================================
 
 E6's log (``build/ece_b1/eco/eco.log``)::
@@ -177,16 +181,77 @@ equivalence, the count proof and the leaves' table as above, and each bad case r
 timing before the edits, came out different from E6 from the placement on and was stopped; those
 readings now have their own sessions.
 
-Sign-off groups on E6
----------------------
+Sign-off of E6
+--------------
 
-Run qb1 (``signoff run signoff/ece_b1.toml --only frozen,equiv,rtl,structure,crossings,placement,
-routing,parasitics,corners,slack,electrical,clocks``).
+Run qb1 (sign-off groups on E6) was ended after structure, placement, crossings, equiv and rtl had
+passed, to keep memory for release call R15; its frozen check failed on the 115 new clock-tree
+sinks, which ``signoff/ece_b1.toml`` now lists under ``except`` (run qb1f: frozen passes).
+
+Run WE6 (``signoff run signoff/ece_b1.toml -j 4 --record``, the whole sign-off on E6 in the B1
+branch's worktree) passed lock, size, structure, design, equiv, grid, placement, frozen, lvs,
+coverage, rtl, crossings, bench, power, parasitics, corners, macros and gatesim, and failed two::
+
+    FAIL  electrical   7 of 13 items passed, 3858 s
+            fail slew/func/SS: 311 pins over; worst u_ring_if.held_read_data[23]$_DFFE_PP_/SE 0.2451 ns (at most 0.1), ...
+    FAIL  slack        44 of 45 items passed, 3869 s
+            fail hold/shift/FF: -0.003064 ns (at least 0), u_ring_if.held_address[0]$_DFFE_PP_/QN to u_ring_if.held_read_data[8]$_DFFE_PP_/D; 19 of 66862 endpoints miss, by 0.03163 ns in all
+
+- The slews are those of scan enable nets. E6 gave each new register the scan enable net of the
+  chain flop before which its run went in, which can lie far away, and held those nets out of the
+  repair, as B0's untouched nets. The layout program leaves a net under case analysis out of its
+  slew reports, so the ECO's own rounds did not see them.
+- The hold misses are ring_clk to core_clk ends of the read word's low half in shift mode, where
+  the two clocks are timed together: held_address through the selection module to
+  held_read_data. The ECO's sessions read them 3 ps over B0's uncertainty, and sign-off 3.1 ps under
+  it.
+
+E7 mends both: each new register takes the scan enable of its nearest scan flop of B0, whose net may
+then be repaired, the slews are read with scan_en and test_mode free, and the changed ends keep 5 ps
+of hold more than the rest (8 ps over the uncertainty in all). Its log::
+
+    eco: round 1 leaves 15 pins over the transition limit, worst setup -86.1 ps and hold -63.2 ps (with the margin) on extracted wires
+    eco: round 4 leaves 0 pins over the transition limit, worst setup 8.1 ps and hold 0.0 ps (with the margin) on extracted wires
+    eco: 1283 cells added, resized or removed, largest move 0.756 um
+
+E7 adds 585 function cells (502 logic, 83 registers), 7 scan inverters, 132 hold buffers and 437
+transition buffers, resizes 13 cells and removes 109, and moves 210 cells of B0 by at most 0.756 um.
+The layout program's sessions read setup +8.07 ps and hold +4.65 ps, and port registers within
+19.0 ps of their mean. Its loaded leaves (``make leaves-b1``)::
+
+    leaf                         sinks_b0 sinks_b1 hold_b0_ps hold_b1_ps slew_b0_ps slew_b1_ps
+    clknet_leaf_0__034244_             35       45       12.0        8.4       29.0       36.1
+    clknet_leaf_17__034244_            29       39       14.7        9.5       26.3       35.2
+    clknet_leaf_1__034244_             34       42       11.6        7.1       29.1       35.4
+    clknet_leaf_22__034242_            34       43       41.3       14.3       29.0       36.3
+    clknet_leaf_2__034244_             34       35       10.3       11.0       31.1       29.4
+    clknet_leaf_3__034244_             34       38       13.5       11.6       28.4       30.8
+    clknet_leaf_63__034239_            36       39       20.4       15.1       28.7       33.1
+    clknet_leaf_64__034239_            39       49       17.0       11.5       30.5       39.1
+    clknet_leaf_66__034239_            38       48       17.9       14.4       30.1       37.3
+    clknet_leaf_67__034239_            36       46       14.7       10.2       29.6       35.9
+    clknet_leaf_6__034242_             35       36       37.7        9.4       29.5       30.5
+    clknet_leaf_70__034239_            36       37       28.3       26.3       28.2       29.0
+    clknet_leaf_7__034242_             34       40       42.7        8.0       29.5       33.6
+
+``make b1 checks-b1`` at e01e86d (in the clone of CB1, whose A0 and B0 it kept) wrote E7 (final DEF
+sha256 15969f13c79c36a6..., GDS ddc99cd9c248a340...) in 11 minutes with exit 0, and every B1 check
+passed with its bad case refused::
+
+    PASS eco_change: 1161 cells added, 13 resized, 109 removed (1283 of 1500 allowed), 16 renamed, 210 moved, largest move 0.756 um (_093349_), die and power grid unchanged
+    PASS hold_area: 16779 hold buffers, 1361.9 of 22666.6 um2 of cells (6.01%), limit 10%, in ece.def
+    PASS slvt_share: 7290 of 138712 cells SLVT (5.3%), LVT 10949, RVT 120473, limit 25%, in ece.def
+    PASS scan_shift: 16 chains, 32203 flops (203 to 2134 a chain), at least 64 bits each arrive at scan_out after exactly the chain length
+    PASS reset_x: 0 of 26 outputs unknown in 348 samples over 300 ns after a 50 ns reset
+    Verdict: EQUIVALENT (exit 0)   (E7's final netlist against the patched RTL)
+
+The picture in ``doc/layout_b1_changes.png`` shows E7.
 
 Not run or open
 ---------------
 
-- No whole sign-off of B1 has run, and no release call has rebuilt B1 from a clean clone. DRC, LVS,
-  grid, IR drop, power, gatesim, sdc, constrained, exceptions, goals and record were not run on B1.
-- Hand-off views of B1 are not written.
-- B1's setup margin in the layout program's sessions is 3.5 ps, against 14.8 ps in B0.
+- No whole sign-off of E7 has run, and no release call has rebuilt B1 from a clean clone, so B1 is
+  not signed off and release 1.2 is not made. WE6's result on E6 is in this record; its remaining
+  checks had not ended when this record was written.
+- The hand-off views of vr4 are E6's; E7's have not been written.
+- B1's setup margin in the layout program's sessions is 8.1 ps, against 14.8 ps in B0.

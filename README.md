@@ -53,10 +53,12 @@ network that resets with the block has nothing to send then. B1 fixes it.
 
 **Revision B1** (read statistics, RD_SPLITS_FAILED and RD_PAGES_FAILED) is built but not signed off
 and not released. Its RTL, bench and model changes are `eco/b1.patch`, and `eco/b1.tcl` adds them to
-B0's routed database. ECO run E6 (commit 13996ba) changes 1,235 cells with no move over 0.864 um, its
-final netlist is proved equal to the patched RTL (run eq1), the own checks pass (ck1), the sign-off's
-frozen check passes with the new clock sinks listed (qb1f), and the patched copy passes the bench,
-coverage and mutants (fb1). No whole sign-off of B1 has finished (`runs/eco_b1.rst`).
+B0's routed database. The patched copy passes the bench, coverage and mutants (fb1), and the count's
+wrap is proved (pf1). The whole sign-off of ECO run E6 (run WE6) failed on the slews of scan enable
+nets that E6 had loaded and on 19 hold ends at FF in shift mode (worst -3.1 ps). ECO run E7 (commit
+e01e86d, which `make b1` gives for this commit) mends both in the script: it changes 1,283 cells
+with no move over 0.756 um, its final netlist is proved equal to the patched RTL, and B1's own checks
+pass. E7 has had no whole sign-off yet (`runs/eco_b1.rst`).
 
 No sign-off item of A0 or B0 is pending: `signoff/pending` is gone with its one row. Still open:
 
@@ -66,7 +68,7 @@ No sign-off item of A0 or B0 is pending: `signoff/pending` is gone with its one 
 
 ![B1's changed cells over B0's layout](doc/layout_b1_changes.png)
 
-The picture shows ECO run E6 over B0's layout: logic and registers of the change in red, scan
+The picture shows ECO run E7 over B0's layout: logic and registers of the change in red, scan
 inverters purple, hold buffers green and repair buffers blue. The counts sit beside their events at
 net_port (east) and host_port (west), the read word at ring_if (north-west), and the repair buffers
 carry the counts across the core.
