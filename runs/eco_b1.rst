@@ -247,6 +247,31 @@ passed with its bad case refused::
 
 The picture in ``doc/layout_b1_changes.png`` shows E7.
 
+Run qb7 (``signoff run signoff/ece_b1.toml --only slack,electrical,frozen`` on E7, in that clone)::
+
+    PASS  frozen       6 of 6 items passed, 210 s
+            note: clock_tree: frozen.except allows 115 changes
+    PASS  electrical   13 of 13 items passed, 647 s
+    PASS  slack        45 of 45 items passed, 649 s
+    setup/func/SS   0.013938 ns (at least 0), host_ev_key[2] to u_host_port.ev_main[278]$_DFFE_PP_/D
+    setup/shift/SS  0.4762 ns (at least 0), core_rst_n to u_ring_if.u_core_reset_sync.first_stage$_DFF_P_/D
+    hold/func/FF    0.004846 ns (at least 0), u_solver.u_rebuild_buffer.first_beats[7112]$_DFF_P_/QN to ...first_beats[6600]$_DFF_P_/SI
+    hold/shift/FF   0.002315 ns (at least 0), u_ring_if.held_address[2]$_DFFE_PP_/QN to u_ring_if.held_read_data[26]$_DFFE_PP_/D
+    slew/func/SS    0 pins over; worst load_slew44035/A 0.09897 ns (at most 0.1)
+
+Setup, hold in the functional mode and the worst transition are B0's own paths, within 1.2 ps of
+R15's figures for B0 under the same constraints (setup +12.8 ps, hold +4.8 ps, 98.95 ps). The worst
+end of the change is the read word's hold in shift mode, +2.3 ps, where the ECO's session read
+8 ps over the uncertainty.
+
+=====================================  ==================  ==================
+figure, B0's constraints and limits    B0 (R15)            B1, E7 (qb7)
+=====================================  ==================  ==================
+setup WNS at SS, func / shift          +12.8 / +475.3 ps   +13.9 / +476.2 ps
+hold WNS at FF, func / shift           +4.8 / +4.8 ps      +4.8 / +2.3 ps
+worst transition at SS                 98.95 ps            98.97 ps
+=====================================  ==================  ==================
+
 Not run or open
 ---------------
 

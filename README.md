@@ -80,27 +80,28 @@ carry the counts across the core.
 | Read return, cancels take effect, sustained | at most 1.0 cycle a beat | 1.000 (R14) | 1.000 (R15) | 1.000 (fb1) |
 | Read return, two data nodes down, sustained | at most 1.0 cycle a beat | 1.000 (R14) | 1.000 (R15) | 1.000 (fb1) |
 | Line and branch coverage, mutants caught | at least 90%, 85% | 100%, 100% (R14) | 100%, 100% (R15) | 100%, 100% (fb1) |
-| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (R14, L27) | +12.8 ps func, +475.3 ps shift (R15, B12) | +3.5 ps in the layout program (E6); sign-off not run |
-| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0, B1) | +10.3 ps (R14, L27) | +4.8 ps (R15, B12) | +3.1 ps in the layout program (E6); sign-off not run |
-| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0, B1) | 141.2 ps (R14, L27) | 98.95 ps (R15, B12) | no pin over 100 ps in the layout program (E6); sign-off not run |
-| Netlist against the RTL, and equivalence | proved | proved (R14) | proved (R15) | proved against the patched RTL (eq1) |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R15); 135.3 mW at TT | not run |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R15, estimate) | not run |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | not run |
-| Frozen against the start | ports, pins, outline (and for B0 logic and clock tree) unchanged | | 0 changes (R15) | pass, 115 new clock sinks listed (qb1f) |
+| Setup WNS at SS, 28 ps uncertainty | at least 0 | +14.1 ps func, +476.6 ps shift (R14, L27) | +12.8 ps func, +475.3 ps shift (R15, B12) | +13.9 ps func, +476.2 ps shift (qb7, E7) |
+| Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0, B1) | +10.3 ps (R14, L27) | +4.8 ps (R15, B12) | +4.8 ps func, +2.3 ps shift (qb7, E7) |
+| Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0, B1) | 141.2 ps (R14, L27) | 98.95 ps (R15, B12) | 98.97 ps (qb7, E7) |
+| Netlist against the RTL, and equivalence | proved | proved (R14) | proved (R15) | proved against the patched RTL (E7, `make equivalence-b1`) |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R15); 135.3 mW at TT | pass on E6 (WE6); not run on E7 |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R15, estimate) | not run on E7 |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | not run on E7 |
+| Frozen against the start | ports, pins, outline (and for B0 logic and clock tree) unchanged | | 0 changes (R15) | pass, 115 new clock sinks listed (qb7, E7) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (R14, L27) | | |
 | Predicted B0 ECO (own check) | at most 1,500 cells | 31 (R14, L27) | | |
-| ECO cells changed, largest move (own check) | B0: 3,000 added or resized; B1: 1,500 added, resized or removed; 2 um | | 220, 1.134 um (R15, B12) | 1,235, 0.864 um (ck1, E6) |
-| Hold buffers (own check) | under 10% of cell area | | 6.00% (R15, B12) | 6.00% (ck1, E6) |
-| SLVT cells (own check) | at most 25% | 5.2% (R14) | 5.2% (R15) | 5.2% (ck1, E6) |
-| Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | 137,660 placed (R15) | 90,427 synthesized, 138,668 placed (E6) |
+| ECO cells changed, largest move (own check) | B0: 3,000 added or resized; B1: 1,500 added, resized or removed; 2 um | | 220, 1.134 um (R15, B12) | 1,283, 0.756 um (E7) |
+| Hold buffers (own check) | under 10% of cell area | | 6.00% (R15, B12) | 6.01% (E7) |
+| SLVT cells (own check) | at most 25% | 5.2% (R14) | 5.2% (R15) | 5.3% (E7) |
+| Cells | planned 89,000, ceiling 174,000 | 88,865 synthesized (S4), 137,520 routed (L27) | 137,660 placed (R15) | 90,427 synthesized, 138,712 placed (E7) |
 
 The figures name their runs. R14 is release 1.1's call on a clean clone of 1b6bde3 and R15 release
 1.1.1's on a clean clone of 21b3405; both rebuilt layout L27 and ECO run B12, which `make gds` and
 `make b0` give for this commit byte for byte. The own checks come from `build/checks.log` of each
-call (`make checks-placed checks-final checks-b0`). B1's figures come from ECO run E6 on the B1
-branch and the runs named, recorded in `runs/eco_b1.rst`. The run table is `runs/index.rst`;
+call (`make checks-placed checks-final checks-b0`). B1's figures come from ECO run E7, which
+`make b1 checks-b1` wrote at commit e01e86d, and from the sign-off groups run on it (qb7: slack,
+electrical and frozen) or on E6 (WE6), recorded in `runs/eco_b1.rst`. The run table is `runs/index.rst`;
 `runs/signoff.csv` holds the figures of W7 and WB8 (the whole runs with `--record` on the same
 layouts), which R14's and R15's record checks held A0 and B0 to (19 of 19, within 2%).
 
