@@ -188,7 +188,7 @@ Run qb1 (sign-off groups on E6) was ended after structure, placement, crossings,
 passed, to keep memory for release call R15; its frozen check failed on the 115 new clock-tree
 sinks, which ``signoff/ece_b1.toml`` now lists under ``except`` (run qb1f: frozen passes).
 
-Run WE6 (``signoff run signoff/ece_b1.toml -j 4 --record``, the whole sign-off on E6 in the B1
+Run WE6 (``signoff run signoff/ece_b1.toml -j 4 --record`` at 35015a5, the whole sign-off on E6 in the B1
 branch's worktree) passed lock, size, structure, design, equiv, grid, placement, frozen, lvs,
 coverage, rtl, crossings, bench, power, parasitics, corners, macros and gatesim, and failed two::
 

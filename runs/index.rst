@@ -266,7 +266,7 @@ CB1   f99c583                   make b1 checks-b1 in a clone: B1's DEF and GDS e
                                 byte, every B1 check passes and refuses its bad case, exit 0 in 14 min
 C17   7813615                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 58 s,
                                 beside B1's sign-off run): A0's bench, coverage and mutants, B1's bench
-WE6   1d52087, on E6            whole sign-off of B1 on E6 with --record: FAIL, electrical (311 scan
+WE6   35015a5, on E6            whole sign-off of B1 on E6 with --record: FAIL, electrical (311 scan
                                 enable pins over 100 ps, 245 ps) and slack (hold -3.1 ps in shift mode
                                 at 19 ends of the read word); 18 checks passed by then (record ``eco_b1``)
 E7    e01e86d                   B1 ECO, make b1 checks-b1 in CB1's clone: 1,283 cells, largest move
