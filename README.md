@@ -109,7 +109,7 @@ layouts), which R14's and R15's record checks held A0 and B0 to (19 of 19, withi
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `ece` |
+| `rtl/` | SystemVerilog, one module per file; top `ece` (A0 and B0; B1 is this RTL with `eco/b1.patch`) |
 | `models/` | simulation models of the three SRAM macros and of the kit cells that the RTL instantiates, for our own runs |
 | `tb/` | self-checking testbench and reference model |
 | `protocol/` | Murphi models of the read protocol and the decode pipeline |
@@ -117,11 +117,12 @@ layouts), which R14's and R15's record checks held A0 and B0 to (19 of 19, withi
 | `eco/` | the B0 ECO script and its timing record, and B1's patch, change list generator, read selection module and ECO script |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, stream, view and picture scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and each level's locked limits from the specification |
+| `signoff/` | sign-off configuration of each level (`ece`, `ece_b0`, `ece_b1`) and its locked limits from the specification |
 | `doc/` | specification, interfaces, integration notes and design review |
 | `runs/` | run table and records |
 | `tools/` | how synthesis, layout, simulation and equivalence are run, with versions |
 | `tests/cases/` | bad inputs that each own check must refuse |
+| `tests/event_count/` | the proof of B1's count (step and wrap) |
 
 ## Building and testing
 
