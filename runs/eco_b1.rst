@@ -197,6 +197,14 @@ coverage, rtl, crossings, bench, power, parasitics, corners, macros and gatesim,
     FAIL  slack        44 of 45 items passed, 3869 s
             fail hold/shift/FF: -0.003064 ns (at least 0), u_ring_if.held_address[0]$_DFFE_PP_/QN to u_ring_if.held_read_data[8]$_DFFE_PP_/D; 19 of 66862 endpoints miss, by 0.03163 ns in all
 
+It ended after 7,540 s with ``SIGNOFF FAIL ece_b1: 27 passed; failed: slack, electrical``; every
+other check passed, DRC, LVS, clocks, sdc, IR drop, gatesim and mutants among them. Its clocks
+check gives the loads' effect on E6: the worst clock-pin slew at TT is 28.06 ps, at a new register
+(``u_net_port.u_splits_failed.count[5]``), against 24.96 ps in B0 (limit 60), and the port
+registers lie within 20.7 ps of their mean at SS (20.6 ps in B0, limit 47.15), 0 of 2,216 over. IR
+drop reads 2.41% and 2.39%, and power 135.3 mW at TT. Its ``--record`` wrote B1's figures into a
+copy of ``runs/signoff.csv`` that was not kept, since the run failed.
+
 - The slews are those of scan enable nets. E6 gave each new register the scan enable net of the
   chain flop before which its run went in, which can lie far away, and held those nets out of the
   repair, as B0's untouched nets. The layout program leaves a net under case analysis out of its
@@ -276,7 +284,6 @@ Not run or open
 ---------------
 
 - No whole sign-off of E7 has run, and no release call has rebuilt B1 from a clean clone, so B1 is
-  not signed off and release 1.2 is not made. WE6's result on E6 is in this record; its remaining
-  checks had not ended when this record was written.
+  not signed off and release 1.2 is not made. ``runs/signoff.csv`` holds no B1 row yet.
 - The hand-off views of vr4 are E6's; E7's have not been written.
 - B1's setup margin in the layout program's sessions is 8.1 ps, against 14.8 ps in B0.

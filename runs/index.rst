@@ -266,14 +266,17 @@ CB1   f99c583                   make b1 checks-b1 in a clone: B1's DEF and GDS e
                                 byte, every B1 check passes and refuses its bad case, exit 0 in 14 min
 C17   7813615                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 58 s,
                                 beside B1's sign-off run): A0's bench, coverage and mutants, B1's bench
-WE6   35015a5, on E6            whole sign-off of B1 on E6 with --record: FAIL, electrical (311 scan
-                                enable pins over 100 ps, 245 ps) and slack (hold -3.1 ps in shift mode
-                                at 19 ends of the read word); 18 checks passed by then (record ``eco_b1``)
+WE6   35015a5, on E6            whole sign-off of B1 on E6 with --record: SIGNOFF FAIL, 27 passed;
+                                electrical (311 scan enable pins over 100 ps, 245 ps) and slack (hold
+                                -3.1 ps in shift mode at 19 ends of the read word) fail; clock-pin slew
+                                28.06 ps at TT, port spread 20.7 ps (record ``eco_b1``)
 E7    e01e86d                   B1 ECO, make b1 checks-b1 in CB1's clone: 1,283 cells, largest move
                                 0.756 um, setup +8.1 ps and hold +4.65 ps in the layout program; B1's
                                 checks and equivalence pass, exit 0 in 11 min
 qb7   e01e86d, on E7            frozen, electrical and slack of B1: pass; setup +13.9 ps, hold +2.3 ps
                                 (shift) and +4.8 ps (func) at FF, worst slew 98.97 ps
+C18   e9957b8                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 17 s,
+                                beside two sign-off runs)
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file

@@ -84,9 +84,9 @@ carry the counts across the core.
 | Hold WNS at FF | at least 0, with 5 ps (A0) and 10 ps (B0, B1) | +10.3 ps (R14, L27) | +4.8 ps (R15, B12) | +4.8 ps func, +2.3 ps shift (qb7, E7) |
 | Max transition on signal nets, worst at SS | 150 ps (A0), 100 ps (B0, B1) | 141.2 ps (R14, L27) | 98.95 ps (R15, B12) | 98.97 ps (qb7, E7) |
 | Netlist against the RTL, and equivalence | proved | proved (R14) | proved (R15) | proved against the patched RTL (E7, `make equivalence-b1`) |
-| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R15); 135.3 mW at TT | pass on E6 (WE6); not run on E7 |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R15, estimate) | not run on E7 |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | not run on E7 |
+| LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R15); 135.3 mW at TT | pass on E6 (WE6), 135.3 mW at TT; structure, crossings pass on E7 (qb7c) |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R15, estimate) | 2.41% VDD, 2.39% VSS on E6 (WE6, estimate); not run on E7 |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | pass on E6 (WE6): clock slew 28.1 ps, port spread 20.7 ps; not run on E7 |
 | Frozen against the start | ports, pins, outline (and for B0 logic and clock tree) unchanged | | 0 changes (R15) | pass, 115 new clock sinks listed (qb7, E7) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (R14, L27) | | |
@@ -135,7 +135,7 @@ the flow through global placement with scan stitching, the equivalence check of 
 against the RTL, the early sign-off of the placed design in both modes, and the floorplan and scan
 check together with its failing case. The sign-off command's checks run beside the rest, with the
 lock, design and bench checks of B1's patched copy (`make function-b1`). On a clean clone with an
-empty HOME the whole command took 11 minutes (run C17, beside a sign-off run).
+empty HOME the whole command took 10 minutes (run C18, beside two sign-off runs).
 
 `make signoff` rebuilds A0 to GDS (`make gds`: synthesis, floorplan, placement, clock tree,
 global and detailed route, fillers, stream), builds B0 from it (`make b0`, the ECO in `eco/b0.tcl`)
