@@ -272,6 +272,9 @@ R15's figures for B0 under the same constraints (setup +12.8 ps, hold +4.8 ps, 9
 end of the change is the read word's hold in shift mode, +2.3 ps, where the ECO's session read
 8 ps over the uncertainty.
 
+Run qb7c (``--only clocks,equiv,rtl,structure,crossings`` on E7) passed structure, equiv, crossings
+and rtl.
+
 =====================================  ==================  ==================
 figure, B0's constraints and limits    B0 (R15)            B1, E7 (qb7)
 =====================================  ==================  ==================

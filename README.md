@@ -57,8 +57,10 @@ B0's routed database. The patched copy passes the bench, coverage and mutants (f
 wrap is proved (pf1). The whole sign-off of ECO run E6 (run WE6) failed on the slews of scan enable
 nets that E6 had loaded and on 19 hold ends at FF in shift mode (worst -3.1 ps). ECO run E7 (commit
 e01e86d, which `make b1` gives for this commit) mends both in the script: it changes 1,283 cells
-with no move over 0.756 um, its final netlist is proved equal to the patched RTL, and B1's own checks
-pass. E7 has had no whole sign-off yet (`runs/eco_b1.rst`).
+with no move over 0.756 um, its final netlist is proved equal to the patched RTL, B1's own checks
+pass, and the sign-off's slack, electrical, frozen, equiv, rtl, structure and crossings checks pass
+on it (runs qb7, qb7c: setup +13.9 ps, hold +2.3 ps, worst transition 98.97 ps). E7 has had no
+whole sign-off yet (`runs/eco_b1.rst`).
 
 No sign-off item of A0 or B0 is pending: `signoff/pending` is gone with its one row. Still open:
 
