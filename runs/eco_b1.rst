@@ -272,8 +272,14 @@ R15's figures for B0 under the same constraints (setup +12.8 ps, hold +4.8 ps, 9
 end of the change is the read word's hold in shift mode, +2.3 ps, where the ECO's session read
 8 ps over the uncertainty.
 
-Run qb7c (``--only clocks,equiv,rtl,structure,crossings`` on E7) passed structure, equiv, crossings
-and rtl.
+Run qb7c (``--only clocks,equiv,rtl,structure,crossings`` on E7) passed all five, clocks after
+4,205 s::
+
+    slew/func/TT    28.115 ps (at most 60), u_net_port.u_splits_failed.count[5]$_SDFFE_PP0P_/CLK; 0 of 32209 pins over
+    port_skew/func/SS/core_clk  0.020375 ns (at most 0.04715), u_enc_acc.tx_data[82]$_DFF_P_/CLK at 0.3678, mean 0.3474; 0 of 2216 port registers over
+
+The worst clock-pin slew rose from B0's 24.96 ps to 28.1 ps, at a new register, and the port
+registers' spread stayed at 20.4 ps (20.6 ps in B0).
 
 =====================================  ==================  ==================
 figure, B0's constraints and limits    B0 (R15)            B1, E7 (qb7)
@@ -281,6 +287,8 @@ figure, B0's constraints and limits    B0 (R15)            B1, E7 (qb7)
 setup WNS at SS, func / shift          +12.8 / +475.3 ps   +13.9 / +476.2 ps
 hold WNS at FF, func / shift           +4.8 / +4.8 ps      +4.8 / +2.3 ps
 worst transition at SS                 98.95 ps            98.97 ps
+worst clock-pin slew at TT             24.96 ps            28.1 ps (qb7c)
+port registers from their mean, SS     20.6 ps             20.4 ps (qb7c)
 =====================================  ==================  ==================
 
 Not run or open

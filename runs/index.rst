@@ -275,7 +275,8 @@ E7    e01e86d                   B1 ECO, make b1 checks-b1 in CB1's clone: 1,283 
                                 checks and equivalence pass, exit 0 in 11 min
 qb7   e01e86d, on E7            frozen, electrical and slack of B1: pass; setup +13.9 ps, hold +2.3 ps
                                 (shift) and +4.8 ps (func) at FF, worst slew 98.97 ps
-qb7c  e01e86d, on E7            structure, equiv, rtl and crossings of B1 pass
+qb7c  e01e86d, on E7            clocks, structure, equiv, rtl and crossings of B1 pass: clock-pin slew
+                                28.1 ps at TT, port spread 20.4 ps
 C18   e9957b8                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 17 s,
                                 beside two sign-off runs)
 ====  ========================  =======================================================================

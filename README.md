@@ -58,8 +58,9 @@ wrap is proved (pf1). The whole sign-off of ECO run E6 (run WE6) failed on the s
 nets that E6 had loaded and on 19 hold ends at FF in shift mode (worst -3.1 ps). ECO run E7 (commit
 e01e86d, which `make b1` gives for this commit) mends both in the script: it changes 1,283 cells
 with no move over 0.756 um, its final netlist is proved equal to the patched RTL, B1's own checks
-pass, and the sign-off's slack, electrical, frozen, equiv, rtl, structure and crossings checks pass
-on it (runs qb7, qb7c: setup +13.9 ps, hold +2.3 ps, worst transition 98.97 ps). E7 has had no
+pass, and the sign-off's slack, electrical, frozen, clocks, equiv, rtl, structure and crossings
+checks pass on it (runs qb7, qb7c: setup +13.9 ps, hold +2.3 ps, worst transition 98.97 ps, clock-pin
+slew 28.1 ps). E7 has had no
 whole sign-off yet (`runs/eco_b1.rst`).
 
 No sign-off item of A0 or B0 is pending: `signoff/pending` is gone with its one row. Still open:
@@ -88,7 +89,7 @@ carry the counts across the core.
 | Netlist against the RTL, and equivalence | proved | proved (R14) | proved (R15) | proved against the patched RTL (E7, `make equivalence-b1`) |
 | LVS, structure, crossings, power grid, parasitics, corners, macros, power, gate-level runs | clean, pass | pass (R14); 135.3 mW at TT | pass (R15); 135.3 mW at TT | pass on E6 (WE6), 135.3 mW at TT; structure, crossings pass on E7 (qb7c) |
 | Static IR drop | at most 3% per rail | 2.41% VDD, 2.39% VSS (R14, estimate) | 2.41% VDD, 2.39% VSS (R15, estimate) | 2.41% VDD, 2.39% VSS on E6 (WE6, estimate); not run on E7 |
-| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | pass on E6 (WE6): clock slew 28.1 ps, port spread 20.7 ps; not run on E7 |
+| DRC, routing, clock slew and port skew, sdc, exceptions, goals | none, pass | pass (R14): clock slew 25.0 ps, port spread 20.8 ps | pass (R15): clock slew 25.0 ps, port spread 20.6 ps | clocks pass on E7 (qb7c): clock slew 28.1 ps, port spread 20.4 ps; DRC, routing, sdc, exceptions pass on E6 (WE6) |
 | Frozen against the start | ports, pins, outline (and for B0 logic and clock tree) unchanged | | 0 changes (R15) | pass, 115 new clock sinks listed (qb7, E7) |
 | Die area | at most 62,718 um2 | 62,717 um2 (fixed outline) | 62,717 um2 | 62,717 um2 |
 | Utilisation, densest 20 um bin (own check) | at most 65%, 80% | 63.1%, 67.2% (R14, L27) | | |
