@@ -1,7 +1,7 @@
 # Wiarton-ECE sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 174000                      # ceiling: twice the planned 87,000 at 32 lanes (first synthesis 86,745)
+cells = 89000                       # planned size at 32 lanes (synthesis S4: 88,865); sign-off allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0                   # static drop per rail
