@@ -19,10 +19,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the derate.
+# The SRAM macros have a typical view only, so they carry twice the derate: on their delays, and
+# on their setup and hold checks (50 ps each in the view, timed as 55 ps).
 set typical_macros [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_macros
 set_timing_derate -late -cell_delay 1.10 $typical_macros
+set_timing_derate -late -cell_check 1.10 $typical_macros
+set_timing_derate -early -cell_check 1.10 $typical_macros
 
 # MODE
 # Functional mode: scan shift off and the reset synchronizers in use.
