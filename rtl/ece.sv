@@ -180,6 +180,7 @@ module ece #(
 
   // Between the read-side units
   logic         rx_hold;
+  logic         rx_first_waiting;
   logic         access_valid;
   logic         access_fold;
   logic         access_bank;
@@ -236,6 +237,7 @@ module ece #(
     .rx_status         (rx_status),
     .rx_last           (rx_last),
     .rx_hold           (rx_hold),
+    .rx_first_waiting  (rx_first_waiting),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_cancel        (cmd_cancel),
@@ -453,6 +455,7 @@ module ece #(
     .rx_split        (rx_split),
     .rx_status       (rx_status),
     .rx_last         (rx_last),
+    .rx_first_waiting (rx_first_waiting),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_cancel      (cmd_cancel),

@@ -50,6 +50,7 @@ module net_port #(
   output logic [3:0]   rx_split,
   output logic [1:0]   rx_status,
   output logic         rx_last,
+  output logic         rx_first_waiting,  // a first beat taken from the pins is not yet with the tracker
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  logic         cmd_cancel,
@@ -191,6 +192,37 @@ module net_port #(
   );
 
   assign net_rx_ready = rx_in_ready & pins_reset_n;
+
+  // FIRST BEATS IN THE BUFFER
+  // The slot tracker judges a first beat when it takes it from the buffer. The packets are framed
+  // here as the tracker frames them, at the buffer's input and at its output, and the first beats
+  // between the two are counted, so that the tracker can hold back a change of slot ownership
+  // until every first beat taken before it has been judged.
+  logic       rx_in_fire;
+  logic       rx_out_fire;
+  logic       rx_in_packet;               // framing at the input: a packet's later beats follow
+  logic       rx_out_packet;              // the same at the output
+  logic [1:0] rx_first_count;
+
+  assign rx_in_fire = net_rx_valid & rx_in_ready;
+  assign rx_out_fire = rx_valid & rx_ready;
+  assign rx_first_waiting = rx_first_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      rx_in_packet <= 1'b0;
+      rx_out_packet <= 1'b0;
+      rx_first_count <= 2'd0;
+    end else begin
+      if (rx_in_fire) begin
+        rx_in_packet <= rx_in_packet ? !net_rx_last : ((net_rx_status == 2'd0) & !net_rx_last);
+      end
+      if (rx_out_fire) begin
+        rx_out_packet <= rx_out_packet ? !rx_last : ((rx_status == 2'd0) & !rx_last);
+      end
+      rx_first_count <= rx_first_count + 2'(rx_in_fire & !rx_in_packet) - 2'(rx_out_fire & !rx_out_packet);
+    end
+  end
 
   // COMMAND OUTPUT
   skid_buffer #(

@@ -21,6 +21,7 @@ module slot_tracker
   input  logic [1:0]    rx_status,
   input  logic          rx_last,
   output logic          rx_hold,
+  input  logic          rx_first_waiting,  // net_port holds a first beat that is not yet judged
 
   output logic          cmd_valid,
   input  logic          cmd_ready,
@@ -174,6 +175,7 @@ module slot_tracker
   logic [2:0]    missing_first;
   logic [3:0]    missing_second;
   logic          rq_ready_next;
+  logic          rq_open;                // the engine can take a request
   logic [3:0]    free_part [4];          // free slots of each group of eight
   logic          allocated_last;          // an allocation at the last edge
   logic [5:0]    free_sum;
@@ -198,7 +200,7 @@ module slot_tracker
                     || rx_valid
                     || rq_valid
                     || (state != IDLE)
-                    || (rq_ready != rq_ready_next)
+                    || (rq_open != rq_ready_next)
                     || cmd_valid
                     || s1_pass || s1_record || s1_rebuild || access_valid
                     || s2_pass || s2_record || s2_rebuild
@@ -626,6 +628,15 @@ module slot_tracker
 
   assign any_free = allocated != '1;
   assign allocate = (state == IDLE) && rq_ready && rq_valid;
+
+  // OWNERSHIP IN THE ORDER OF THE PINS
+  // A first beat is judged against its slot when the tracker takes it, which can be many cycles
+  // after net_rx took it while host_rd holds back pass-through beats. No slot is allocated while
+  // such a beat waits, so that it is judged against the owner that its slot had when the pins took
+  // it: a response for a free slot, or a duplicate of an answered split, stays stray also when its
+  // slot is freed and allocated again meanwhile. A release alone only frees the slot, and a free
+  // slot's beat is stray too.
+  assign rq_ready = rq_open && !rx_first_waiting;
   assign allocate_valid = allocate && table_valid[rq_place];
 
   // CREDIT
@@ -779,9 +790,9 @@ module slot_tracker
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       state <= IDLE;
-      rq_ready <= 1'b0;
+      rq_open <= 1'b0;
     end else begin
-      rq_ready <= rq_ready_next;
+      rq_open <= rq_ready_next;
       unique case (state)
         IDLE: begin
           if (allocate) begin
