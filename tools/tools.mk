@@ -9,10 +9,6 @@ THREADS := 8
 # $(1): output folder, $(2): sources
 synthesis = $(GATESYN) tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synth.log
 
-# The B1 ECO's read selection, a module of its own
-# $(1): netlist, $(2): source
-synthesis_select = $(GATESYN) tools/synth_select.tcl $(1) $(2) 2>&1 | tee $(1).log
-
 # LAYOUT
 # $(1): stage script, $(2): log
 layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
