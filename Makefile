@@ -135,10 +135,10 @@ $(BUILD)/final/ece_routed.png: $(BUILD)/final/ece.def flow/picture.tcl flow/sett
 	test -s $@
 
 # HAND-OFF VIEWS
-# Each level is written from its own final layout, A0 (ece) from this flow, B0 (ece_b0) and B1
-# (ece_b1) from their ECOs. A timing session loads one corner and one mode, and its log stays in
+# Each level is written from its own final layout, A0 (ece) from this flow and B0 (ece_b0) from its
+# ECO. A timing session loads one corner and one mode, and its log stays in
 # build/LEVEL/handoff.
-VIEW_LEVELS := ece ece_b0 ece_b1
+VIEW_LEVELS := ece ece_b0
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
@@ -146,8 +146,6 @@ ece_func_sdc := constraints/func.sdc
 ece_shift_sdc := constraints/shift.sdc
 ece_b0_func_sdc := constraints/func_b0.sdc
 ece_b0_shift_sdc := constraints/shift_b0.sdc
-ece_b1_func_sdc := constraints/func_b0.sdc
-ece_b1_shift_sdc := constraints/shift_b0.sdc
 
 .PHONY: views $(addprefix views-,$(VIEW_LEVELS))
 views: $(addprefix views-,$(VIEW_LEVELS))
@@ -299,16 +297,13 @@ check-floorplan-fails: $(BUILD)/place/ece.def scripts/check_floorplan.tcl tests/
 # CONTINUOUS INTEGRATION
 # The function checks (about 6 minutes in CI run C15) run beside synthesis, placement, equivalence,
 # the early sign-off and the floorplan check (about 8 minutes beside them), so that CI stays well
-# under 20 minutes. B1's patched copy gets its lock, design and bench checks beside them. Every part
-# must pass; the function checks' logs are printed when all have ended.
+# under 20 minutes. Every part must pass; the function checks' logs are printed when all have ended.
 ci:
 	mkdir -p build
 	$(MAKE) function > build/function.log 2>&1 & function=$$!; \
-	$(MAKE) function-b1 > build/function_b1.log 2>&1 & function_b1=$$!; \
 	$(MAKE) synth place equivalence early check-floorplan check-floorplan-fails; status=$$?; \
 	wait $$function || { status=1; echo "function checks failed: see build/function.log"; }; \
-	wait $$function_b1 || { status=1; echo "B1 function checks failed: see build/function_b1.log"; }; \
-	cat build/function.log build/function_b1.log; \
+	cat build/function.log; \
 	exit $$status
 
 # B0 ECO
@@ -416,177 +411,21 @@ check-hold-area-fails: scripts/hold_area.tcl tests/cases/hold_heavy.def
 check-slvt-b0: $(B0_BUILD)/final/ece.def scripts/slvt_share.tcl
 	$(call slvt_share,$(B0_CHECKS)/slvt_share.log,$(B0_BUILD)/final/ece.def)
 
-checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
-	check-slvt-fails equivalence-b0
+# The ECO buffers scan paths but keeps every chain's flops and order, so B0's final netlist is
+# shifted through A0's chain listing. The shift must refuse it with one flop of chain 4 bypassed.
+check-scan-b0: $(B0_BUILD)/final/ece.def $(SCAN_LISTING) scripts/scan_shift_tb.sv
+	mkdir -p $(B0_CHECKS)/scan
+	$(call scan_shift,$(B0_CHECKS)/scan,$(B0_BUILD)/final/ece.v,$(SCAN_LISTING))
 
-# B1 ECO
-# B1 is a functional ECO on the routed B0 database. Its RTL, bench and model are the released ones
-# with eco/b1.patch applied, in a copy under build/ece_b1/src that design_b1.json describes, so that
-# A0 and B0 still build from the released files. The change list comes from the synthesis of the
-# patched RTL, and the ECO script writes only into B1's folder, which the checksums of A0's and B0's
-# final files, taken before and compared after, confirm.
-B1_BUILD := build/ece_b1
-B1_SOURCES := $(B1_BUILD)/src
-B1_RTL_FILES := $(shell jq -r '.files[]' design_b1.json)
-BENCH_SOURCES := $(wildcard tb/*)
-B0_FINAL := $(B0_BUILD)/final/ece.odb $(B0_BUILD)/final/ece.def $(B0_BUILD)/final/ece.v $(B0_BUILD)/final/ece.gds
-B1_ECO_SCRIPTS := eco/b1.tcl eco/b0.tcl constraints/func_b0.sdc constraints/shift_b0.sdc flow/procs.tcl \
-	flow/scenes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-
-.PHONY: b1 b1-sources synth-b1 equivalence-b1 checks-b1 proof-b1 picture-b1 leaves-b1
-b1: $(B1_BUILD)/final/ece.gds
-b1-sources: $(B1_SOURCES)/patched
-
-$(B1_SOURCES)/inputs.sha256: $(RTL_FILES) $(BENCH_SOURCES) eco/b1.patch FORCE
-	$(call update_stamp,patch -p1 --forward --fuzz=0 < eco/b1.patch)
-
-$(B1_SOURCES)/patched: $(B1_SOURCES)/inputs.sha256
-	rm -rf $(B1_SOURCES)/rtl $(B1_SOURCES)/tb $@
-	cp -r rtl tb $(B1_SOURCES)/
-	patch -d $(B1_SOURCES) -p1 --forward --fuzz=0 --no-backup-if-mismatch < eco/b1.patch
-	touch $@
-
-$(B1_RTL_FILES): $(B1_SOURCES)/patched
-
-synth-b1: $(B1_BUILD)/synth/ece.v
-
-$(B1_BUILD)/synth/inputs.sha256: $(B1_SOURCES)/patched $(B1_RTL_FILES) tools/synth.tcl $(FLOW_COMMON) FORCE
-	$(call update_stamp,$(call synthesis,$(B1_BUILD)/synth,$(B1_RTL_FILES)))
-
-$(B1_BUILD)/synth/ece.v: $(B1_BUILD)/synth/inputs.sha256
-	rm -rf $(@D)/stages $@
-	$(call synthesis,$(@D),$(B1_RTL_FILES))
-
-$(B1_BUILD)/eco/select.v: eco/b1_read_select.sv tools/synth_select.tcl flow/settings.tcl
-	mkdir -p $(@D)
-	$(call synthesis_select,$@,$<)
-
-$(B1_BUILD)/eco/patch.txt: $(B1_BUILD)/synth/ece.v $(BUILD)/synth/ece.v $(B1_BUILD)/eco/select.v eco/b1_patch.py
-	python3 eco/b1_patch.py $(B1_BUILD)/synth/ece.v $(BUILD)/synth/ece.v $(B1_BUILD)/eco/select.v $@
-
-$(B1_BUILD)/eco/inputs.sha256 $(B1_BUILD)/final/ece.def: private THREADS := 4
-
-$(B1_BUILD)/eco/inputs.sha256: $(B0_BUILD)/final/ece.def $(B1_BUILD)/eco/patch.txt $(BUILD)/place/scan_chains.txt \
-	$(B1_ECO_SCRIPTS) FORCE
-	$(call update_stamp,$(call layout,eco/b1.tcl,))
-
-$(B1_BUILD)/final/ece.def: $(B1_BUILD)/eco/inputs.sha256 | $(B0_BUILD)/final/ece.gds
-	rm -f $@ $(@D)/ece.odb $(@D)/ece.v $(@D)/ece.gds $(@D)/gds.sha256
-	sha256sum $(A0_FINAL) $(B0_FINAL) > $(B1_BUILD)/eco/start_final.sha256
-	$(call layout,eco/b1.tcl,$(B1_BUILD)/eco/eco.log)
-	test -s $@
-	sha256sum -c $(B1_BUILD)/eco/start_final.sha256
-
-$(B1_BUILD)/final/gds.sha256: $(B1_BUILD)/final/ece.def flow/gds.py FORCE
-	$(call update_stamp,$(call stream_gds,$(BUILD)/final/stream.txt,$<,ece.gds,))
-
-$(B1_BUILD)/final/ece.gds: $(B1_BUILD)/final/gds.sha256 | $(B0_BUILD)/final/ece.gds
-	rm -f $@
-	sha256sum $(A0_FINAL) $(B0_FINAL) > $(@D)/start_final.sha256
-	$(call stream_gds,$(BUILD)/final/stream.txt,$(@D)/ece.def,$@,$(@D)/gds.log)
-	test -s $@
-	sha256sum -c $(@D)/start_final.sha256
-
-# The changed cells of B1 by class over B0's layout, copied into doc/ by hand like the A0 pictures
-picture-b1: $(B1_BUILD)/final/ece_changes.png
-
-$(B1_BUILD)/final/ece_changes.png: $(B1_BUILD)/final/ece.def flow/picture_b1.py
-	$(PYTHON_KLAYOUT) flow/picture_b1.py $(BUILD)/final/stream.txt $< $(B1_BUILD)/eco/changes.txt $@ 2>&1 | tee $(@D)/picture.log
-
-# Load, hold and clock-pin slew of the leaf nets that took new registers, in B0 and in B1, each
-# layout in a session of its own
-leaves-b1: $(B1_BUILD)/eco/leaves.txt
-
-$(B1_BUILD)/eco/leaves_%.txt: $(B1_BUILD)/final/ece.def eco/b1_leaves.tcl
-	LEAVES_STEP=$* $(call layout,eco/b1_leaves.tcl,$(B1_BUILD)/eco/leaves_$*.log)
-	test -s $@
-
-$(B1_BUILD)/eco/leaves.txt: $(B1_BUILD)/eco/leaves_b0.txt $(B1_BUILD)/eco/leaves_b1.txt
-	join -j 1 <(tail -n +2 $(B1_BUILD)/eco/leaves_b0.txt | sort) <(tail -n +2 $(B1_BUILD)/eco/leaves_b1.txt | sort) \
-		| awk 'BEGIN { printf "%-28s %8s %8s %10s %10s %10s %10s\n", "leaf", "sinks_b0", "sinks_b1", "hold_b0_ps", "hold_b1_ps", "slew_b0_ps", "slew_b1_ps" } \
-		{ printf "%-28s %8d %8d %10.1f %10.1f %10.1f %10.1f\n", $$1, $$2, $$5, $$3, $$6, $$4, $$7 }' > $@
-
-# EQUIVALENCE OF B1 WITH THE PATCHED RTL
-equivalence-b1: $(B1_BUILD)/equivalence/passed
-
-EQUIVALENCE_B1_RUN = $(call equivalence,$(realpath build)/ece_b1/equivalence/run,$(abspath $(B1_RTL_FILES)),$(abspath $(B1_BUILD)/final/ece_noscan.v),$(abspath $(B1_BUILD)/synth/stages))
-
-$(B1_BUILD)/equivalence/inputs.sha256: $(B1_BUILD)/final/ece.def $(B1_RTL_FILES) $(EQUIVALENCE_SCRIPTS) FORCE
-	$(call update_stamp,$(EQUIVALENCE_B1_RUN))
-
-$(B1_BUILD)/equivalence/passed: $(B1_BUILD)/equivalence/inputs.sha256
-	$(EQUIVALENCE_B1_RUN)
-	cp $< $@
-
-# WRAP OF THE COUNTS
-# The top-level bench cannot reach 2^32 events, so the count's step rule, wrap included, is proved by
-# induction, and a cover reaches the wrap. The proof must fail on a count that saturates.
-proof-b1: $(B1_SOURCES)/patched tests/event_count/event_count.sby tests/event_count/event_count_check.sv \
-	tests/cases/event_count_saturating.sv
-	rm -rf $(B1_BUILD)/proof
-	mkdir -p $(B1_BUILD)/proof
-	cd tests/event_count && sby -f -d $(abspath $(B1_BUILD))/proof/prove event_count.sby prove > $(abspath $(B1_BUILD))/proof/prove.log
-	cd tests/event_count && sby -f -d $(abspath $(B1_BUILD))/proof/cover event_count.sby cover > $(abspath $(B1_BUILD))/proof/cover.log
-	grep -q "DONE (PASS" $(B1_BUILD)/proof/prove.log
-	grep -q "DONE (PASS" $(B1_BUILD)/proof/cover.log
-	sed 's|^../../build/ece_b1/src/rtl/event_count.sv|event_count.sv $(abspath tests/cases/event_count_saturating.sv)|; s|^event_count_check.sv|$(abspath tests/event_count/event_count_check.sv)|' \
-		tests/event_count/event_count.sby > $(B1_BUILD)/proof/saturating.sby
-	cd $(B1_BUILD)/proof && if sby -f -d saturating saturating.sby prove > saturating.log; then \
-		echo "the count proof passed a saturating count"; exit 1; fi
-	grep -q "failed assertion event_count_check.stepped" $(B1_BUILD)/proof/saturating.log
-	cat $(B1_BUILD)/proof/prove.log | tail -n 3
-
-# B1 TARGETS
-# Against B0: at most 1,500 cells added, resized or removed and no move over 2 um, the hold
-# buffers' share and the SLVT share, the scan shift through B1's chains and the reset of B1's
-# netlist. Each check is seen to fail on a bad input.
-B1_CHECKS := $(B1_BUILD)/checks
-
-check-eco-change-b1: $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def scripts/eco_change.tcl
-	mkdir -p $(B1_CHECKS)
-	tclsh scripts/eco_change.tcl $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def 1500 removals 2>&1 | tee $(B1_CHECKS)/eco_change.log
-	grep -q '^PASS eco_change:' $(B1_CHECKS)/eco_change.log
-
-check-hold-area-b1: $(B1_BUILD)/final/ece.def scripts/hold_area.tcl
-	mkdir -p $(B1_CHECKS)
-	tclsh scripts/hold_area.tcl $(B1_BUILD)/final/ece.def 2>&1 | tee $(B1_CHECKS)/hold_area.log
-	grep -q '^PASS hold_area:' $(B1_CHECKS)/hold_area.log
-
-check-slvt-b1: $(B1_BUILD)/final/ece.def scripts/slvt_share.tcl
-	$(call slvt_share,$(B1_CHECKS)/slvt_share.log,$(B1_BUILD)/final/ece.def)
-
-check-scan-b1: $(B1_BUILD)/final/ece.def scripts/scan_shift_tb.sv
-	mkdir -p $(B1_CHECKS)/scan
-	$(call scan_shift,$(B1_CHECKS)/scan,$(B1_BUILD)/final/ece.v,$(B1_BUILD)/eco/scan_chains.txt)
-
-# The reset check reads the synthesized netlist, as A0's does: in the final netlist the scan outputs
-# carry the chains' contents, which no reset sets, and the final netlist is proved equal to this one.
-check-reset-b1: $(B1_BUILD)/synth/ece.v scripts/reset_x_tb.sv
-	$(call reset_x_netlist,$(B1_CHECKS)/reset,$(B1_BUILD)/synth/ece.v)
-
-# The change check must refuse a B1 in which one cell of B0 moved 3 um, and B1 itself under a bound
-# of 1,000 cells.
-check-eco-change-b1-fails: $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def scripts/eco_change.tcl tests/cases/eco_moved_cell.tcl
-	mkdir -p $(B1_CHECKS)/eco_change_case
-	tclsh tests/cases/eco_moved_cell.tcl $(B1_BUILD)/final/ece.def $(B1_CHECKS)/eco_change_case/moved.def
-	if tclsh scripts/eco_change.tcl $(B0_BUILD)/final/ece.def $(B1_CHECKS)/eco_change_case/moved.def 1500 removals \
-		> $(B1_CHECKS)/eco_change_case/moved.log 2>&1; then echo "ECO change check passed a 3 um move"; exit 1; fi
-	grep -q "^FAIL eco_change: a cell moved more than 2.0 um: .*largest move 3.000 um" $(B1_CHECKS)/eco_change_case/moved.log
-	rm $(B1_CHECKS)/eco_change_case/moved.def
-	if tclsh scripts/eco_change.tcl $(B0_BUILD)/final/ece.def $(B1_BUILD)/final/ece.def 1000 removals \
-		> $(B1_CHECKS)/eco_change_case/bound.log 2>&1; then echo "ECO change check passed B1 under 1,000 cells"; exit 1; fi
-	grep -q "^FAIL eco_change: too many changed cells: .* of 1000 allowed" $(B1_CHECKS)/eco_change_case/bound.log
-
-# The shift must refuse B1's netlist with one flop of chain 4 bypassed.
-check-scan-b1-fails: $(B1_BUILD)/final/ece.def scripts/scan_shift_tb.sv tests/cases/scan_flop_bypassed.tcl
-	mkdir -p $(B1_CHECKS)/scan_case
-	tclsh tests/cases/scan_flop_bypassed.tcl $(B1_BUILD)/final/ece.v $(B1_BUILD)/eco/scan_chains.txt $(B1_CHECKS)/scan_case/bypassed.v
-	if $(call scan_shift,$(B1_CHECKS)/scan_case,$(B1_CHECKS)/scan_case/bypassed.v,$(B1_BUILD)/eco/scan_chains.txt); then \
+check-scan-b0-fails: $(B0_BUILD)/final/ece.def $(SCAN_LISTING) scripts/scan_shift_tb.sv tests/cases/scan_flop_bypassed.tcl
+	mkdir -p $(B0_CHECKS)/scan_case
+	tclsh tests/cases/scan_flop_bypassed.tcl $(B0_BUILD)/final/ece.v $(SCAN_LISTING) $(B0_CHECKS)/scan_case/bypassed.v
+	if $(call scan_shift,$(B0_CHECKS)/scan_case,$(B0_CHECKS)/scan_case/bypassed.v,$(SCAN_LISTING)); then \
 		echo "scan shift passed a bypassed flop"; exit 1; fi
-	grep -q "^FAIL scan_shift: 1 of 16 chains" $(B1_CHECKS)/scan_case/scan_shift.log
+	grep -q "^FAIL scan_shift: 1 of 16 chains" $(B0_CHECKS)/scan_case/scan_shift.log
 
-checks-b1: check-eco-change-b1 check-eco-change-b1-fails check-hold-area-b1 check-hold-area-fails check-slvt-b1 \
-	check-slvt-fails check-scan-b1 check-scan-b1-fails check-reset-b1 check-reset-fails equivalence-b1 proof-b1 leaves-b1
+checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
+	check-slvt-fails check-scan-b0 check-scan-b0-fails equivalence-b0
 
 # SIGN-OFF
 # Both revisions from the RTL to the GDS, then the sign-off command on each and the project's own
@@ -595,20 +434,19 @@ checks-b1: check-eco-change-b1 check-eco-change-b1-fails check-hold-area-b1 chec
 # run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
 # one that the kernel ends first if memory runs out (two side by side peaked at 45.5 GB in R14, and with a
 # mutant run beside them at 47.5 GB, when the kernel ended B0's run). SIGNOFF_LEVELS=ece_b0 runs
-# B0's sign-off alone, after every layout is rebuilt; B1's run always follows the others.
+# B0's sign-off alone, after every layout is rebuilt.
 SIGNOFF_TOGETHER ?= 0
-SIGNOFF_LEVELS ?= ece ece_b0 ece_b1
+SIGNOFF_LEVELS ?= ece ece_b0
 signoff_out = build/signoff/$(if $(filter ece,$(1)),full,full_$(1:ece_%=%))
-signoff: gds b0 b1
+signoff: gds b0
 	status=0; \
-	{ $(MAKE) -k checks-placed checks-final checks-b0 checks-b1 > build/checks.log 2>&1 & checks=$$!; } ; \
+	{ $(MAKE) -k checks-placed checks-final checks-b0 > build/checks.log 2>&1 & checks=$$!; } ; \
 	if [ "$(SIGNOFF_TOGETHER)" = 1 ]; then \
 		{ ( echo 1000 > /proc/self/oom_score_adj; \
 			$(call full_signoff,build/signoff/full_b0,signoff/ece_b0.toml) ) > /dev/null & b0=$$!; } ; \
 		$(call full_signoff,build/signoff/full,signoff/ece.toml) || status=1; \
 		wait $$b0 || status=1; \
 		tail -n 1 build/signoff/full_b0.log; \
-		$(if $(filter ece_b1,$(SIGNOFF_LEVELS)),$(call full_signoff,build/signoff/full_b1,signoff/ece_b1.toml) || status=1;) \
 	else \
 		$(foreach level,$(SIGNOFF_LEVELS),$(call full_signoff,$(call signoff_out,$(level)),signoff/$(level).toml) || status=1;) \
 		true; \
@@ -618,11 +456,6 @@ signoff: gds b0 b1
 	exit $$status
 
 FORCE:
-
-# B1's patched copy: lock, design and bench
-.PHONY: function-b1
-function-b1: $(B1_SOURCES)/patched
-	$(SIGNOFF) run signoff/ece_b1.toml --only lock,design,bench --out build/signoff/function_b1
 
 # FUNCTION
 # The bench, its coverage and mutants, judged by the sign-off command. The goals are left to the
@@ -652,7 +485,7 @@ TIMING_SCRIPTS := scripts/timing_session.tcl flow/settings.tcl constraints/func.
 .PHONY: checks-placed checks-final check-scan check-scan-fails check-reset check-reset-netlist check-reset-fails \
 	check-slvt check-slvt-fails check-utilisation check-utilisation-fails check-eco-size check-eco-size-fails \
 	b0 eco-timing check-eco-change check-eco-change-fails check-hold-area check-hold-area-fails check-slvt-b0 \
-	checks-b0 equivalence-b0
+	checks-b0 equivalence-b0 check-scan-b0 check-scan-b0-fails
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: $(SCAN_NETLIST) $(SCAN_LISTING) scripts/scan_shift_tb.sv
