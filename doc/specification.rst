@@ -16,7 +16,7 @@ about 89,000 cells, as synthesis counted with the 64-beat buffer and the hand-of
 32,126 registers, run S4). Before that change the count was 86,770 cells and 23,093 registers, so
 the change adds 2,095 cells and 9,033 registers. The buffer's entries are written through clock gates
 of their own and need no load multiplexer. With a multiplexer in front of every buffer flop the same
-RTL gave 121,158 cells (run S3). The sign-off limits set a ceiling of 174,000 cells. Ports, the
+RTL gave 121,158 cells (run S3). Sign-off passes synthesis up to 1.5 times the planned 89,000 cells, a bar of 133,500. Ports, the
 register map and the protocol rules that a testbench checks are given in
 *Wiarton-ECE interfaces*.
 
@@ -220,10 +220,20 @@ it. A slot is freed when ``host_port`` reports that its completion has been acce
 A read request takes the lowest-numbered slot that was free in the cycle before the tracker takes
 it. A slot counts as free three or four cycles after its completion is accepted on host_cp. While a
 slot is free, host_rq_ready is high within 64 cycles unless the tracker is issuing the commands,
-cancels, records or rebuild offers of other reads. The free-slot choice and the credit that
+cancels, records or rebuild offers of other reads, or a first beat waits as below. The free-slot choice and the credit that
 ``host_port`` reads follow a release one and two edges of the tracker's gated clock later, so the
 clock gate stays enabled for two edges after every release. Without that, a release into an idle
 block left the credit at 0, so host_rq was never taken again after all 32 slots had been in use.
+
+The tracker judges a first beat when it takes the beat from ``net_port``, which can be many cycles
+after net_rx took it while host_rd holds back pass-through beats. Allocation would change the slot
+state in between, so a response for a free slot, or a duplicate of an answered split whose slot was
+freed, would be judged against the new read. ``net_port`` therefore frames the packets at its input
+buffer's input and output, as the tracker does, and counts the first beats between the two. While
+that count is not zero the tracker takes no request, so every first beat is judged against the owner
+that its slot had when net_rx took it. A release still goes on, since a response for a free slot is
+stray too. When host_rd is ready, a first beat stays in the buffer for one cycle, and an allocation
+waits at most that cycle. Read return is not held, so it keeps one beat per cycle.
 
 The read pipeline counts from the cycle t in which a beat is accepted from ``net_port``:
 
