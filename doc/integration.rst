@@ -38,6 +38,8 @@ Clocks
 - core_clk: 0.943 ns (1.06 GHz) in functional use, at the centre of the north edge.
 - ring_clk: 10 ns (100 MHz), asynchronous to core_clk.
 - In scan shift the tester drives both clocks at 10 ns.
+- Either clock may stop while no reset is asserted and no ring request is pending, and core_clk only
+  while no page or read is in flight as well.
 
 Port budgets count from the mean arrival of each clock at the block's port registers. In W6, the
 whole sign-off of layout L22 (commit 79c3afb), the core_clk latency of the block's registers was
@@ -142,11 +144,11 @@ The block relies on two rules outside it, and checks neither.
 - The network side must deliver a node's net_cmd reads after all earlier net_tx packets to that node.
 
 The network side must also answer every read command with exactly one response and a cancel with none,
-send every packet as 16 contiguous beats, and never interleave two packets on net_rx. A cancel may reach
-a node after its split has been sent, and the network must then deliver the split or a cancelled
-status, but not both. It ignores a cancel for a read that it has already answered, and sends a
-cancelled status only for a read that received a cancel. Beats of different packets may interleave on
-net_tx, so the network side collects each packet by its node, key and split.
+and send every packet as 16 beats, with idle cycles allowed between them but no beat of another
+response. A cancel may reach a node after its split has been sent, and the network must then deliver the
+split or a cancelled status, but not both. It ignores a cancel for a read that it has already answered,
+and sends a cancelled status only for a read that received a cancel. Beats of different packets may
+interleave on net_tx, so the network side collects each packet by its node, key and split.
 
 The host must discard data beats of a read whose completion has error = 1, since beats admitted before
 the failure may already have reached host_rd.

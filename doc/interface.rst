@@ -69,7 +69,7 @@ port            dir   width  description
 ==============  ====  =====  ==============================================================
 host_rq_valid   in    1
 host_rq_ready   out   1
-host_rq_addr    in    64     host address of the 4 KB page
+host_rq_addr    in    64     host address of the 4 KB page, any value, no alignment needed
 host_rq_key     in    40     page key
 host_rq_place   in    4      placement entry
 host_rq_tag     in    16     tag returned with every read beat and in the completion
@@ -154,8 +154,8 @@ tag are sampled on beat 0, and the placement entry is read once, when beat 0 is 
 that copy of the entry for all its packets.
 
 - A page needs one of eight contexts, so host_ev_ready stays low at beat 0 while eight pages have had
-  their beat 0 accepted and their completion not yet offered on host_cp. It may also be low at any other
-  beat.
+  their beat 0 accepted and their completion not yet offered on host_cp. It may also be low at any beat,
+  beat 0 included.
 - Data split i goes to node entry[i] as split i, P as split 8 to entry[8] and Q as split 9 to entry[9].
 - Every net_tx beat carries node, key and split. A packet is 16 beats in beat order, with net_tx_last on
   beat 15 only.
@@ -189,15 +189,17 @@ Read protocol
 Request and commands
 --------------------
 
-host_rq is accepted only when one of the 32 slots is free. host_rq_ready may also be low for a few
-cycles while the block issues commands, cancels or completion records of other reads. When the
-request's placement entry is valid, the slot is allocated, its two metadata words are written and ten
-read commands follow on net_cmd: cancel = 0, splits 0 to 9 in that order, node = entry[split], with the
-request's slot and key. When the entry is not valid, no slot is used, no command is sent, and the
-completion {tag, read = 1, error = 1} is offered at once.
+host_rq is accepted only when one of the 32 slots is free. host_rq_ready may also be low while the block
+issues commands, cancels or completion records of other reads, and it may stay low for as long as
+completion records wait for host_cp_ready, while the commands of requests already accepted wait too.
+When the request's placement entry is valid, the slot is allocated, its two metadata words are written
+and ten read commands follow on net_cmd: cancel = 0, splits 0 to 9 in that order, node = entry[split],
+with the request's slot and key. When the entry is not valid, no slot is used, no command is sent, and
+the completion {tag, read = 1, error = 1} is offered when the block takes the request up, with no fixed
+latency.
 
 The node of every command and cancel is read from the placement table when that command is formed. The
-entry's valid bit is checked when the request is accepted.
+entry's valid bit is checked when the block takes the request up, not when host_rq accepts it.
 
 Responses
 ---------
@@ -213,6 +215,9 @@ that received a cancel. A response is one of:
 Packets never interleave beat by beat. Slot, split and status are read on the first beat of a response
 only. The beats after it belong to the packet until its last, whatever their status, slot and split.
 
+Out of reset, net_rx_ready is low only within 16 cycles after a cycle in which host_rd_valid is high and
+host_rd_ready low, and after one-beat status-0 responses (see Stray responses and packet length).
+
 Admission and close
 -------------------
 
@@ -226,10 +231,12 @@ A packet is admitted at its first beat when all of these hold:
 Admission counts at the packet's first beat, so the eighth admission closes the page before that
 packet's length is known. The block then sends a cancel (cancel = 1) for every split that, when the
 cancel is issued, has neither answered nor been admitted. A split that answers between the close and
-the issue of its cancel gets no cancel. The input register and the admission decision lie between the
-pins and that test, so a cancel may still be first offered on net_cmd up to four cycles after its
-split's first beat was accepted on net_rx, but never later. Responses after the close are dropped whole, and they still
-count as the split's answer. A status of any kind answers its split without admitting it.
+the issue of its cancel gets no cancel. The block judges a first beat some cycles after net_rx accepts
+it, and a cancel can wait behind other commands, so a cancel may be offered on net_cmd after its split
+has answered at the pins, also after the page has ended and its slot has been freed, but always before
+the next read command for that slot. The network ignores such a cancel (see Responses). Responses after
+the close are dropped whole, and they still count as the split's answer. A status of any kind answers
+its split without admitting it.
 
 Cancels of a slot follow all ten of its read commands on net_cmd, and a close or failure does not stop
 the read commands that remain. Every read gets at most one cancel.
@@ -313,10 +320,10 @@ once in RX_PROTOCOL_ERRORS. A one-beat status-0 response (first beat with last) 
   length fails a page that is already closed.
 - A one-beat status-0 response on an open page is handled like a short admitted packet for host_rd. Its
   beat goes to host_rd if the split is a data split, but it does not count toward the eight admissions.
-  The decode path stalls for one cycle after it. The two-entry input buffer takes up that stall, so
-  at the pins net_rx_ready is low for one cycle, three cycles after the response, and only when
-  beats follow it back to back. A stream of responses loses exactly one cycle.
 - A wrong-length packet that is dropped (a late packet of a closed page, or a stray) changes no page.
+
+net_rx_ready may be low for one cycle within the five cycles after any one-beat status-0 response, and
+a stream of responses loses at most one cycle for each.
 
 
 Completions
@@ -381,7 +388,9 @@ address                     access  contents
 other                       none    bad address, also for a write to 0x100 to 0x104 (0x106 in B1)
 ==========================  ======  ==============================================================
 
-Unused bits read as 0. A core reset clears the three counters and every written bit, and sets STATUS[0].
+Unused bits read as 0. The three 16-bit counters count an event when the block judges it, which for a
+response can be some cycles after net_rx accepted its first beat while host_rd holds back pass-through
+beats. A core reset clears the three counters and every written bit, and sets STATUS[0].
 A write of a node number sets that node's written bit, and an entry is valid only when all ten of its
 written bits are set. In A0 and B0, 0x105 and 0x106 are bad addresses like the rest of the map above
 0x104.
@@ -426,11 +435,15 @@ Ring protocol
 
 - The block answers every request addressed to it with exactly one response flit, within 16 ring_clk
   cycles of the request.
+- A request is pending until the ring_clk edge that launches its response on ring_out. A request
+  sampled at that edge is served as if none were pending.
 - The ring master keeps at most one request outstanding per instance. A request that arrives while one
-  is pending is answered busy at once and is not performed. The pending request still gets its own
+  is pending is answered busy and is not performed. The pending request still gets its own
   response, which may follow the busy one.
 - A request that arrives while the core domain is in reset is answered with error and not performed.
 - A bad address is answered by the ring side without the core handshake.
+- Busy, bad address and error answers are launched on ring_out at the ring_clk edge after the one that
+  samples the request, or one edge later when another answer takes that edge.
 - When more than one immediate answer applies, busy wins over bad address, and bad address over
   error.
 - When an immediate answer and the final answer of the pending request fall in the same ring cycle, the
@@ -460,8 +473,10 @@ Short or long packet                       Counted in RX_PROTOCOL_ERRORS. Fails 
                                            Stray responses and packet length). The next packet is taken as
                                            a new response and is not disturbed.
 Response for a free slot                   Stray, as above.
-A split answers after the close but        It gets no cancel. A split that answered before the close never
-before its cancel is issued                gets one.
+A split answers after the close but        It gets no cancel if the block has judged its first beat by
+before its cancel is issued                then. A cancel that follows the answer at the pins is ignored
+                                           by the network (see Admission and close). A split that
+                                           answered before the close never gets one.
 Closing packet of wrong length             The page was closed at its first beat and has sent its cancels.
                                            It then fails, sends no further cancels, and ends with an error
                                            completion.
@@ -478,10 +493,12 @@ Read beats of different pages              Beats of different reads interleave o
                                            own address and tag. Within a page, pass-through beats keep their
                                            packet's beat order, and the order between splits is free.
 Pass-through and rebuilt beats             Pass-through beats go first. Rebuilt beats use host_rd cycles
-                                           that pass-through beats leave free.
+                                           that pass-through beats leave free. The choice is made inside
+                                           the block, so up to four rebuilt beats already past it may
+                                           reach host_rd ahead of a pass-through beat that waits.
 No free slot                               host_rq_ready stays low until a slot is freed.
 No free context                            host_ev_ready stays low at beat 0 until a context is freed.
-Ring request while one is pending          Answered busy at once, not performed.
+Ring request while one is pending          Answered busy (see Ring protocol), not performed.
 Ring request during a core reset           Answered error, not performed.
 Core reset during a ring transfer          The pending request is answered with error once the ring side
                                            sees the reset, or ok if its acknowledge came first. A write

@@ -252,8 +252,9 @@ The first admitted packet of a page writes its rows without reading. The seven t
 t + 1 and write back at t + 2. The S1 contribution (alpha^i * beat for data split i, the beat itself for
 Q) is selected by the beat's split ahead of the loop, as on the encode side, and parity beats are folded
 only. The pass-through queue has four entries, and net_rx_ready is low only when that queue could
-overflow, which host_rd back-pressure alone can cause. The one exception is the cycle after a one-beat
-status-0 packet, whose tag read must keep the metadata port for a second cycle.
+overflow, which host_rd back-pressure alone can cause. The one exception is a stall after a one-beat
+status-0 response, whose tag read must keep the metadata port for a second cycle (*Wiarton-ECE
+interfaces*, section Stray responses and packet length).
 
 Solver
 ------
@@ -607,8 +608,9 @@ only after a hand-off. The protocol runs fail a page that closes on an idle bloc
 buffer and is not handed off, and a rebuild offer that more than two later pages pass, since an
 offer waits for at most one hand-off. Elsewhere they only note which way a page took. The documents give no bound from a
 good close to the completion, so the workload run reports the mean and the longest of these times
-without judging them. net_rx_ready is allowed to be low within eight cycles after a one-beat
-status-0 response, because at the pins the stall follows the response by three cycles.
+without judging them. After a one-beat status-0 response the testbench allows net_rx_ready to be low
+in any cycle of the next eight, which is looser than the rule of *Wiarton-ECE interfaces*, section Stray
+responses and packet length.
 
 
 Clocks and modes
