@@ -919,7 +919,10 @@ A0's limits alone, about 1,000 macro write-data nets and many XOR nets would sit
 and thousands of paths would sit within 10 ps of a hold miss at FF. The A0 flow therefore keeps these
 margins, while A0's constraints keep the specification's 150 ps and 5 ps:
 
-- slew is repaired to about 90 ps on signal nets,
+- slew is repaired to about 90 ps on signal nets, and a load pin still over that figure on global
+  routes, whose wire has its middle over a macro or its keep-out, gets a buffer at that macro's lower
+  edge below the middle (setup repair drives such wires between the encode channels across two
+  macros, where the transition repair finds no site),
 - hold is repaired to about 10 ps of slack at FF in both modes,
 - no x1 register or xp gate drives a macro input,
 - each closing run reports the predicted ECO (nets over 100 ps, paths under 10 ps of hold slack), and
@@ -971,7 +974,10 @@ B1 ECO
 ------
 
 B1 adds the two read counts of *Wiarton-ECE interfaces* (section Read statistics) as a functional
-ECO on B0's routed database, under B0's constraints and limits. The released RTL, bench and model
+ECO on B0's routed database, under B0's constraints and limits. It was built on the B0 of commit
+7796628, whose Makefile runs it (``make b1``), and it is outside the build and CI of later commits.
+Its patch predates the tracker's hold on allocation (section Decode and slot tracker), and B1 has not
+been built on the B0 that has it. The released RTL, bench and model
 stay as they are. Their changes are ``eco/b1.patch``, which make applies to a copy in
 ``build/ece_b1/src``:
 

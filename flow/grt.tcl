@@ -23,6 +23,7 @@ global_route -start_incremental
 balance_port_registers [file join $report_dir port_arrival_balance.rpt] global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+split_macro_wires [file join $report_dir split_check.rpt]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_last_gasp
 strengthen_macro_drivers
 detailed_placement

@@ -558,6 +558,76 @@ proc strengthen_macro_drivers {} {
     puts "repair: $swapped x1 registers at macro inputs made x2"
 }
 
+# WIRES ACROSS MACROS
+# Setup repair drives some signal wires between the encode channels across two macros, where repair_design
+# finds no site for a buffer and leaves transitions up to 213 ps at SS on the global routes. Every
+# load pin over the limit less the slew margin whose wire has its middle over a macro or its
+# keep-out gets a buffer at that macro's lower edge, below the middle, and the legaliser gives it a
+# site.
+proc split_macro_wires {report} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set target [expr {$::max_transition * (100 - $::slew_margin) / 100.0}]
+    set pins [dict create]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $target [current_design]
+        report_check_types -max_slew -violators > $report
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+                dict set pins $name 1
+            }
+        }
+        close $channel
+    }
+    read_constraints
+    set split 0
+    set left 0
+    foreach name [dict keys $pins] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            incr left
+            continue
+        }
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $driver]]]] driver_x driver_y
+        lassign [inst_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] load_x load_y
+        set middle_x [expr {($driver_x + $load_x) / 2}]
+        set middle_y [expr {($driver_y + $load_y) / 2}]
+        set keepout [expr {round($::macro_keepout * $dbu)}]
+        set below {}
+        foreach box $macros {
+            if {$middle_x > [$box xMin] - $keepout && $middle_x < [$box xMax] + $keepout
+                && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
+                set below [$box yMin]
+            }
+        }
+        if {$below eq {}} {
+            incr left
+            continue
+        }
+        insert_buffer -buffer_cell $::split_buffer -load_pins $pin \
+            -location [list [expr {double($middle_x) / $dbu}] [expr {double($below) / $dbu - 1.0}]] \
+            -buffer_name split -net_name split_net
+        incr split
+    }
+    puts [format "repair: %d wires across macros split, %d pins over %.0f ps left to repair" $split $left $target]
+}
+
 # SUMMARY
 proc report_stage_summary {file} {
     set block [ord::get_db_block]

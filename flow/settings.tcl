@@ -92,6 +92,7 @@ set ring_chain 15
 # REPAIR
 # Flow margins beyond the constraints, so that the ECO of B0 stays small: slew is repaired to 60% of
 # the 150 ps limit at SS, and hold to just over 10 ps at FF.
+set max_transition 150                  ;# ps on signal nets, as the constraints set it
 set slew_margin 40                      ;# percent of the limit kept in hand
 set cap_margin 20
 set setup_margin 0
@@ -99,6 +100,7 @@ set hold_margin 14                      ;# 10 ps and what routed wires took from
 set hold_buffer_percent 15              ;# of all instances
 
 set port_buffer BUFx4_ASAP7_75t_R
+set split_buffer BUFx8_ASAP7_75t_R          ;# below a wire across macros
 
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
