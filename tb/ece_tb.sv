@@ -333,6 +333,8 @@ module ece_tb;
   int rx_index;
   longint rx_accepted;
   longint rx_ready_low;              // net_rx stalls, but for those just after a one-beat status-0 packet
+  longint stray_at;                  // cycle of the last stray first beat
+  int unowned_rd_beats;              // host_rd beats that no received or rebuilt beat allowed
   longint answered_at [logic [15:0]];
   longint rebuilt_first_at [logic [15:0]];
   longint rebuilt_last_at [logic [15:0]];
@@ -568,8 +570,10 @@ module ece_tb;
         rx_verdict = RX_STRAY;
       else
         rx_verdict = page.first_beat(split, net_rx_status, net_rx_last, cycle);
-      if (rx_verdict == RX_STRAY)
+      if (rx_verdict == RX_STRAY) begin
         expected_strays++;
+        stray_at = cycle;
+      end
       if (page != null)
         if (page.answered_count == SPLITS && rx_verdict != RX_STRAY)
           answered_at[page.tag] = cycle;
@@ -816,6 +820,7 @@ module ece_tb;
       return;
     end
     if (!page.allowed[split][index]) begin
+      unowned_rd_beats++;
       fail($sformatf("tag %h split %0d beat %0d on host_rd before it was received or rebuilt", host_rd_tag, split,
                      index));
       return;
@@ -1793,6 +1798,8 @@ module ece_tb;
     rx_index = 0;
     rx_accepted = 0;
     rx_ready_low = 0;
+    stray_at = -1;
+    unowned_rd_beats = 0;
     rebuilt_owner = null;
     for (int g = 0; g < 8; g++)
       gate_open[g] = 0;

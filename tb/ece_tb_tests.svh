@@ -1115,6 +1115,195 @@
       check_failed(handed, what);
   endtask
 
+  // STRAYS QUEUED BEHIND HOST_RD
+
+  // A response is owned by what its slot held when net_rx took its first beat. Host_rd is held low in
+  // these cases so that a stray is still queued inside the block when a new read takes its slot.
+  localparam int HOLD_CYCLES = 300;
+
+  task automatic check_stray_outcome(string what, int strays_before, int unowned_before);
+    logic [2:0] opcode;
+    logic [31:0] value;
+    bit answered;
+    if (unowned_rd_beats != unowned_before)
+      fail($sformatf("%s: %0d host_rd beats carried a read's tag with no response of that read behind them", what,
+                     unowned_rd_beats - unowned_before));
+    ring_transact(OP_READ, REG_RX_STRAY_RESPONSES, 0, opcode, value, answered);
+    if (!answered || opcode != OP_OK)
+      fail($sformatf("%s: RX_STRAY_RESPONSES read answered %b with opcode %0d", what, answered, opcode));
+    else if (value != 32'(saturate(expected_strays)))
+      fail($sformatf("%s: RX_STRAY_RESPONSES %0d, expected %0d (%0d before the case)", what, value,
+                     saturate(expected_strays), saturate(strays_before)));
+  endtask
+
+  // The stray was taken on net_rx before the read was accepted on host_rq, and host_rd was held low
+  // from before the stray until after the read.
+  function automatic bit stray_ahead(read_page page, int strays_before, longint fell_at);
+    if (expected_strays != strays_before + 1 || stray_at < fell_at)
+      return 0;
+    if (!rq_taken_at.exists(page.tag))
+      return 0;
+    return rq_taken_at[page.tag] > stray_at && rq_taken_at[page.tag] < fell_at + HOLD_CYCLES;
+  endfunction
+
+  // The block may hold a read's commands until the responses queued ahead of it are judged, so only
+  // the acceptance on host_rq is awaited while host_rd is held.
+  task automatic wait_request(read_page page, int limit);
+    int waited;
+    waited = 0;
+    while (!rq_taken_at.exists(page.tag) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // A 16-beat stray for free slot 1 follows a packet of slot 0 from whose beat 14 host_rd is held low
+  // for HOLD_CYCLES, and a read then takes slot 1.
+  task automatic stray_free_slot_case();
+    read_page first;
+    read_page next;
+    longint fell_at;
+    int strays_before;
+    int unowned_before;
+    int waited;
+    string what;
+    what = "stray for free slot 1 queued behind host_rd when a read takes the slot";
+    close_gates();
+    strays_before = expected_strays;
+    unowned_before = unowned_rd_beats;
+    first = queue_read(preloaded_page(5), 5);
+    for (int s = 1; s < SPLITS; s++)
+      gate(first, s, 1);
+
+    // Host_rd falls at beat 14 of split 0, so that the block is full when the stray arrives right
+    // behind that packet. One beat later the stray is judged before the read takes the slot, and one
+    // beat earlier net_rx does not take the stray while host_rd is low.
+    waited = 0;
+    while (!(rx_busy && rx_page == first && rx_split == 0 && rx_beat == 14) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    rd_ready_percent = 0;
+    fell_at = cycle;
+    net_stray(1, 5, STATUS_PACKET);
+    waited = 0;
+    while (expected_strays == strays_before && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+
+    next = queue_read(preloaded_page(5), 5);
+    wait_request(next, 200);
+    while (cycle < fell_at + HOLD_CYCLES)
+      @(negedge core_clk);
+    rd_ready_percent = 100;
+    wait_commands(next, 400, what);
+    if (first.slot != 0 || next.slot != 1 || !stray_ahead(next, strays_before, fell_at))
+      fail($sformatf("%s: not reached (slots %0d and %0d, %0d strays taken)", what, first.slot, next.slot,
+                     expected_strays - strays_before));
+    else
+      $display("note: %s: stray taken %0d cycles before the read was accepted", what,
+               rq_taken_at[next.tag] - stray_at);
+    gate_open[1] = 1;
+    wait_quiet(6000, what);
+    check_good(first, what);
+    check_good(next, what);
+    check_stray_outcome(what, strays_before, unowned_before);
+  endtask
+
+  // A second packet for split 3 of a page on slot 0 whose completion waits on host_cp follows a data
+  // packet of another page while host_rd is held. The completion is then taken, and a read takes slot 0.
+  task automatic duplicate_reused_slot_case();
+    read_page first;
+    read_page other;
+    read_page next;
+    net_read copy;
+    longint fell_at;
+    int strays_before;
+    int unowned_before;
+    int waited;
+    string what;
+    what = "second answer of split 3 queued behind host_rd when its slot is freed and taken again";
+    close_gates();
+    strays_before = expected_strays;
+    unowned_before = unowned_rd_beats;
+    cp_ready_percent = 0;
+    first = queue_read(preloaded_page(5), 5);
+    other = queue_read(preloaded_page(5), 5);
+    gate(other, 0, 3);
+    for (int s = 1; s < SPLITS; s++)
+      gate(other, s, 2);
+    wait_commands(other, 400, what);
+    waited = 0;
+    while (!(first.answered_count == SPLITS && first.record_offered && !rx_busy && rx_current == null) &&
+           waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+
+    // The other page's packet is longer than what the block can hold while host_rd is low, so
+    // host_rd takes one beat in eight until net_rx has taken the first beat of the second answer.
+    rd_ready_percent = 0;
+    fell_at = cycle;
+    repeat (2)
+      @(negedge core_clk);
+    gate_open[3] = 1;
+    waited = 0;
+    while (!(rx_current != null && rx_current.page == other) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    copy = new;
+    copy.page = first;
+    copy.slot = first.slot;
+    copy.split = 3;
+    copy.node = first.node[3];
+    copy.key = first.key;
+    copy.plan = PLAN_NORMAL;
+    copy.gate = 0;
+    copy.started = 0;
+    copy.status = STATUS_PACKET;
+    copy.length = PACKET_BEATS;
+    copy.ready_at = cycle;
+    net_urgent.push_back(copy);
+    waited = 0;
+    while (expected_strays == strays_before && waited < 400) begin
+      rd_ready_percent = (waited % 8 == 7) ? 100 : 0;
+      @(negedge core_clk);
+      waited++;
+    end
+    rd_ready_percent = 0;
+
+    // completion taken, slot 0 freed and taken again
+    pulse_cp_ready();
+    waited = 0;
+    while (!first.record_seen && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    cycles(RELEASE_SEEN_MAX + 2);
+    next = queue_read(preloaded_page(5), 5);
+    wait_request(next, 200);
+    while (cycle < fell_at + HOLD_CYCLES)
+      @(negedge core_clk);
+    rd_ready_percent = 100;
+    cp_ready_percent = 100;
+    wait_commands(next, 400, what);
+    if (first.slot != 0 || other.slot != 1 || next.slot != 0 || !first.record_seen ||
+        !stray_ahead(next, strays_before, fell_at))
+      fail($sformatf("%s: not reached (slots %0d, %0d and %0d, completion taken %b, %0d strays taken)", what,
+                     first.slot, other.slot, next.slot, first.record_seen, expected_strays - strays_before));
+    else
+      $display("note: %s: second answer taken %0d cycles before the read was accepted", what,
+               rq_taken_at[next.tag] - stray_at);
+    gate_open[2] = 1;
+    wait_quiet(6000, what);
+    check_good(first, what);
+    check_good(other, what);
+    check_good(next, what);
+    check_stray_outcome(what, strays_before, unowned_before);
+  endtask
+
   task automatic test_protocol();
     page_data page;
     page_data healthy;
@@ -1192,6 +1381,15 @@
         offer_then_handoff_case(gap, PACKET_BEATS + 1, 4);
       end
     end
+    check_registers();
+
+    // a stray queued behind host_rd while a read takes its slot
+    set_streams(100);
+    net_delay_min = 0;
+    net_delay_max = 6;
+    cancel_effect_percent = 100;
+    load_entry(5);
+    stray_free_slot_case();
     check_registers();
   endtask
 
@@ -2022,6 +2220,15 @@
     contexts_busy_case(1);
     long_tail_reuse_case(SPLIT_P);
     long_tail_reuse_case(2);
+    check_registers();
+
+    // a second answer queued behind host_rd while its slot is freed and taken again
+    set_streams(100);
+    net_delay_min = 0;
+    net_delay_max = 6;
+    cancel_effect_percent = 100;
+    load_entry(5);
+    duplicate_reused_slot_case();
     check_registers();
   endtask
 
