@@ -192,7 +192,9 @@ Request and commands
 host_rq is accepted only when one of the 32 slots is free. host_rq_ready may also be low while the block
 issues commands, cancels or completion records of other reads, and it may stay low for as long as
 completion records wait for host_cp_ready, while the commands of requests already accepted wait too.
-When the request's placement entry is valid, the slot is allocated, its two metadata words are written
+The block also takes no request up while a response's first beat that net_rx has taken waits inside
+the block (see Stray responses and packet length), which lasts for as long as host_rd holds back
+pass-through beats. When the request's placement entry is valid, the slot is allocated, its two metadata words are written
 and ten read commands follow on net_cmd: cancel = 0, splits 0 to 9 in that order, node = entry[split],
 with the request's slot and key. When the entry is not valid, no slot is used, no command is sent, and
 the completion {tag, read = 1, error = 1} is offered when the block takes the request up, with no fixed
@@ -306,6 +308,11 @@ Stray responses and packet length
 A response whose first beat names a slot that is not allocated, a split above 9, or a split that has
 already answered is stray. It is dropped whole, it does not count as an answer, and RX_STRAY_RESPONSES
 counts it once.
+
+A first beat is judged against its slot as the slot was in the cycle in which net_rx took it, also
+when the beat then waits inside the block while host_rd holds back pass-through beats. A read request
+that host_rq accepts in that cycle or later never owns the slot for it, and a read whose first read
+command was offered on net_cmd before that cycle always does. Between the two, either can hold.
 
 A packet whose last comes before beat 15 is short. A packet with no last on beat 15 is long. Every
 packet of status 0 is checked, whether admitted, dropped or stray, and each wrong-length packet counts
@@ -466,9 +473,11 @@ Cancel against a late packet               The split still gets exactly one resp
                                            (dropped whole, counted as its answer) or a cancelled status.
                                            Which one is up to the network.
 A split that answers twice                 The second response is stray: dropped whole, counted in
-                                           RX_STRAY_RESPONSES, not an answer. Once the slot has been freed
-                                           and allocated again, a late duplicate would be taken for the new
-                                           page, which is why the network must answer exactly once.
+                                           RX_STRAY_RESPONSES, not an answer, also when the slot is freed
+                                           and taken by a new read while the duplicate waits inside the
+                                           block. A duplicate that arrives once the slot belongs to a new
+                                           read (see Stray responses and packet length) is taken for the
+                                           new page, which is why the network must answer exactly once.
 Short or long packet                       Counted in RX_PROTOCOL_ERRORS. Fails its page if admitted (see
                                            Stray responses and packet length). The next packet is taken as
                                            a new response and is not disturbed.
