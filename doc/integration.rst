@@ -3,10 +3,11 @@ Wiarton-ECE integration notes
 =============================
 
 Wiarton-ECE is delivered as one hard block, ``ece``, with a flat layout in ASAP7. The NIC carries two
-instances, one per 200 Gb/s port. Three revisions are planned for delivery: A0 without the
-extended-lifetime qualification, B0, which is the A0 layout with a hold and transition ECO, and B1,
-which is B0 with the two read-statistics registers added by a functional ECO. B0 and B1 keep A0's
-outline, pins, macros, clock tree and power grid, so one floorplan slot serves all three.
+instances, one per 200 Gb/s port. Two revisions are delivered: A0 without the extended-lifetime
+qualification, and B0, which is the A0 layout with a hold and transition ECO. B0 keeps A0's outline,
+pins, macros, clock tree and power grid, so one floorplan slot serves both. A third revision, B1,
+adds two read-statistics registers by a functional ECO. It was built on the B0 of commit 7796628 and
+is not delivered.
 
 Ports, the ring register map and the protocol rules are in *Wiarton-ECE interfaces*. These notes
 cover what the chip needs to provide around the block.
@@ -230,12 +231,11 @@ What the chip must provide
 Hand-off views
 ==============
 
-``make views`` writes the views of every revision, and ``make views-ece``, ``make views-ece_b0`` or
-``make views-ece_b1`` writes one. None of them is kept in the repository. A0 is level ``ece``, built
+``make views`` writes the views of both revisions, and ``make views-ece`` or ``make views-ece_b0``
+writes one. None of them is kept in the repository. A0 is level ``ece``, built
 by the flow into ``build/ece``. B0 is level ``ece_b0``, whose final layout comes from the ECO into
 ``build/ece_b0/final`` and whose constraints are ``constraints/func_b0.sdc`` and
-``constraints/shift_b0.sdc``. B1 is level ``ece_b1``, whose final layout comes from its ECO on B0
-into ``build/ece_b1/final``, under B0's constraints. Each level's views go into ``build/LEVEL/views``, and the logs of the
+``constraints/shift_b0.sdc``. Each level's views go into ``build/LEVEL/views``, and the logs of the
 sessions that wrote them into ``build/LEVEL/handoff``.
 
 =====================  ===================================  ================================================
@@ -309,6 +309,14 @@ must be held, and for an output its latest and earliest clock-to-output. The vie
 specification's budgets are the flat slacks moved by the difference between the views and the
 clean reading. The listings are ``build/LEVEL/readback/ports_CORNER.tsv`` and the summary
 ``build/readback.txt``.
+
+Run vr5 read back the views of A0 on layout L31 and B0 on ECO run B13, the layouts of release 1.2,
+which ``make views`` wrote from the same final files as release call R16, at SS and FF. Every port
+was timed in both readings. The views and flat timing differ by at most 3.2 ps for setup (net_tx
+outputs) and 2.7 ps for hold (host_ev inputs). At the
+ports' budgets the views give, at SS, setup +8.6 ps (A0) and +9.6 ps (B0) on host_rq inputs, and at
+FF, hold +6.9 ps (A0) and +0.9 ps (B0) on host_ev inputs, against +9.3 ps and +3.3 ps in flat timing.
+Runs vr1 to vr4 below read the views of earlier layouts.
 
 Run vr1 read the views of A0 (layout L22) and B0 (B6) that ``make views`` wrote in the worktree of
 the B6 run. Every port that the clean reading timed was timed from the views too, and the reverse,
@@ -389,8 +397,7 @@ through scan insertion, placement, clock tree and routing to GDS, and the rules 
 hand-off views. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
 
 B0 is built by the ECO in ``eco/`` from A0's routed database, with its own constraints, and has
-views of its own. B1 is built by its ECO from B0's routed database and the patched copy of the RTL,
-and has views of its own too. B1 is not signed off (README).
+views of its own.
 
 Not delivered, or not yet built:
 

@@ -587,7 +587,8 @@ read               every missing pair, at once and one page at a time, cancels, 
 failures           failure statuses before and after the close, with held splits
 protocol           wrong lengths, duplicates, strays, a hand-off on an idle block, closing packets
                    back to back, a rebuild offer 0 to 22 cycles ahead of a hand-off and among a
-                   stream of closing packets
+                   stream of closing packets, and a stray for a free slot that waits behind
+                   host_rd while a new read takes that slot
 core_reset         core resets in traffic and at eight points of a handed-off closing packet
 ring_reset         ring resets with a register write in flight
 reset_min          both resets at their minimum length from a random start
@@ -599,7 +600,8 @@ backpressure       random handshakes, receivers that wait for valid, and all fou
 protocol_model     the read model's counterexample, closing packets of 1 to 20 beats on an idle
                    solver, behind another page's rebuilt beats and with a full buffer, and
                    seventy drops of a held page before pages that need the whole buffer, and
-                   a slot reused while the tail of a long packet of its old page arrives
+                   a slot reused while the tail of a long packet of its old page arrives, and a
+                   duplicate that waits behind host_rd while its slot is freed and taken again
 =================  ===========================================================================
 
 The testbench never looks inside the block, so whether a page was handed off is inferred from the
