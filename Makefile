@@ -433,7 +433,8 @@ checks-b0: check-eco-change check-eco-change-fails check-hold-area check-hold-ar
 # when another fails. One whole sign-off takes about half of a 48 GB machine's memory, so the two
 # run one after the other, unless SIGNOFF_TOGETHER=1: B0's run then goes beside A0's, and is the
 # one that the kernel ends first if memory runs out (two side by side peaked at 45.5 GB in R14, and with a
-# mutant run beside them at 47.5 GB, when the kernel ended B0's run). SIGNOFF_LEVELS=ece_b0 runs
+# mutant run beside them at 47.5 GB, when the kernel ended B0's run; in R16 it ended B0's run with
+# nothing beside them). SIGNOFF_LEVELS=ece_b0 runs
 # B0's sign-off alone, after every layout is rebuilt.
 SIGNOFF_TOGETHER ?= 0
 SIGNOFF_LEVELS ?= ece ece_b0
