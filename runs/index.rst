@@ -57,6 +57,10 @@ B12   48fc102, on L27           B0 ECO, GDS     +8.7       n/m        +4.7      
 L28   0a9ef3d + wire length     route           +18.6      n/m        +10.5     0            0          40,217      88,865
 L29   0a9ef3d + encode gap      route           +18.3      n/m        +11.3     0            0          40,121      88,865
 L30   0a9ef3d + channel fences  route, failed   -8.1 grt   n/m        n/m       0            8,641      40,528      88,865
+L31a  2dca325 + derates         global route    +2.6       n/m        +14.0     0            n/m        40,215      88,865
+L31b  0355311                   route, GDS      +8.8       n/m        +6.5      0            0          40,388      89,053
+L31   986dcbe                   route, GDS      +9.0       n/m        +6.6      0            0          40,397      89,053
+B13   986dcbe, on L31           B0 ECO, GDS     +9.5       n/m        +4.6      0            0          n/m         89,053
 ====  ========================  ==============  =========  =========  ========  ===========  =========  ==========  =========
 
 Area is the placed standard-cell and macro area; cells are those of the synthesized netlist. C1 is
@@ -247,12 +251,12 @@ fb1   b8883bc, patched copy     B1's lock, design, bench (16 of 16), coverage an
                                 ``eco_b1``)
 pf1   b8883bc                   proof of the count's step and wrap by induction passes, the saturating
                                 bad case fails
-E1    B1 branch, before 13996ba B1 ECO with logic placed by averaging: 1,259 pins over 100 ps, setup
+E1    B1, before 13996ba        B1 ECO with logic placed by averaging: 1,259 pins over 100 ps, setup
                                 -835 ps; stopped
-E2    B1 branch, before 13996ba B1 ECO, logic beside its loads: 1,636 cells, refused by its bound
-E3    B1 branch, before 13996ba B1 ECO with B0 held during repair: 1,305 cells, setup -3.8 ps; stopped
-E4    B1 branch, before 13996ba B1 ECO with the byte-wise count: setup -394.7 ps in round 1; stopped
-E5    B1 branch, before 13996ba B1 ECO with leaves chosen by clock arrival: 1,230 cells, setup +3.9 ps;
+E2    B1, before 13996ba        B1 ECO, logic beside its loads: 1,636 cells, refused by its bound
+E3    B1, before 13996ba        B1 ECO with B0 held during repair: 1,305 cells, setup -3.8 ps; stopped
+E4    B1, before 13996ba        B1 ECO with the byte-wise count: setup -394.7 ps in round 1; stopped
+E5    B1, before 13996ba        B1 ECO with leaves chosen by clock arrival: 1,230 cells, setup +3.9 ps;
                                 its netlist has a loop, refused by the equivalence check
 E6    13996ba                   B1 ECO on B12: 1,235 cells, largest move 0.864 um, setup +3.5 ps and
                                 hold +3.1 ps (10 ps) in the layout program, no pin over 100 ps
@@ -279,6 +283,31 @@ qb7c  e01e86d, on E7            clocks, structure, equiv, rtl and crossings of B
                                 28.1 ps at TT, port spread 20.4 ps
 C18   e9957b8                   CI on a clean clone with an empty HOME passes (exit 0, 10 min 17 s,
                                 beside two sign-off runs)
+st1   2dca325 + new bench       bench with the two stray cases on release 1.1.1's RTL: both fail
+                                (protocol, protocol_model), the other ten runs pass
+st2   2dca325 + bench and RTL   the same with the RTL change: bench 16 of 16
+f25   86106a1                   make function: bench 16 of 16, coverage 99.82% lines and 99.80%
+                                branches, mutants 100% and 100%, read figures 160, 1.000 (three)
+mc31  986dcbe, on L31           macro inputs in the layout program: hold +22.4 ps at FF with the
+                                check derates (+27.4 without), setup +102.9 ps at SS (+107.9)
+q31   986dcbe, on L31           slack and electrical pass: setup +8.8 ps, hold +11.1 ps, worst slew
+                                143.5 ps; sdc ended by hand after 35 minutes, no result
+qb13  986dcbe, on B13           slack and electrical of B0 pass: setup +8.6 ps, hold +6.1 ps
+K31   986dcbe                   own checks of L31 and B13, B0's scan shift with its failing case
+                                among them: all pass, exit 0
+C19   86106a1                   CI on a clean clone with an empty HOME passes (exit 0, 8 min 25 s,
+                                beside two sign-off groups)
+R16   7d112e0                   release call on a clean clone, A0 and B0 together: L31 and B13 rebuilt
+                                byte for byte; SIGNOFF PASS ece under --release (29 pass, record 19 of
+                                19); B0's run ended by the kernel for lack of memory after 20 checks;
+                                own checks pass (record ``release_1_2``)
+vr5   19996bc, on L31 and B13   views of both levels read back at SS and FF: within 3.2 ps setup and
+                                2.7 ps hold of flat timing
+C20   2e1d46b                   CI on a clean clone with an empty HOME passes (exit 0, 9 min 40 s,
+                                beside B0's sign-off)
+R16b  7d112e0                   B0's whole sign-off alone with --release on R16's clone and build:
+                                SIGNOFF PASS ece_b0, 30 pass, record 19 of 19; setup +8.6 ps, hold +6.1
+                                ps, slew 98.39 ps, IR 2.16% / 2.06%
 ====  ========================  =======================================================================
 
 The sign-off command writes `signoff.csv` in this folder when it runs with ``--record``; the file
@@ -305,3 +334,4 @@ Records
    release_1_1
    release_1_1_1
    eco_b1
+   release_1_2
