@@ -206,6 +206,14 @@ The report has verdict PASS, release true and an empty ``not_run``. Its main ite
 Power at TT is 135.5 mW, coverage 99.82% and 99.80%, mutants 100% and 100%, gatesim 24 of 24. CI ran
 beside it (run C20), and the machine's memory stayed under 33 GB.
 
+CI
+--
+
+``.ci/run`` on clean clones with an empty HOME: run C19 (commit 86106a1) passed in 8 min 25 s,
+beside the sign-off groups q31 and qb13, and run C20 (commit 2e1d46b) passed in 9 min 40 s, beside
+R16b. Both printed bench 16 of 16, coverage, mutants, early sign-off and the floorplan check with
+its failing case as passed.
+
 Views
 -----
 
